@@ -1,0 +1,206 @@
+Hosta-GPE interface specification
+=================================
+
+Hosta-GPE sits between the stereo matcher and object fusion. It takes disparities and configuration packets on a
+128-bit AXI4-Stream in the matcher's clock, and sends status, planes and free-space results on a 64-bit AXI4-Stream
+in its own clock. Everything seen at the ports is defined here, fully enough to verify from.
+
+Ports
+-----
+
+=================== === ===== ========== ===========================================================================
+port                dir width clock      use
+=================== === ===== ========== ===========================================================================
+clk_core            in  1                909 ps (1.1 GHz)
+clk_disp            in  1                1,250 ps (800 MHz), asynchronous to clk_core
+rst_core_n          in  1     async      resets the clk_core domain, low active
+rst_disp_n          in  1     async      resets the clk_disp domain, low active
+s_axis_disp_tdata   in  128   clk_disp   eight unsigned 12.4 disparities, bits 16i+15:16i for image column 8b+i
+s_axis_disp_tuser   in  2     clk_disp   bit 0 first beat of a frame, bit 1 configuration beat
+s_axis_disp_tlast   in  1     clk_disp   last beat of an image row or of a configuration packet
+s_axis_disp_tvalid  in  1     clk_disp
+s_axis_disp_tready  out 1     clk_disp
+m_axis_res_tdata    out 64    clk_core
+m_axis_res_tuser    out 2     clk_core   bit 0 first beat of a packet, bit 1 status beat
+m_axis_res_tlast    out 1     clk_core   last beat of a packet
+m_axis_res_tvalid   out 1     clk_core
+m_axis_res_tready   in  1     clk_core
+scan_en             in  1                shift enable, also the clock gates' test enable; 0 in operation
+scan_in             in  8                chain 0 holds the clk_disp flops, chains 1 to 7 the clk_core flops
+scan_out            out 8                chain outputs; 0 in the RTL, where the chains are not yet stitched
+=================== === ===== ========== ===========================================================================
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge with ``tvalid`` and ``tready`` both high. The block
+never lowers ``m_axis_res_tvalid`` or changes the beat before it has moved, except in a core reset. Resets are
+described under Resets below.
+
+Disparity stream
+----------------
+
+A beat with ``tuser`` bit 1 clear is an image beat. A beat with ``tuser`` bit 0 set starts a frame, and a frame's
+rows end on ``tlast``. Image row ``v`` (from 0) is made of beats ``b`` = 0, 1, ... and carries the disparities of
+columns ``u = 8b + i``.
+
+* A frame ends after the ``tlast`` of row ``height_rows - 1``. Image beats outside a frame are consumed and dropped,
+  and each run of them up to its ``tlast`` counts once as a dropped packet.
+* A row with more beats than ``width_beats`` sets the frame's row-length flag, and its extra samples are dropped and
+  counted. A shorter row sets the same flag and simply ends.
+* A frame start before the frame's end ends that frame, sets its early-start flag, and begins the new frame. The
+  block waits (holds ``tready`` low once the FIFO is full) until a buffer set is free before it takes a frame start.
+* Until the first valid configuration after a core reset, each frame (from its start beat to the next start beat or
+  configuration beat) is consumed and dropped, and is answered by an unconfigured report.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is three beats with ``tuser`` bit 1 set, ``tlast`` on the third. ``tuser`` bit 0 is ignored on
+configuration beats. Each 128-bit beat holds eight 16-bit fields, field ``n`` in bits ``16n+15:16n``.
+
+==== ===== ================ ========================== ================================================
+beat field name             format                     valid range
+==== ===== ================ ========================== ================================================
+0    0     focal            unsigned 12.4 pixels       not 0
+0    1     cx               unsigned 12.4 pixels       any
+0    2     cy               unsigned 12.4 pixels       any
+0    3     width_beats      unsigned                   1 to 512 (image width is 8 x width_beats)
+0    4     height_rows      unsigned                   1 to 4,096
+0    5     col_scale        unsigned Q0.16             any; column = (u x col_scale) >> 16
+0    6     baseline         unsigned Q1.15 metres      not 0
+0    7     stride, iters    bits 4:0 stride,           stride 1 to 16, iterations 1 to 8;
+                            bits 11:8 iterations       other bits ignored
+1    0     huber_k          signed, 1/256 m            1 or more
+1    1-7   bound[0..6]      signed, 1/256 m            bound[0] >= 0, strictly increasing
+2    0-1   bound[7..8]      signed, 1/256 m            strictly increasing
+2    2-7   reserved         ignored
+==== ===== ================ ========================== ================================================
+
+A packet is taken only between frames and applies from the next frame. A packet of the wrong length (``tlast``
+before the third beat, no ``tlast`` on it, or an image beat inside it), with a value out of range, or arriving inside
+a frame, is dropped and reported. Beats of an over-long packet are consumed up to its ``tlast``. Every packet is
+answered by a configuration report. An accepted packet increments the configuration number (8 bits, wrapping, 0
+after a core reset, so the first accepted configuration is 1).
+
+Result stream
+-------------
+
+Three kinds of packet leave the block.
+
+=================== ===== =========================================================================
+packet              beats contents
+=================== ===== =========================================================================
+frame result        25    one status beat, eight plane beats (segments 0 to 7), sixteen column beats
+configuration report 1    one status beat
+unconfigured report 1     one status beat
+=================== ===== =========================================================================
+
+The first beat of every packet is its status beat, with ``tuser`` = 2'b11. Other beats have ``tuser`` = 2'b00.
+``tlast`` marks the last beat.
+
+Status beat
+~~~~~~~~~~~
+
+===== ================= ===============================================================================
+bits  field             meaning
+===== ================= ===============================================================================
+1:0   kind              0 frame result, 1 configuration report, 2 unconfigured report
+2     flag 0            frame: a row had the wrong length; configuration: accepted
+3     flag 1            frame: the frame was ended early by a new frame start; configuration: wrong length
+4     flag 2            configuration: a value out of range
+5     flag 3            configuration: arrived inside a frame
+7:6   reserved          0
+15:8  config_id         frame: its set's configuration number; report: the number after this packet
+23:16 aborted_frames    frames aborted by a disparity reset since the last status beat, saturating
+31:24 dropped_packets   configuration packets rejected, unconfigured frames and runs of beats outside
+                        a frame, since the last status beat, saturating
+47:32 dropped_samples   frame: samples dropped outside the image, with a saturated coordinate, or with
+                        a column of 64 or more, saturating; 0 in reports
+63:48 unstored_points   frame: points that found their segment's slice closed, saturating; 0 in reports
+===== ================= ===============================================================================
+
+``aborted_frames`` and ``dropped_packets`` are sticky. They count from zero after a core reset, every status beat
+carries them, and they restart from zero at the cycle that beat moves, so back-pressure loses no report. An event in
+that same cycle counts toward the next beat.
+
+Plane and column beats
+~~~~~~~~~~~~~~~~~~~~~~
+
+====== ======= =====================================================================
+beat   bits    field
+====== ======= =====================================================================
+plane  15:0    a, signed Q2.13
+plane  31:16   b, signed Q2.13
+plane  47:32   c, signed 1/256 m
+plane  48      valid
+plane  51:49   segment number
+plane  63:52   0
+column 16i+3:16i  code of column 4j+i for column beat j (0 to 7 obstacle segment, 8 none, 9 unknown)
+column 16i+15:16i+4  0
+====== ======= =====================================================================
+
+The plane for segment ``s`` is ``Y = a X + b Z + c`` in the camera frame, with ``Y`` up, in 1/256 m.
+
+Order where requests meet
+-------------------------
+
+Frame results leave in frame order. Configuration and unconfigured reports leave as soon as the result stream is
+between packets, and may overtake the results of frames still in flight. Fusion matches a frame result to its
+configuration by ``config_id``. A report waits while a frame result is being sent, and the disparity stream waits
+while a report cannot be queued (one report is held at a time).
+
+Same-cell grid updates in flight
+    Points that hit one cell in consecutive cycles are all counted, in order. The outcome equals updating the cell
+    one point at a time.
+Classifier read-and-clear against binning
+    They never meet. The classifier reads and clears only its own set's banks, and binning writes only the filling
+    set's banks. A set is not filled again until it has been cleared.
+Point-store slices and pack registers
+    Each segment owns its slice and pack register, so segments never share a word. The order of stored points within
+    a slice follows the decimation rule in the specification.
+Configuration packet against the frames in flight
+    A packet that arrives between frames changes only the frames that start after it. Frames in flight keep their
+    set's copy, and their results carry the earlier ``config_id``.
+Resets against a transfer between the clocks
+    No beat is accepted on the disparity stream while the logic behind it is in reset, and every accepted beat is
+    either processed or belongs to a frame that is reported as aborted (disparity reset) or discarded with the whole
+    core state (core reset).
+
+Resets
+------
+
+========== ============================================================================================
+reset      effect seen at the ports
+========== ============================================================================================
+rst_core_n ``s_axis_disp_tready`` low; ``m_axis_res_tvalid`` low, a packet in progress cut off without
+           ``tlast``; configuration, counts and frames lost; after release ``tready`` stays low for the
+           128-cycle grid clear, then rises
+rst_disp_n ``s_axis_disp_tready`` low; the frame being received is aborted and counted in
+           ``aborted_frames``; frames already filled are sent; the configuration is kept; ``tready``
+           rises after the release once the core has flushed the FIFO and cleared the aborted set
+========== ============================================================================================
+
+Each reset must be held low for at least 16 ``clk_disp`` cycles with both clocks running. Both may be asserted
+together, in either order.
+
+South-edge pin order
+--------------------
+
+The stream pins stand on the south edge on M5 in this order, west to east. The machine-readable copy is
+``flow/pin_order.txt``, which the floorplan check holds to this table.
+
+===== ===================================================
+order pins
+===== ===================================================
+1     s_axis_disp_tvalid
+2     s_axis_disp_tready
+3     s_axis_disp_tlast
+4-5   s_axis_disp_tuser[0], s_axis_disp_tuser[1]
+6-133 s_axis_disp_tdata[0] to s_axis_disp_tdata[127]
+134   m_axis_res_tvalid
+135   m_axis_res_tready
+136   m_axis_res_tlast
+137-138 m_axis_res_tuser[0], m_axis_res_tuser[1]
+139-202 m_axis_res_tdata[0] to m_axis_res_tdata[63]
+===== ===================================================
+
+The disparity pins lie under the west half and the result pins in the south-east. The clock, reset and scan pins
+stand on the west edge.

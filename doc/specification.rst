@@ -1,0 +1,309 @@
+Hosta-GPE block specification
+=============================
+
+Hosta-GPE fits a ground surface to a stereo disparity stream and tells object fusion, for each image column, how far
+the free space reaches. Disparities arrive from the stereo matcher on ``clk_disp`` and cross into ``clk_core`` through
+an asynchronous FIFO. The block back-projects one sampled disparity per ``clk_core`` cycle, bins every point into an
+8-segment by 64-column grid, keeps up to 128 points of each segment in a point store, and fits one plane per segment
+by iteratively reweighted least squares (IRLS) with a Huber weight. A free-space classifier then compares each grid
+cell with its segment's plane. Results, plane coefficients and status leave on a 64-bit stream.
+
+The block is flat, with one sign-off level (``hosta_gpe``), and is implemented on ASAP7 at 1.1 GHz with the stock
+ASAP7 cells and the platform's fakeram macros. The ports, packets and ordering rules are in the interface
+specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
+the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
+
+Clocks and resets
+-----------------
+
+========== ========= =============================================================
+clock      period    domain
+========== ========= =============================================================
+clk_core   909 ps    everything behind the FIFO's read side, both RAM sets, output
+clk_disp   1,250 ps  the FIFO's write side and ``s_axis_disp_tready``
+========== ========= =============================================================
+
+The two clocks are asynchronous. The only paths between them are the FIFO's Gray pointers, the FIFO storage read, the
+reset copies and the ``core_ready`` level. Each is bounded in the constraints by a maximum delay of one ``clk_core``
+period with no hold check. In scan shift both clocks run at 10 ns from the tester. The requirements give no
+uncertainty for ``clk_disp``, so it takes ``clk_core``'s figures (27 ps setup, 8 ps hold). This is an assumption of
+this specification.
+
+Registers that need a reset use a synchronous one. Each reset port is asynchronous and is brought into its own domain
+by a two-flop synchronizer. Each domain also receives the other domain's synchronized reset through a second
+synchronizer, since the FIFO must be emptied on both sides together. A clock gate's enable is forced on while its
+domain is in reset, so the reset reaches every register behind it.
+
+``core_ready`` is a ``clk_core`` level that is low from the core's reset until the grid clear has ended, and while
+the core flushes after a disparity reset. It crosses into ``clk_disp`` through a synchronizer, and
+``s_axis_disp_tready`` is low unless that copy is high and the write side is out of reset.
+
+rst_core_n alone
+    The synchronized core reset first drops ``core_ready``. The core logic behind the FIFO enters reset only
+    ``CORE_HOLD`` = 6 ``clk_core`` cycles later, which covers the two-flop synchronizer into ``clk_disp`` and one
+    further ``clk_disp`` edge (3 x 1,250 ps = 3,750 ps < 6 x 909 ps = 5,454 ps), so ``s_axis_disp_tready`` is low
+    before any logic behind it is in reset. The reset clears all ``clk_core`` logic and the configuration, frees both
+    buffer sets and holds the FIFO's write side in reset. After release the sequencer clears all eight grid banks
+    (128 cycles, all banks in parallel), then raises ``core_ready``. A result packet in progress is cut off without
+    ``tlast``, ``m_axis_res_tvalid`` falls, and fusion finds the next packet by ``tuser`` bit 0.
+
+rst_disp_n alone
+    The write side is reset and ``s_axis_disp_tready`` falls within three ``clk_disp`` edges. The ``clk_core`` side
+    sees the synchronized copy, drops ``core_ready``, empties the FIFO, ends the frame being received as aborted,
+    clears that frame's grid set (128 cycles) and counts the abort. Frames that had finished filling go on. The
+    configuration is kept. ``core_ready`` rises again once the copy has been released and the clear has ended.
+
+Both resets have a minimum length of 16 ``clk_disp`` cycles (20 ns) with both clocks running. The longest chain that
+a reset must cover is a disparity reset's round trip: two ``clk_disp`` edges into the write side, three ``clk_core``
+edges to the core's copy, one cycle to drop ``core_ready`` and three ``clk_disp`` edges back, which is
+6 x 1,250 + 4 x 909 = 11.1 ns. For a core reset the chain is three ``clk_core`` edges, ``CORE_HOLD`` and one cycle
+of synchronous reset, 10 x 909 = 9.1 ns, and the write side's copy reaches ``clk_disp`` within 9.1 + 3.75 ns. Every
+pipeline is cleared by a single cycle of synchronous reset, so 20 ns leaves about 7 ns of margin. A shorter pulse is
+outside this specification.
+
+Data flow and units
+-------------------
+
+============ ================= ===========================================================================
+instance     module            function
+============ ================= ===========================================================================
+u_fifo       gpe_stream_fifo   8 entries of 131 bits (tdata, tuser, tlast), flops written on clk_disp, Gray pointers
+u_parse      gpe_stream_parse  frames, rows and configuration packets, sampling, one sample per cycle
+u_config     gpe_config        configuration checks, the current configuration and one copy per buffer set
+u_backproj   gpe_backproject   reciprocal of disparity, X, Y, Z, segment and column
+u_bin        gpe_grid_bin      grid read-modify-write with same-cell forwarding
+u_pstore     gpe_point_store   per-segment decimation, pack registers, write and stream of the point RAMs
+u_lane[l]    gpe_moment_lane   residual, Huber weight, nine weighted moments of the segment being streamed
+u_solver     gpe_solver        LDLT of each segment's normal equations, one shared reciprocal, working planes
+u_classify   gpe_freespace     nearest obstacle per column, clears the grid as it reads
+u_egress     gpe_result_out    packet assembly, status, two-entry skid buffer
+u_seq        gpe_sequencer     buffer sets, iterations, grid clear, core_ready
+============ ================= ===========================================================================
+
+Wrappers hide the cells and macros: ``gpe_grid_ram`` (one ``fakeregfile_128x64``), ``gpe_point_ram`` (one
+``fakeram_256x128``), ``gpe_clock_gate`` (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``) and ``gpe_sync``
+(two flops). Shared types are in ``gpe_pkg``.
+
+Sampling
+~~~~~~~~
+
+A beat of a row carries the disparities of image columns ``u = 8b + i`` for lane ``i`` of beat ``b``, and the row
+number ``v`` counts rows from 0 at the frame start. A position is sampled when ``u`` and ``v`` are both multiples of
+the sample stride. Sampled positions enter the back-projection in image order, one per ``clk_core`` cycle. A sampled
+position with ``u`` at or beyond the configured width (``8 x width_beats``) is dropped and counted. A disparity of
+zero is skipped and not counted.
+
+Back-projection
+~~~~~~~~~~~~~~~
+
+All quantities are integers. ``d`` is the 12.4 disparity, ``B`` the Q1.15 baseline, ``f``, ``cx`` and ``cy`` are
+12.4 pixels, and ``u``, ``v`` whole pixels. The reciprocal stage computes the exact quotient
+
+.. code-block:: text
+
+   q = floor((B << 16) / d)                  (32 bits, d > 0)
+
+so that ``t = B / d`` in metres per pixel is ``q x 2^-27``. The products are then taken with floor rounding
+(arithmetic shift) and 1/256 m as the unit:
+
+.. code-block:: text
+
+   Z = (f x q) >> 23
+   X = ((16u - cx) x q) >>> 23
+   Y = ((cy - 16v) x q) >>> 23
+
+A result outside the signed 16-bit range saturates, and a point with any saturated coordinate is dropped and counted
+(far points never wrap into a segment). The segment is the ``s`` in 0..7 with ``bound[s] <= Z < bound[s+1]``
+(signed compare). A point outside the bounds is dropped without a count. The column is ``(u x m) >> 16`` with the
+column scale ``m``. A column of 64 or more is dropped and counted.
+
+Grid binning
+~~~~~~~~~~~~
+
+Every point that has a segment and a column updates its cell. A grid word holds:
+
+======= ============= ===================================================================
+bits    field         update for a point (X, Y, Z)
+======= ============= ===================================================================
+15:0    count         unsigned, saturates at 65,535; 0 means the cell is empty
+31:16   y_min         signed 1/256 m; the first point sets it
+47:32   y_max         signed 1/256 m; the first point sets it
+55:48   x_min         signed metres, the smallest ``X[15:8]`` of the cell's points
+63:56   x_max         signed metres, the largest ``X[15:8]`` of the cell's points
+======= ============= ===================================================================
+
+The update itself (forwarding compare, minimum, maximum and count add) takes one cycle. The loop from read issue to
+write-back is at most five cycles. Forwarding covers every update that had not been written when a point's read was
+sampled, including a write at the same clock edge, so the design never depends on the macro's read-during-write
+outcome. Consecutive points of one cell therefore count exactly.
+
+Point store and decimation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each segment owns a slice of 64 words, or 128 points, in the point RAM of the filling set. A point is stored as a
+64-bit half word ``{valid, 15'b0, Z, Y, X}``, with the earlier point of a word in bits 63:0. Each segment has its own
+pack register for the half-filled word.
+
+A segment keeps one point from each group of ``N = 2^e`` of its points, at a pseudo-random position in the group, so
+that stored points never line up on one image column or row.
+
+* ``e`` starts each frame at the smallest value, at most 15, for which the previous frame's point count of that
+  segment fits into 128 x 2^e. It starts at 0 for the first frame after a core reset, and whenever the frame's
+  configuration number differs from the previous frame's. A frame aborted by a disparity reset leaves the counts as
+  they were.
+* A 16-bit LFSR, ``x^16 + x^14 + x^13 + x^11 + 1`` (``next = {s[14:0], s[15]^s[13]^s[12]^s[10]}``), is loaded with
+  ``16'hACE1`` at each frame start and steps once for every point that reaches the store, after that point's
+  decision.
+* At the first point of a group (position 0), the segment takes ``r = s & (2^e - 1)`` from the LFSR's current value.
+  The point at position ``r`` of the group is stored.
+* When a slice fills, the segment's ``N`` doubles (``e`` at most 15), the next point starts a new group, and later
+  words overwrite every second word of the slice in the order in which they were filled. In round ``k`` (1 to 6) the
+  words written are ``(j << k) | (1 << (k-1)) | l`` for ``l`` from 0 to ``2^(k-1) - 1`` (outer) and ``j`` from 0 to
+  ``2^(6-k) - 1`` (inner), 32 words a round. Round 0 writes words 0 to 63 in order. After round 6 has filled, the
+  segment stores no more points in that frame, and each later point of it counts as unstored.
+* At the frame's end each half-filled pack register is written to its next word with its second half invalid.
+
+The slice therefore always spans the whole segment. The first frame after a configuration with ``N = 1`` keeps
+every point of a segment of up to 128 points and otherwise spreads the 128 over the segment as it goes, rather than
+filling the slice from the segment's top row.
+
+IRLS moment lanes
+~~~~~~~~~~~~~~~~~
+
+The store streams the solving set's segments 0 to 7 in turn, word by word, and each lane takes one point per cycle.
+With ``LANES`` = 2, lane 0 takes bits 63:0 and lane 1 bits 127:64 of each word. A half with its valid bit clear, and
+the single empty-segment cycle that stands for a segment with no words, contribute nothing. For each point, with the
+segment's plane ``(a, b, c)`` from the previous iteration,
+
+.. code-block:: text
+
+   pred = ((a x X + b x Z) >>> 13) + c
+   r    = Y - pred                                   (20 bits, no overflow)
+   w    = 65536                                      first iteration, or |r| <= k
+   w    = floor((k << 16) / |r|)                     otherwise (0 .. 65535)
+
+and the nine 64-bit accumulators add ``w X^2, w X Z, w X, w Z^2, w Z, w, w X Y, w Z Y, w Y``, all exact. At the end
+of a segment the sums pass to the solver and the accumulators restart. With two lanes the solver adds the two lanes'
+sums before it converts them.
+
+Solver arithmetic
+~~~~~~~~~~~~~~~~~
+
+The solver works in a sign-magnitude floating format: sign ``s``, 32-bit mantissa ``M`` with ``2^31 <= M < 2^32``
+(or ``M = 0`` for zero) and signed exponent ``e``, value ``(-1)^s M 2^e``. Every operation truncates the magnitude.
+
+norm(s, X, e)
+    For an unsigned integer ``X``, shift it so that its leading one is bit 31, truncating bits shifted out, and
+    adjust ``e`` by the shift. ``X = 0`` gives zero.
+mul(a, b)
+    ``norm(sa ^ sb, Ma x Mb, ea + eb)``.
+add(a, b)
+    Zero operands return the other. Otherwise let ``a`` have the larger exponent (for equal exponents keep the
+    order), ``D = ea - eb``. With ``D >= 64`` the result is ``a``. Else ``A = Ma << 32`` and
+    ``B = (Mb << 32) >> D``. Equal signs give ``norm(sa, A + B, ea - 32)``. Otherwise the larger of ``A`` and ``B``
+    keeps its sign and the result is ``norm(sign, |A - B|, ea - 32)``, with zero for ``A = B``.
+sub(a, b)
+    ``add(a, -b)``.
+recip(a)
+    ``norm(sa, floor(2^63 / Ma), -63 - ea)``. This is the one shared reciprocal.
+convert(v)
+    A 64-bit sum becomes ``norm(v < 0, |v|, 0)``.
+
+With ``A11 = Sxx``, ``A12 = Sxz``, ``A13 = Sx``, ``A22 = Szz``, ``A23 = Sz``, ``A33 = S1`` and the right-hand side
+``b1 = Sxy``, ``b2 = Szy``, ``b3 = Sy``, all converted, the solver computes in this order:
+
+.. code-block:: text
+
+   d1 = A11                           r1 = recip(d1)
+   l21 = mul(A12, r1)                 l31 = mul(A13, r1)
+   d2 = sub(A22, mul(l21, A12))       r2 = recip(d2)
+   t  = sub(A23, mul(l31, A12))       l32 = mul(t, r2)
+   d3 = sub(sub(A33, mul(l31, A13)), mul(l32, t))
+   r3 = recip(d3)
+   y2 = sub(b2, mul(l21, b1))
+   y3 = sub(sub(b3, mul(l31, b1)), mul(l32, y2))
+   x3 = mul(y3, r3)
+   x2 = sub(mul(y2, r2), mul(l32, x3))
+   x1 = sub(sub(mul(b1, r1), mul(l21, x2)), mul(l31, x3))
+
+A pivot ``d_i`` is below its threshold when it is zero, negative, or its exponent is more than 20 below the exponent
+of its diagonal entry ``A_ii``. The outputs are ``a = trunc(x1 x 2^13)``, ``b = trunc(x2 x 2^13)`` and
+``c = trunc(x3)``, truncated toward zero. A pivot below threshold, or an output beyond +-32,767, keeps the segment's
+previous plane and marks it invalid. Otherwise the new plane is stored and marked valid. A set starts solving with
+every plane at zero and invalid.
+
+A segment whose points all share one Z (one image row), or whose X and Z are proportional (one image column), has a
+zero pivot up to rounding, which the relative threshold catches. A segment with fewer than three points is singular in
+the same way.
+
+Free-space classifier
+~~~~~~~~~~~~~~~~~~~~~
+
+The classifier reads the classifying set's four banks in parallel at words ``16s + j`` for ``s`` from 0 to 7
+(outer) and ``j`` from 0 to 15, so each cycle gives the cells of columns ``4j`` to ``4j+3`` in segment ``s``, and it
+writes zeros back to the same words. It uses the set's plane copy and configuration copy.
+
+The plane for segment ``s`` is its own if valid, else that of the nearest valid segment in front of it (lower
+index). For a cell with a non-zero count and a plane, the plane's highest value over the box that holds the cell's
+points is
+
+.. code-block:: text
+
+   xl = x_min x 256            xh = x_max x 256 + 255
+   ax = max(a x xl, a x xh)    bz = max(b x bound[s], b x bound[s+1])
+   top = ((ax + bz) >>> 13) + c
+
+and the cell is an obstacle when ``y_max > top + k``. Because the plane is linear, its highest value over the box is
+at a corner, and every point of the cell lies in the box, so a point on the plane never exceeds ``top``. The cell's
+own X range replaces the plan's cell-centre bound, which failed on a banked road (a slanted cell's far outer corner).
+
+Each column reports the first segment, nearest first, whose cell is an obstacle. A cell with points and no plane for
+its segment, reached before any obstacle, makes the column unknown. Otherwise the column reports none.
+
+============ =========================================
+code         meaning
+============ =========================================
+0 to 7       nearest obstacle segment
+8            none
+9            unknown (points without a usable plane)
+============ =========================================
+
+Memories
+--------
+
+======================= ======================== ========= =====================================================
+macro                   role                     count     map
+======================= ======================== ========= =====================================================
+fakeregfile_128x64      grid banks               8         set ``g`` uses banks ``4g`` to ``4g+3``; a cell's bank
+                                                           is ``column mod 4``, its word ``16 x segment + column/4``
+fakeram_256x128         point store              4         set ``p`` uses macro ``2p`` for segments 0 to 3 and
+                                                           ``2p+1`` for 4 to 7; word ``64 x (segment mod 4) + w``
+======================= ======================== ========= =====================================================
+
+Both macros are clocked by ``clk_core``. Read data of every macro is registered at the macro before any logic, since
+the macros give it 218 ps after the clock edge in their typical-only view (240 ps with the 10% derate). Figures that
+rest on these views are estimates. The project's own behavioural models of both macros are in ``rtl/models``.
+
+Buffer sets and sequencing
+--------------------------
+
+Grid set ``g`` and point set ``g`` always belong to the same frame. A set goes from free to filling (binning and
+storing), to solving (IRLS), to classifying (read and clear), and back to free. The parser starts a frame only when a
+set is free, so two frames can be in flight, and the lower-numbered free set is taken. Each set takes its own copy of
+the configuration when its frame starts, and its own copy of the planes when it enters classifying. One set solves at
+a time and one classifies at a time, in frame order.
+
+An iteration streams segments 0 to 7 without gaps, so one iteration over a full buffer takes 1,024 / ``LANES``
+cycles. The solver runs LDLT on a segment while the lanes stream the next one. A segment's next pass waits if its
+solve has not ended, and the streamer holds a segment back while the solver has two sums records waiting, so lanes
+never stall inside a segment. After the last iteration's last solve the set enters classifying once the classifier
+and the result stream's column buffer are free.
+
+Timing plan
+-----------
+
+At the slow corner the scan flop takes about 100 ps from clock to output and 33 ps of setup. After 27 ps of
+uncertainty and the 5% derate a stage holds about 690 ps of logic, less the stage margins that the flow measures.
+Each 16 x 16 multiply takes two stages, cut inside the carry-save tree, and each weighted product (17 x 32 bits)
+three. The accumulate, the grid update and the FIFO's full and empty flags are the one-cycle loops.
+``m_axis_res_tready`` drives only the skid buffer's control flops, and every output port comes straight from a flop.

@@ -1,0 +1,75 @@
+# Hosta-GPE sign-off limits, from the block implementation specification
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x128 = 3.0
+fakeregfile_128x64 = 2.0
+
+[timing]
+max_delay_ns = 0.909
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_disp"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_disp"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = "s_axis_disp_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "m_axis_res_*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[goal]]
+figure = "bench_backproject_cycles"
+max = 1024
+
+[[goal]]
+figure = "iteration_lane_cycles"
+value = "bench_iteration_cycles * bench_lanes"
+max = 1024
