@@ -74,10 +74,13 @@ beat field name             format                     valid range
 2    2-7   reserved         ignored
 ==== ===== ================ ========================== ================================================
 
-A packet is taken only between frames and applies from the next frame. A packet of the wrong length (``tlast``
-before the third beat, no ``tlast`` on it, or an image beat inside it), with a value out of range, or arriving inside
-a frame, is dropped and reported. Beats of an over-long packet are consumed up to its ``tlast``. Every packet is
-answered by a configuration report. An accepted packet increments the configuration number (8 bits, wrapping, 0
+The bounds must satisfy ``0 <= bound[0] < bound[1] < ... < bound[8]``. A packet is taken only between frames and
+applies from the next frame. A packet ends at its first ``tlast`` or just before its first image beat, whichever
+comes first. It has the wrong length unless it ends with ``tlast`` on its third beat. Configuration beats after the
+third are consumed up to the packet's end, and an image beat that ends a packet is then handled as any image beat
+(it may start a frame). A packet of the wrong length, with a value out of range, or arriving inside a frame, is
+dropped and reported. Every packet is
+answered by a configuration report, except one cut off by a disparity reset, which counts in ``dropped_packets``. An accepted packet increments the configuration number (8 bits, wrapping, 0
 after a core reset, so the first accepted configuration is 1).
 
 Result stream
@@ -85,13 +88,21 @@ Result stream
 
 Three kinds of packet leave the block.
 
-=================== ===== =========================================================================
-packet              beats contents
-=================== ===== =========================================================================
-frame result        25    one status beat, eight plane beats (segments 0 to 7), sixteen column beats
-configuration report 1    one status beat
-unconfigured report 1     one status beat
-=================== ===== =========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - beats
+     - contents
+   * - frame result
+     - 25
+     - one status beat, eight plane beats (segments 0 to 7), sixteen column beats
+   * - configuration report
+     - 1
+     - one status beat
+   * - unconfigured report
+     - 1
+     - one status beat
 
 The first beat of every packet is its status beat, with ``tuser`` = 2'b11. Other beats have ``tuser`` = 2'b00.
 ``tlast`` marks the last beat.
@@ -117,25 +128,44 @@ bits  field             meaning
 63:48 unstored_points   frame: points that found their segment's slice closed, saturating; 0 in reports
 ===== ================= ===============================================================================
 
-``aborted_frames`` and ``dropped_packets`` are sticky. They count from zero after a core reset, every status beat
-carries them, and they restart from zero at the cycle that beat moves, so back-pressure loses no report. An event in
-that same cycle counts toward the next beat.
+``aborted_frames`` and ``dropped_packets`` are sticky. They count from zero after a core reset. Every status beat
+carries them, copied when the beat is built, and they restart from zero in that cycle. An event in that same cycle
+or later, while the beat waits under back-pressure, counts toward the next status beat, so back-pressure loses no
+report. A rejected configuration packet's own report already counts that packet in ``dropped_packets``.
 
 Plane and column beats
 ~~~~~~~~~~~~~~~~~~~~~~
 
-====== ======= =====================================================================
-beat   bits    field
-====== ======= =====================================================================
-plane  15:0    a, signed Q2.13
-plane  31:16   b, signed Q2.13
-plane  47:32   c, signed 1/256 m
-plane  48      valid
-plane  51:49   segment number
-plane  63:52   0
-column 16i+3:16i  code of column 4j+i for column beat j (0 to 7 obstacle segment, 8 none, 9 unknown)
-column 16i+15:16i+4  0
-====== ======= =====================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - plane
+     - 15:0
+     - a, signed Q2.13
+   * - plane
+     - 31:16
+     - b, signed Q2.13
+   * - plane
+     - 47:32
+     - c, signed 1/256 m
+   * - plane
+     - 48
+     - valid
+   * - plane
+     - 51:49
+     - segment number
+   * - plane
+     - 63:52
+     - 0
+   * - column j
+     - 16i+3:16i
+     - code of column 4j+i (0 to 7 obstacle segment, 8 none, 9 unknown)
+   * - column j
+     - 16i+15:16i+4
+     - 0
 
 The plane for segment ``s`` is ``Y = a X + b Z + c`` in the camera frame, with ``Y`` up, in 1/256 m.
 
@@ -144,8 +174,9 @@ Order where requests meet
 
 Frame results leave in frame order. Configuration and unconfigured reports leave as soon as the result stream is
 between packets, and may overtake the results of frames still in flight. Fusion matches a frame result to its
-configuration by ``config_id``. A report waits while a frame result is being sent, and the disparity stream waits
-while a report cannot be queued (one report is held at a time).
+configuration by ``config_id``. A report waits while a frame result is being sent, and when a report and a frame
+result are ready together the report goes first. The disparity stream waits while a report cannot be queued (one
+report is held at a time).
 
 Same-cell grid updates in flight
     Points that hit one cell in consecutive cycles are all counted, in order. The outcome equals updating the cell
@@ -170,12 +201,14 @@ Resets
 ========== ============================================================================================
 reset      effect seen at the ports
 ========== ============================================================================================
-rst_core_n ``s_axis_disp_tready`` low; ``m_axis_res_tvalid`` low, a packet in progress cut off without
-           ``tlast``; configuration, counts and frames lost; after release ``tready`` stays low for the
-           128-cycle grid clear, then rises
-rst_disp_n ``s_axis_disp_tready`` low; the frame being received is aborted and counted in
-           ``aborted_frames``; frames already filled are sent; the configuration is kept; ``tready``
-           rises after the release once the core has flushed the FIFO and cleared the aborted set
+rst_core_n ``s_axis_disp_tready`` low within 3 ``clk_core`` and 5 ``clk_disp`` edges; 8 ``clk_core``
+           cycles after the synchronized reset, ``m_axis_res_tvalid`` low and a packet in progress cut off
+           without ``tlast``; configuration, counts and frames lost; after release ``tready`` stays low for
+           the 128-cycle grid clear, then rises
+rst_disp_n ``s_axis_disp_tready`` low within 3 ``clk_disp`` edges; the frame being received and any
+           frame start in the FIFO are aborted and counted once in ``aborted_frames``; frames already
+           filled are sent; the configuration is kept; ``tready`` rises after the release once the core
+           has drained the FIFO and cleared the aborted set
 ========== ============================================================================================
 
 Each reset must be held low for at least 16 ``clk_disp`` cycles with both clocks running. Both may be asserted
@@ -187,20 +220,20 @@ South-edge pin order
 The stream pins stand on the south edge on M5 in this order, west to east. The machine-readable copy is
 ``flow/pin_order.txt``, which the floorplan check holds to this table.
 
-===== ===================================================
-order pins
-===== ===================================================
-1     s_axis_disp_tvalid
-2     s_axis_disp_tready
-3     s_axis_disp_tlast
-4-5   s_axis_disp_tuser[0], s_axis_disp_tuser[1]
-6-133 s_axis_disp_tdata[0] to s_axis_disp_tdata[127]
-134   m_axis_res_tvalid
-135   m_axis_res_tready
-136   m_axis_res_tlast
-137-138 m_axis_res_tuser[0], m_axis_res_tuser[1]
-139-202 m_axis_res_tdata[0] to m_axis_res_tdata[63]
-===== ===================================================
+========== ===================================================
+order      pins
+========== ===================================================
+1          s_axis_disp_tvalid
+2          s_axis_disp_tready
+3          s_axis_disp_tlast
+4 to 5     s_axis_disp_tuser[0], s_axis_disp_tuser[1]
+6 to 133   s_axis_disp_tdata[0] to s_axis_disp_tdata[127]
+134        m_axis_res_tvalid
+135        m_axis_res_tready
+136        m_axis_res_tlast
+137 to 138 m_axis_res_tuser[0], m_axis_res_tuser[1]
+139 to 202 m_axis_res_tdata[0] to m_axis_res_tdata[63]
+========== ===================================================
 
 The disparity pins lie under the west half and the result pins in the south-east. The clock, reset and scan pins
 stand on the west edge.

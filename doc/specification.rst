@@ -39,27 +39,46 @@ the core flushes after a disparity reset. It crosses into ``clk_disp`` through a
 ``s_axis_disp_tready`` is low unless that copy is high and the write side is out of reset.
 
 rst_core_n alone
-    The synchronized core reset first drops ``core_ready``. The core logic behind the FIFO enters reset only
-    ``CORE_HOLD`` = 6 ``clk_core`` cycles later, which covers the two-flop synchronizer into ``clk_disp`` and one
-    further ``clk_disp`` edge (3 x 1,250 ps = 3,750 ps < 6 x 909 ps = 5,454 ps), so ``s_axis_disp_tready`` is low
-    before any logic behind it is in reset. The reset clears all ``clk_core`` logic and the configuration, frees both
-    buffer sets and holds the FIFO's write side in reset. After release the sequencer clears all eight grid banks
+    The synchronized core reset first drops ``core_ready`` (a register, one cycle). The core logic behind the FIFO
+    enters reset ``CORE_HOLD`` = 8 ``clk_core`` cycles after the synchronized reset rises, and leaves it when the
+    synchronized reset falls. The eight cycles cover ``core_ready``'s register, the crossing's bound of one
+    ``clk_core`` period and three ``clk_disp`` edges to the ``tready`` register (909 + 909 + 3 x 1,250 = 5,568 ps
+    < 8 x 909 = 7,272 ps), so ``s_axis_disp_tready`` is low before any logic behind it is in reset. The reset
+    clears all ``clk_core`` logic and the configuration, frees both buffer sets and holds the FIFO's write side in
+    reset. After release the sequencer clears all eight grid banks
     (128 cycles, all banks in parallel), then raises ``core_ready``. A result packet in progress is cut off without
     ``tlast``, ``m_axis_res_tvalid`` falls, and fusion finds the next packet by ``tuser`` bit 0.
 
 rst_disp_n alone
-    The write side is reset and ``s_axis_disp_tready`` falls within three ``clk_disp`` edges. The ``clk_core`` side
-    sees the synchronized copy, drops ``core_ready``, empties the FIFO, ends the frame being received as aborted,
-    clears that frame's grid set (128 cycles) and counts the abort. Frames that had finished filling go on. The
-    configuration is kept. ``core_ready`` rises again once the copy has been released and the clear has ended.
+    The disparity reset's synchronizer has three stages. ``s_axis_disp_tready`` is cleared from the second stage and
+    the write logic is reset from the third, so ``tready`` is low at the edge where the write logic enters reset. The
+    write pointer keeps its value, since the FIFO is emptied from the read side. The ``clk_core`` side sees the
+    synchronized copy, drops ``core_ready`` and drains the FIFO through the parser in flush mode. The frame being
+    received, or a frame start found among the drained beats, ends as aborted and counts once in
+    ``aborted_frames``. A configuration packet among the drained beats gets no report and counts once in
+    ``dropped_packets``. The aborted frame's buffer set is then cleared (128 cycles for its grid banks). Frames that
+    had finished filling go on, and the configuration is kept. ``core_ready`` rises again once the copy has been
+    released, the FIFO is empty and the clear has ended.
 
-Both resets have a minimum length of 16 ``clk_disp`` cycles (20 ns) with both clocks running. The longest chain that
-a reset must cover is a disparity reset's round trip: two ``clk_disp`` edges into the write side, three ``clk_core``
-edges to the core's copy, one cycle to drop ``core_ready`` and three ``clk_disp`` edges back, which is
-6 x 1,250 + 4 x 909 = 11.1 ns. For a core reset the chain is three ``clk_core`` edges, ``CORE_HOLD`` and one cycle
-of synchronous reset, 10 x 909 = 9.1 ns, and the write side's copy reaches ``clk_disp`` within 9.1 + 3.75 ns. Every
-pipeline is cleared by a single cycle of synchronous reset, so 20 ns leaves about 7 ns of margin. A shorter pulse is
-outside this specification.
+A core reset empties the FIFO from both sides. The core's synchronized reset reaches ``clk_disp`` through a
+two-flop synchronizer and resets the write pointer there, and the read side stays in reset until the reset port is
+released, so it never sees the pointer move.
+
+Both resets have a minimum length of 16 ``clk_disp`` cycles (20 ns) with both clocks running. Three chains must
+fit inside it, each counted from the reset port's falling edge.
+
+======================================= =========================================================== =======
+chain                                   steps                                                       length
+======================================= =========================================================== =======
+core logic in reset                     3 clk_core edges, CORE_HOLD, 1 cycle of reset               10.9 ns
+write pointer reset, seen by read side  3 clk_core edges, bound, 3 clk_disp edges, bound,           11.0 ns
+                                        3 clk_core edges
+disparity reset round trip              3 clk_disp edges, bound, 3 clk_core edges, 1 cycle, bound,  13.0 ns
+                                        3 clk_disp edges
+======================================= =========================================================== =======
+
+Each crossing bound is one ``clk_core`` period (909 ps). Every pipeline is cleared by a single cycle of synchronous
+reset, so 20 ns leaves 7 ns of margin over the longest chain. A shorter pulse is outside this specification.
 
 Data flow and units
 -------------------
@@ -91,7 +110,8 @@ A beat of a row carries the disparities of image columns ``u = 8b + i`` for lane
 number ``v`` counts rows from 0 at the frame start. A position is sampled when ``u`` and ``v`` are both multiples of
 the sample stride. Sampled positions enter the back-projection in image order, one per ``clk_core`` cycle. A sampled
 position with ``u`` at or beyond the configured width (``8 x width_beats``) is dropped and counted. A disparity of
-zero is skipped and not counted.
+zero is skipped and not counted. Each sample carries its row ``v`` to the point store, which uses it only to tell
+whether a segment's points span more than one image row.
 
 Back-projection
 ~~~~~~~~~~~~~~~
@@ -125,12 +145,18 @@ Every point that has a segment and a column updates its cell. A grid word holds:
 ======= ============= ===================================================================
 bits    field         update for a point (X, Y, Z)
 ======= ============= ===================================================================
-15:0    count         unsigned, saturates at 65,535; 0 means the cell is empty
-31:16   y_min         signed 1/256 m; the first point sets it
-47:32   y_max         signed 1/256 m; the first point sets it
+1:0     count         unsigned, saturates at 3; 0 means the cell is empty
+8:2     z_min         unsigned metres, the smallest ``Z[14:8]`` of the cell's points
+15:9    z_max         unsigned metres, the largest ``Z[14:8]`` of the cell's points
+31:16   y_min         signed 1/256 m
+47:32   y_max         signed 1/256 m
 55:48   x_min         signed metres, the smallest ``X[15:8]`` of the cell's points
 63:56   x_max         signed metres, the largest ``X[15:8]`` of the cell's points
 ======= ============= ===================================================================
+
+The first point of an empty cell sets every field from its own coordinates and a count of 1. The classifier needs
+only whether a cell is empty, so the count saturates early and leaves room for the Z range, which bounds the
+plane over the cell far more tightly than the segment's depth.
 
 The update itself (forwarding compare, minimum, maximum and count add) takes one cycle. The loop from read issue to
 write-back is at most five cycles. Forwarding covers every update that had not been written when a point's read was
@@ -148,9 +174,10 @@ A segment keeps one point from each group of ``N = 2^e`` of its points, at a pse
 that stored points never line up on one image column or row.
 
 * ``e`` starts each frame at the smallest value, at most 15, for which the previous frame's point count of that
-  segment fits into 128 x 2^e. It starts at 0 for the first frame after a core reset, and whenever the frame's
-  configuration number differs from the previous frame's. A frame aborted by a disparity reset leaves the counts as
-  they were.
+  segment fits into 128 x 2^e. The count covers every point of the segment that reached the store, stored or not.
+  The store keeps the counts together with the configuration number of the frame that made them, and ``e`` starts
+  at 0 when there are none (after a core reset) or when that number differs from the new frame's. A frame aborted by
+  a disparity reset leaves the counts and their number as they were.
 * A 16-bit LFSR, ``x^16 + x^14 + x^13 + x^11 + 1`` (``next = {s[14:0], s[15]^s[13]^s[12]^s[10]}``), is loaded with
   ``16'hACE1`` at each frame start and steps once for every point that reaches the store, after that point's
   decision.
@@ -159,9 +186,14 @@ that stored points never line up on one image column or row.
 * When a slice fills, the segment's ``N`` doubles (``e`` at most 15), the next point starts a new group, and later
   words overwrite every second word of the slice in the order in which they were filled. In round ``k`` (1 to 6) the
   words written are ``(j << k) | (1 << (k-1)) | l`` for ``l`` from 0 to ``2^(k-1) - 1`` (outer) and ``j`` from 0 to
-  ``2^(6-k) - 1`` (inner), 32 words a round. Round 0 writes words 0 to 63 in order. After round 6 has filled, the
-  segment stores no more points in that frame, and each later point of it counts as unstored.
+  ``2^(6-k) - 1`` (inner), 32 words a round. Round 0 writes words 0 to 63 in order. After round 6 the words stand in
+  fill order again, so rounds go on cyclically: round ``k`` above 6 uses the pattern of round ``((k - 1) mod 6) + 1``.
+  When a slice fills with ``e`` already at 15, the segment stores no more points in that frame, and each later point
+  of it counts as unstored.
 * At the frame's end each half-filled pack register is written to its next word with its second half invalid.
+* The store keeps, for each segment of the set, the number of words to stream (the words written in round 0, or 64
+  once round 1 has begun) and whether its points came from more than one image row. Words beyond that number hold
+  an older frame's points and are never streamed.
 
 The slice therefore always spans the whole segment. The first frame after a configuration with ``N = 1`` keeps
 every point of a segment of up to 128 points and otherwise spreads the 128 over the segment as it goes, rather than
@@ -171,7 +203,8 @@ IRLS moment lanes
 ~~~~~~~~~~~~~~~~~
 
 The store streams the solving set's segments 0 to 7 in turn, word by word, and each lane takes one point per cycle.
-With ``LANES`` = 2, lane 0 takes bits 63:0 and lane 1 bits 127:64 of each word. A half with its valid bit clear, and
+Only the segment's written words are streamed. With ``LANES`` = 2, lane 0 takes bits 63:0 and lane 1 bits 127:64
+of each word. A half with its valid bit clear, and
 the single empty-segment cycle that stands for a segment with no words, contribute nothing. For each point, with the
 segment's plane ``(a, b, c)`` from the previous iteration,
 
@@ -190,7 +223,8 @@ Solver arithmetic
 ~~~~~~~~~~~~~~~~~
 
 The solver works in a sign-magnitude floating format: sign ``s``, 32-bit mantissa ``M`` with ``2^31 <= M < 2^32``
-(or ``M = 0`` for zero) and signed exponent ``e``, value ``(-1)^s M 2^e``. Every operation truncates the magnitude.
+(or ``M = 0`` for zero) and a 12-bit signed exponent ``e``, value ``(-1)^s M 2^e``. The exponent stays within
+about -400 to +200 for any sums, so it never overflows. Every operation truncates the magnitude.
 
 norm(s, X, e)
     For an unsigned integer ``X``, shift it so that its leading one is bit 31, truncating bits shifted out, and
@@ -228,13 +262,14 @@ With ``A11 = Sxx``, ``A12 = Sxz``, ``A13 = Sx``, ``A22 = Szz``, ``A23 = Sz``, ``
 
 A pivot ``d_i`` is below its threshold when it is zero, negative, or its exponent is more than 20 below the exponent
 of its diagonal entry ``A_ii``. The outputs are ``a = trunc(x1 x 2^13)``, ``b = trunc(x2 x 2^13)`` and
-``c = trunc(x3)``, truncated toward zero. A pivot below threshold, or an output beyond +-32,767, keeps the segment's
-previous plane and marks it invalid. Otherwise the new plane is stored and marked valid. A set starts solving with
-every plane at zero and invalid.
+``c = trunc(x3)``, truncated toward zero. A pivot below threshold, an output beyond +-32,767, or a segment whose points all came from one image row keeps
+the segment's previous plane and marks it invalid. Otherwise the new plane is stored and marked valid. A set starts
+solving with every plane at zero and invalid.
 
-A segment whose points all share one Z (one image row), or whose X and Z are proportional (one image column), has a
-zero pivot up to rounding, which the relative threshold catches. A segment with fewer than three points is singular in
-the same way.
+A segment whose X and Z are proportional (one image column), or with fewer than three points, has a zero pivot up to
+rounding, which the relative threshold catches. Points from one image row are not singular, since their Z varies
+with the disparity, but they all satisfy ``Y = ((cy - 16v) / f) Z`` exactly, so the fit would give a plane through
+the camera. The point store's row flag catches that case.
 
 Free-space classifier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -244,21 +279,23 @@ The classifier reads the classifying set's four banks in parallel at words ``16s
 writes zeros back to the same words. It uses the set's plane copy and configuration copy.
 
 The plane for segment ``s`` is its own if valid, else that of the nearest valid segment in front of it (lower
-index). For a cell with a non-zero count and a plane, the plane's highest value over the box that holds the cell's
-points is
+index), else that of the nearest valid segment behind it. For a cell with a non-zero count and a plane, the plane's
+highest value over the box that holds the cell's points is
 
 .. code-block:: text
 
    xl = x_min x 256            xh = x_max x 256 + 255
-   ax = max(a x xl, a x xh)    bz = max(b x bound[s], b x bound[s+1])
+   zl = z_min x 256            zh = z_max x 256 + 255
+   ax = max(a x xl, a x xh)    bz = max(b x zl, b x zh)
    top = ((ax + bz) >>> 13) + c
 
 and the cell is an obstacle when ``y_max > top + k``. Because the plane is linear, its highest value over the box is
 at a corner, and every point of the cell lies in the box, so a point on the plane never exceeds ``top``. The cell's
 own X range replaces the plan's cell-centre bound, which failed on a banked road (a slanted cell's far outer corner).
 
-Each column reports the first segment, nearest first, whose cell is an obstacle. A cell with points and no plane for
-its segment, reached before any obstacle, makes the column unknown. Otherwise the column reports none.
+Each column reports the first segment, nearest first, whose cell is an obstacle. When no segment of the set has a
+valid plane, a cell with points, reached before any obstacle, makes the column unknown. Otherwise the column reports
+none.
 
 ============ =========================================
 code         meaning

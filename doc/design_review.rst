@@ -1,0 +1,212 @@
+Hosta-GPE design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements
+and the plan. A second review of the plan followed, and a third looked at the parts of the specification that those
+fixes changed. Each finding below has its fix and the testbench run or flow run that covers it. Bench runs are named
+by their plusargs (``test=scenes``), cases by their folder under ``tests/cases``, and flow runs by their record
+under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - 2,048 x 1,024 image at stride 16: raster-order storage leaves segments 0 and 1 with no points
+     - high
+     - each segment owns a 128-point slice with decimation fitted to the previous frame's count
+     - test=scenes, case dr1_near_segments
+   * - DR-2
+     - empty road on a 5% grade reported as obstacles at 12 to 17 m
+     - high
+     - compare with the plane's highest value over the cell (box of the cell's points, see R2-4)
+     - test=scenes, case dr2_grade
+   * - DR-3
+     - frame N+1's configuration and planes used by frame N
+     - high
+     - per-set copies of configuration and planes
+     - test=inflight, case dr3_inflight
+   * - DR-4
+     - beats accepted while the core is in reset, and a frame start written while the read side is emptied
+     - high
+     - core_ready gates tready, the core enters reset only after CORE_HOLD, 16-cycle minimum resets
+     - test=reset_core, test=reset_disp, test=reset_min
+   * - DR-5
+     - d = 1.0 px gives Z = 300 m, whose low bits fall inside the bounds
+     - medium
+     - saturate X, Y, Z, drop and count the point
+     - test=scenes, case dr5_far_and_edge
+   * - DR-6
+     - a 1,920-wide image fails every row, a long row writes outside the grid
+     - medium
+     - width in beats, column scale, drop and count samples outside the image
+     - test=scenes, case dr6_width
+   * - DR-7
+     - the logic budget per stage was 60 ps too generous
+     - high
+     - 690 ps less margins, multipliers cut in the carry-save tree, three stages for weighted products
+     - placement run (runs/)
+   * - DR-8
+     - the rows under the macros could not hold their logic
+     - high
+     - point store 20 um from the west edge, grid in the north-east corner, central region for the lanes and solver, regions at most 65% dense
+     - placement run (runs/), layout picture
+   * - DR-9
+     - the lane was underestimated and SLVT had no allowance
+     - medium
+     - segment-ordered store, nine accumulators a lane, SLVT chosen by slack
+     - first synthesis (cell count), SLVT share at each stage (runs/)
+   * - DR-10
+     - hold into the macros had no budget
+     - medium
+     - hold buffers counted in the channel rows
+     - clock tree run (not yet made)
+   * - DR-11
+     - clock gates blocked the synchronous reset
+     - medium
+     - each gate's enable forced on in reset
+     - four-state simulation (scripts/)
+   * - DR-12
+     - frames before any configuration
+     - low
+     - dropped and reported as unconfigured
+     - test=config_errors, case config_errors
+   * - DR-13
+     - zero threshold, unordered bounds, zero stride or iterations, packet inside a frame
+     - low
+     - each rejected and reported
+     - test=config_errors, case config_errors
+   * - DR-14
+     - abort and drop counts lost under back-pressure
+     - low
+     - sticky until a status beat carries them
+     - test=reset_disp
+   * - DR-15
+     - a result packet cut by rst_core_n
+     - low
+     - no tlast, fusion finds tuser bit 0
+     - test=reset_core
+   * - DR-16
+     - a first point below zero height in a cleared cell
+     - low
+     - count zero means empty, first point sets both
+     - test=scenes, case dr16_dr17
+   * - DR-17
+     - a segment from one image row is singular
+     - low
+     - marked invalid, stride rule in the integration notes
+     - test=scenes, case dr16_dr17
+   * - DR-18
+     - the throughput figure with two lanes
+     - low
+     - held as iteration_cycles x lanes, counted from one iteration's first point to the next's
+     - test=workload
+   * - DR-19
+     - die against core aspect, clk_disp uncertainty
+     - low
+     - the die is 2:1; clk_disp takes clk_core's uncertainty as an assumption
+     - floorplan check (scripts/), constraints
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - a wall at 10 m fills segment 3, whose plane is then invalid, and every column reports none
+     - high
+     - classify an invalid segment's cells against the nearest valid plane in front; with none, a cell with points makes the column unknown (code 9)
+     - test=scenes, case review2 (wall)
+   * - R2-2
+     - decimation by N = one row length stores a single image column, so X and Z are proportional and the plane is lost in every frame
+     - high
+     - store a pseudo-random point of each group of 2^e points, with a defined LFSR
+     - test=scenes, case review2 (one column)
+   * - R2-3
+     - with N = 1 the first frame fills each slice from the segment's top row, a plane through the camera passes as valid
+     - high
+     - when a slice fills, N doubles and later words overwrite every second word in fill order
+     - test=scenes, case review2 (first frame)
+   * - R2-4
+     - the cell-centre bound misses a slanted cell's far outer corner, so a banked road is an obstacle
+     - medium
+     - bound over the box of the cell's own points (x_min, x_max stored in the grid word) and the segment's two bounds
+     - test=scenes, case review2 (banked road)
+   * - R2-5
+     - a configuration report overtakes older frames' results, which fusion then reads with the new bounds
+     - medium
+     - config_id in every status beat; reports may overtake, as the interface specification says
+     - test=inflight, case dr3_inflight
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - first frame after a configuration, stride 1, a segment of 153,600 points: rounds 0 to 6 take only its first 8,192 points (6 of 120 rows)
+     - medium
+     - rounds go on cyclically after round 6 while N doubles up to 2^15
+     - test=scenes, case review2 (first frame)
+   * - R3-2
+     - a 0.3 m box at 18 m in a 17 to 25 m segment on a 5% grade: the bound over the segment's whole depth hides it
+     - high
+     - the grid word keeps z_min and z_max (whole metres), the count shrinks to 2 bits, and the bound uses the cell's own Z range
+     - test=scenes, case dr2_grade
+   * - R3-3
+     - an abort while a status beat waits under back-pressure is cleared unreported when the beat moves
+     - medium
+     - counts are copied when the beat is built and restart then
+     - test=reset_disp
+   * - R3-4
+     - tready, from a flop, falls one edge after the write logic enters reset, so one beat is accepted and lost
+     - medium
+     - three-stage disparity reset synchronizer, tready cleared from the second stage, write logic reset from the third
+     - test=reset_min
+   * - R3-5
+     - a disparity reset discards a frame start or configuration packet waiting in the FIFO with no report
+     - medium
+     - the core drains the FIFO through the parser in flush mode, counting an abort or a dropped packet
+     - test=reset_disp, test=reset_min
+   * - R3-6
+     - segment 0 invalid, segments 1 to 7 valid: every column with points in segment 0 reports unknown
+     - medium
+     - fall back to the nearest valid plane in front, else behind; unknown only with no valid plane at all
+     - test=scenes, case review2 (wall)
+   * - R3-7
+     - points of one image row are not singular (Z varies with the disparity), so a plane through the camera passes as valid
+     - medium
+     - the point store flags segments whose points came from one image row, and the solver marks them invalid
+     - test=scenes, case dr16_dr17
+   * - R3-8
+     - CORE_HOLD of 6 cycles counted from the synchronized reset misses the crossing bound by 114 ps
+     - low
+     - CORE_HOLD of 8 cycles, derivation with the crossing bound
+     - test=reset_min
+   * - R3-9
+     - after an aborted frame, the previous-count rule could compare the wrong configuration number
+     - low
+     - the counts are kept with the configuration number of the frame that made them
+     - test=reset_disp
