@@ -305,6 +305,32 @@ code         meaning
 9            unknown (points without a usable plane)
 ============ =========================================
 
+Corner cases
+~~~~~~~~~~~~
+
+These rules settle cases that the sections above leave open. The reference model follows them.
+
+* A zero disparity is skipped before any other check. Otherwise a sample counts at most once in
+  ``dropped_samples``, for the first of these that applies: beyond the image width, a saturated coordinate (an exact
+  result outside -32,768 to 32,767), a column of 64 or more. A point beyond the last bound but with a column of 64
+  or more is therefore counted.
+* A point reaches the point store once it has a segment and a column. Each such point steps the LFSR (one for the
+  frame, shared by all segments), counts toward the next frame's ``e`` and toward the row flag, whether it is stored
+  or its slice is closed.
+* A slice fills at the end of any round (64 words in round 0, 32 after). The frame-end flush writes the next word in
+  the current round's order, so it may overwrite a full word.
+* The residual uses the segment's stored plane even while it is invalid (zero until its first valid solve). The
+  plane beat of an invalid segment carries that kept plane with its valid bit clear.
+* ``recip`` of zero is zero. A pivot whose diagonal entry is zero is below threshold. An output of -32,768 is
+  beyond the range and makes the segment invalid.
+* A configuration packet inside a frame does not end the frame, which carries on after it. Its report sets flag 3,
+  and flag 1 as well if its length is wrong. Values are checked only in a packet of the right length.
+* A run of image beats outside a frame counts once in ``dropped_packets``, at its first beat, and ends at its
+  ``tlast``, at a frame start or at a configuration beat. An unconfigured frame is reported and counted at its
+  start beat, its report counts itself and carries ``config_id`` 0, and it is not a previous frame for decimation.
+* A row cut off by an early frame start does not set the row-length flag. Any other row with the wrong number of
+  beats sets it, whether or not it is sampled.
+
 Memories
 --------
 
