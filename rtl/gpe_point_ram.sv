@@ -1,0 +1,26 @@
+// One point store bank: fakeram_256x128 with its read data registered
+module gpe_point_ram (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata_q
+);
+
+  logic [127:0] rdata;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    rdata_q <= rdata;
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+// Signed 17-bit factor times the unsigned 32-bit quotient, shifted right by 23 with floor rounding, three stages
+module gpe_quotient_product (
+  input  logic               clk,
+  input  logic signed [16:0] factor,
+  input  logic [31:0]        quotient,
+  output logic signed [26:0] scaled
+);
+
+  // byte products
+  logic signed [25:0] part_q [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      part_q[i] <= factor * $signed({1'b0, quotient[8*i +: 8]});
+    end
+  end
+
+  // half sums
+  logic signed [33:0] low_q;
+  logic signed [33:0] high_q;
+
+  always_ff @(posedge clk) begin
+    low_q <= 34'(part_q[0]) + (34'(part_q[1]) <<< 8);
+    high_q <= 34'(part_q[2]) + (34'(part_q[3]) <<< 8);
+  end
+
+  always_ff @(posedge clk) begin
+    scaled <= 27'((50'(low_q) + (50'(high_q) <<< 16)) >>> 23);
+  end
+
+endmodule
