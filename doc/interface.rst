@@ -80,7 +80,7 @@ comes first. It has the wrong length unless it ends with ``tlast`` on its third 
 third are consumed up to the packet's end, and an image beat that ends a packet is then handled as any image beat
 (it may start a frame). A packet of the wrong length, with a value out of range, or arriving inside a frame, is
 dropped and reported. Every packet is
-answered by a configuration report, except one cut off by a disparity reset, which counts in ``dropped_packets``. An accepted packet increments the configuration number (8 bits, wrapping, 0
+answered by a configuration report, except one cut off by a disparity reset, which is discarded without a report. An accepted packet increments the configuration number (8 bits, wrapping, 0
 after a core reset, so the first accepted configuration is 1).
 
 Result stream

@@ -39,30 +39,29 @@ the core flushes after a disparity reset. It crosses into ``clk_disp`` through a
 ``s_axis_disp_tready`` is low unless that copy is high and the write side is out of reset.
 
 rst_core_n alone
-    The synchronized core reset first drops ``core_ready`` (a register, one cycle). The core logic behind the FIFO
-    enters reset ``CORE_HOLD`` = 8 ``clk_core`` cycles after the synchronized reset rises, and leaves it when the
-    synchronized reset falls. The eight cycles cover ``core_ready``'s register, the crossing's bound of one
-    ``clk_core`` period and three ``clk_disp`` edges to the ``tready`` register (909 + 909 + 3 x 1,250 = 5,568 ps
-    < 8 x 909 = 7,272 ps), so ``s_axis_disp_tready`` is low before any logic behind it is in reset. The reset
-    clears all ``clk_core`` logic and the configuration, frees both buffer sets and holds the FIFO's write side in
-    reset. After release the sequencer clears all eight grid banks
-    (128 cycles, all banks in parallel), then raises ``core_ready``. A result packet in progress is cut off without
-    ``tlast``, ``m_axis_res_tvalid`` falls, and fusion finds the next packet by ``tuser`` bit 0.
+    The synchronized core reset first drops ``core_ready`` (a register, one cycle later). The core logic behind the
+    FIFO enters reset through a delay of ``CORE_HOLD`` = 6 stages and its own register, seven cycles after the
+    synchronized reset rises and six after ``core_ready`` falls, and leaves it one cycle after the synchronized reset
+    falls. The six cycles cover the crossing's bound of one ``clk_core`` period and three ``clk_disp`` edges to the
+    ``tready`` register (909 + 3 x 1,250 = 4,659 ps < 6 x 909 = 5,454 ps), so ``s_axis_disp_tready`` is low before
+    any logic behind it is in reset. The reset clears all ``clk_core`` logic and the configuration, frees both buffer
+    sets and resets the FIFO's write pointer through its copy in ``clk_disp``. After release the sequencer clears all
+    eight grid banks (128 cycles, all banks in parallel), then raises ``core_ready``. A result packet in progress is
+    cut off without ``tlast``, ``m_axis_res_tvalid`` falls, and fusion finds the next packet by ``tuser`` bit 0.
 
 rst_disp_n alone
-    The disparity reset's synchronizer has three stages. ``s_axis_disp_tready`` is cleared from the second stage and
-    the write logic is reset from the third, so ``tready`` is low at the edge where the write logic enters reset. The
-    write pointer keeps its value, since the FIFO is emptied from the read side. The ``clk_core`` side sees the
-    synchronized copy, drops ``core_ready`` and drains the FIFO through the parser in flush mode. The frame being
-    received, or a frame start found among the drained beats, ends as aborted and counts once in
-    ``aborted_frames``. A configuration packet among the drained beats gets no report and counts once in
-    ``dropped_packets``. The aborted frame's buffer set is then cleared (128 cycles for its grid banks). Frames that
+    The synchronized disparity reset clears the ``tready`` register. The write pointer and the FIFO storage are not
+    reset, so a beat accepted at the edge where the reset arrives is still stored, and the FIFO is emptied from the
+    read side. The ``clk_core`` side sees the synchronized copy, drops ``core_ready``, ends the frame being received
+    as aborted and drains the FIFO through the parser in flush mode. The frame being received and every frame start
+    among the drained beats count in ``aborted_frames``. A configuration packet among the drained beats gets no
+    report and is discarded. The aborted frame's buffer set is cleared (128 cycles for its grid banks). Frames that
     had finished filling go on, and the configuration is kept. ``core_ready`` rises again once the copy has been
     released, the FIFO is empty and the clear has ended.
 
-A core reset empties the FIFO from both sides. The core's synchronized reset reaches ``clk_disp`` through a
-two-flop synchronizer and resets the write pointer there, and the read side stays in reset until the reset port is
-released, so it never sees the pointer move.
+A core reset empties the FIFO from both sides. The core logic's reset reaches ``clk_disp`` through a two-flop
+synchronizer and resets the write pointer there, and the read side stays in reset until the reset port is released,
+so it never sees the pointer move.
 
 Both resets have a minimum length of 16 ``clk_disp`` cycles (20 ns) with both clocks running. Three chains must
 fit inside it, each counted from the reset port's falling edge.
@@ -70,15 +69,15 @@ fit inside it, each counted from the reset port's falling edge.
 ======================================= =========================================================== =======
 chain                                   steps                                                       length
 ======================================= =========================================================== =======
-core logic in reset                     3 clk_core edges, CORE_HOLD, 1 cycle of reset               10.9 ns
-write pointer reset, seen by read side  3 clk_core edges, bound, 3 clk_disp edges, bound,           11.0 ns
+core logic in reset                     3 clk_core edges, 7 cycles to the reset, 1 cycle of reset   10.0 ns
+write pointer reset, seen by read side  3 clk_core edges, 7 cycles, bound, 3 clk_disp edges, bound, 17.4 ns
                                         3 clk_core edges
 disparity reset round trip              3 clk_disp edges, bound, 3 clk_core edges, 1 cycle, bound,  13.0 ns
                                         3 clk_disp edges
 ======================================= =========================================================== =======
 
 Each crossing bound is one ``clk_core`` period (909 ps). Every pipeline is cleared by a single cycle of synchronous
-reset, so 20 ns leaves 7 ns of margin over the longest chain. A shorter pulse is outside this specification.
+reset, so 20 ns leaves 2.6 ns of margin over the longest chain. A shorter pulse is outside this specification.
 
 Data flow and units
 -------------------

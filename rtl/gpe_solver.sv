@@ -17,6 +17,7 @@ module gpe_solver
   input  logic [2:0]           ls_seg,
   input  moments_t [LANES-1:0] ls_sums,
   input  logic                 solve_init,
+  input  logic [7:0]           seg_multi_row,
   output plane_t [7:0]         planes,
   output logic                 sol_taken,
   output logic                 sol_done,
@@ -575,7 +576,7 @@ module gpe_solver
   always_ff @(posedge clk) begin
     if (control.truncate_a) begin
       new_a <= truncated;
-      accepted <= ~rejected & ~truncate_overflow;
+      accepted <= ~rejected & ~truncate_overflow & seg_multi_row[record_seg];
     end
   end
 
