@@ -60,9 +60,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 7,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config_errors",
+      "+test=scenes",
+      "+test=inflight",
+      "+test=backpressure +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_disp +seed=1",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2 +disp_phase_ns=0.37 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_min +seed=3 +disp_phase_ns=0.81 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

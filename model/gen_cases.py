@@ -261,12 +261,19 @@ def case_workload():
     for z in positions:
         scene = Scene(backdrop=80.0).box_on_ground(-0.4, 1.1, z, 1.5, 1.0)
         case.add(frame_beats(render(camera, scene)))
+    # frame 0 again after configurations that differ only in iteration count, so that the
+    # difference in result latency gives the length of one iteration over a full buffer
+    repeat = render(camera, Scene(backdrop=80.0).box_on_ground(-0.4, 1.1, positions[0], 1.5, 1.0))
+    for iterations in (2, 3):
+        case.add(camera.packet(iterations=iterations))
+        case.add(frame_beats(repeat))
     case.run()
 
     first = case.frames[0]
     assert all(n >= 128 for n in first.points), first.points
     assert first.words == [64] * 8, first.words
     assert all(all(frame.valid) for frame in case.frames), [plane_summary(f) for f in case.frames]
+    assert case.frames[-2].words == case.frames[-1].words == first.words
     for frame, z in zip(case.frames, positions):
         for s in set(ground_segments(frame)) - box_segments(camera, z - 0.1, z + 1.5):
             check_plane(frame, s, camera, Scene())
@@ -281,7 +288,8 @@ def case_workload():
                    f'{positions[0]} to {positions[-1]} m; frame 0 is the full buffer (64 words in every segment, '
                    f'points per segment {first.points}); the first 1,024 samples of frame 1 (rows 0 to 7, '
                    f'all non-zero) are the back-projection burst; every plane valid; frame 0 columns '
-                   f'{code_summary(first.codes)}')
+                   f'{code_summary(first.codes)}; then frame 0 again after a configuration with 2 and one with '
+                   f'3 iterations, for the iteration length')
     return case
 
 

@@ -1,0 +1,33 @@
+# Sign-off configuration of hosta_gpe, the flat block
+include = "signoff/hosta_gpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/hosta_gpe.v"
+def = "build/flow/final/hosta_gpe.def"
+gds = "build/flow/final/hosta_gpe.gds"
+
+# Macros: the kit's views, our own behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan is added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
