@@ -648,6 +648,41 @@ def case_review2():
     return case
 
 
+
+# 10. Sample strides that are not powers of two
+
+def case_strides():
+    camera = Camera(width=128, height=96, focal=128, cx=64, cy=24, baseline=0.3, stride=3, iterations=2,
+                    huber_k=0.1, bounds=[1.8, 2.2, 2.7, 3.3, 4.0, 5.0, 6.5, 9.0, 14.0])
+    scene = Scene().box_on_ground(-0.3, 0.3, 3.0, 0.4, 0.4)
+    image = render(camera, scene)
+    case = Case('strides')
+    strides = [3, 5, 6, 7, 12]
+    for stride in strides:
+        case.add(camera.packet(stride=stride))
+        case.add(frame_beats(image))
+    # a surface that rises steeply to the side (a = 4.5) fits a plane whose a lies beyond Q2.13
+    steep = render(camera, Scene(ground=(4.5, 0.0, 1.2)))
+    case.add(camera.packet(stride=3))
+    case.add(frame_beats(steep))
+    case.run()
+    ramp = case.frames[-1]
+    assert any(n >= 3 for n in ramp.points) and not any(ramp.valid), (ramp.points, ramp.valid)
+
+    # every stride samples its own set of lanes, so the sampled counts differ and follow the stride
+    totals = [sum(frame.points) for frame in case.frames[:len(strides)]]
+    assert len(set(totals)) == len(strides), totals
+    # strides 3 to 6 keep enough rows per segment to find the box; at 7 and 12 the segments break the
+    # integration notes' stride rule, so planes go invalid and the box is lost or the road misjudged
+    for frame in case.frames[:3]:
+        assert set(obstacle_columns(frame)) <= set(range(26, 39)) and obstacle_columns(frame), code_summary(frame.codes)
+    case.expect = (f'{camera.width} x {camera.height} px road with a 0.6 m wide 0.4 m box at 3 m, one frame at each '
+                   f'of the strides {strides} (each the first after its configuration); points per frame {totals}; '
+                   f'strides 3, 5 and 6 find the box in segment 2; at 7 and 12 the segments break the stride rule '
+                   f'and their planes go invalid; then a surface rising at a = 4.5 to the side, whose fitted a '
+                   f'lies beyond Q2.13, so every plane is invalid')
+    return case
+
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
 
@@ -662,6 +697,7 @@ CASES = {
     'dr6_width': case_dr6_width,
     'dr16_dr17': case_dr16_dr17,
     'review2': case_review2,
+    'strides': case_strides,
 }
 
 

@@ -998,7 +998,7 @@ module hosta_gpe_tb;
       end
       "scenes": begin
         stall_percent = 10;
-        list = '{"dr1_near_segments", "dr2_grade", "dr5_far_and_edge", "dr6_width", "dr16_dr17", "review2"};
+        list = '{"dr1_near_segments", "dr2_grade", "dr5_far_and_edge", "dr6_width", "dr16_dr17", "review2", "strides"};
         run_cases(list);
       end
       "inflight": begin
