@@ -25,6 +25,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Ports that the locked limits leave out in func: clocks, resets and the scan chain ends, which keep the
+# shift budget of a fifth of the period, taken here of clk_core's period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.182]
+output_ns = [0.0, 0.182]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # Scan is added by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,81 @@
+# Build of hosta_gpe: synthesis, floorplan and placement; later stages are not built yet.
+# The tool commands are in tools/flow.mk.
+
+TOP := hosta_gpe
+FLOW_DIR := build/flow
+TECH_DIR := $(FLOW_DIR)/tech
+SYNTH_DIR := $(FLOW_DIR)/synth
+STAMPS := $(FLOW_DIR)/stamps
+
+include tools/flow.mk
+
+# Sources
+# design.json names the RTL; RTL_FILES and PARAMETERS on the command line take its place.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+PARAMETERS ?= LANES=1
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route final signoff check-floorplan clean FORCE
+all: place
+
+# A stage runs again when the hash of its inputs changes, whatever their dates say.
+# $(1) input files, $(2) settings
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# Technology set-up
+$(STAMPS)/tech: FORCE
+	$(call content_stamp,flow/tech_setup.py,LVT RVT SLVT)
+$(TECH_DIR)/dont_use.txt: $(STAMPS)/tech
+	python3 flow/tech_setup.py --platform $(PLATFORM_DIR) --vt LVT RVT SLVT --out $(TECH_DIR)
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+$(STAMPS)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk $(TECH_DIR)/dont_use_synthesis.txt,$(PARAMETERS) $(SYNTH_VT))
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth $(TECH_DIR)/dont_use.txt
+	$(call run_synthesis,$(CURDIR)/$(SYNTH_DIR),$(abspath $(RTL_FILES)),$(PARAMETERS),$(CURDIR)/constraints/func.sdc)
+	grep -cE "DFFHQN|SDFH" $@ | sed 's/^/flops: /'
+
+# Floorplan: die, pins, macros, scan flops, taps and power grid
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
+$(STAMPS)/floorplan: FORCE $(SYNTH_DIR)/$(TOP).v
+	$(call content_stamp,$(SYNTH_DIR)/$(TOP).v constraints/func.sdc $(FLOORPLAN_SCRIPTS) $(TECH_DIR)/dont_use.txt,)
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth do-floorplan
+	$(call no_unmatched_constraints,$(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/2_1_floorplan.log)
+
+# Placement: timing-driven global placement, scan stitching, repair, detailed placement and timing repair
+place: $(LAYOUT_RESULTS)/3_place.odb
+PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/write_def.tcl
+$(STAMPS)/place: FORCE $(LAYOUT_RESULTS)/2_floorplan.odb
+	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),)
+$(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place
+	$(LAYOUT) do-place
+
+# Not built yet
+cts route final signoff:
+	@echo "The $@ stage is not built yet: the flow ends after placement."
+	@exit 1
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
+	$(call run_layout_script,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+
+clean:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(SYNTH_DIR) $(STAMPS)
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(FLOW_DIR)/equiv
+.PHONY: equiv
+equiv: $(LAYOUT_RESULTS)/3_place.odb
+	$(call run_equivalence,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(PARAMETERS))

@@ -1,0 +1,59 @@
+# Layout settings of hosta_gpe, read by OpenROAD-flow-scripts
+# PROJECT_DIR and the generated cell lists (don't-use, clock, tap, tie and fill) come from the Makefile.
+
+export DESIGN_NAME = hosta_gpe
+export DESIGN_NICKNAME = hosta_gpe
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_DIR)/build/flow/synth/hosta_gpe.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# Libraries
+# The first threshold gives the flops, clock buffers, taps and fill.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The core holds cells and macros at 53% utilization, the die is a 2:1 rectangle with the same margin on every side.
+# CELL_AREA_UM2 is the standard-cell area with scan flops. Left empty, it is measured from the synthesized netlist
+# at each floorplan, which serves until the RTL is frozen and the figure is written here.
+export CORE_UTILIZATION_TARGET = 53
+export CELL_AREA_UM2 =
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_ORDER = $(FLOW_SCRIPTS)/pin_order.txt
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE_UM = 25
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/write_def.tcl
+
+# Routing layers
+# M8 and M9 carry only the power mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS = 8
+# The setup margin at placement is the slack lost from placement to the clock tree. That stage is not built yet,
+# so the margin stays 0 until it is measured.
+export PLACE_SETUP_MARGIN_PS = 0
+export TNS_END_PERCENT = 100
