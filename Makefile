@@ -79,3 +79,4 @@ EQUIV_DIR := $(FLOW_DIR)/equiv
 .PHONY: equiv
 equiv: $(LAYOUT_RESULTS)/3_place.odb
 	$(call run_equivalence,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(PARAMETERS))
+include ci.mk

@@ -1,0 +1,41 @@
+# Checks that run on every landing, from a clean checkout
+
+include tools/sim.mk
+
+SIGNOFF_CONFIG := signoff/hosta_gpe.toml
+PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
+
+.PHONY: ci ci-function ci-cases ci-reset-x ci-flow ci-early reset-x
+
+# Four-state reset check: no control output unknown after reset
+reset-x ci-reset-x:
+	$(call run_reset_x,$(RESET_X_DIR)/run.log,)
+	tail -1 $(RESET_X_DIR)/run.log
+
+# Lock, design, bench, coverage and mutants by the sign-off command
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# The committed cases equal what the reference model generates
+ci-cases:
+	python3 model/gen_cases.py --out build/model/cases > build/model/gen_cases.log
+	diff -r build/model/cases tests/cases
+
+# Flow through placement, its floorplan check and equivalence with the RTL
+ci-flow: place check-floorplan equiv
+
+# Constraints and taps of the placed design in every mode and corner
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
+
+# Every check above; a failing one does not stop the others
+CI_STEPS := ci-cases ci-reset-x ci-function ci-flow ci-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
