@@ -361,11 +361,58 @@ solve has not ended, and the streamer holds a segment back while the solver has 
 never stall inside a segment. After the last iteration's last solve the set enters classifying once the classifier
 and the result stream's column buffer are free.
 
+Size and lane count
+-------------------
+
+The first synthesis of the whole design (run S1 in ``runs/``) counted 65,675 cells with one lane, against the plan's
+51,000. Back-projection (11,700 cells for a 16-stage radix-4 quotient), the classifier (8,200, two 16 x 8 products a
+cell for the box bound) and the point store (7,200, the decimation state and eight pack registers) account for the
+difference. One lane is 17,600 cells, so two lanes would give about 83,000. ``LANES`` = 1 comes nearest 50,000, and
+one iteration over a full buffer then takes 1,024 cycles (bench figure ``iteration_cycles``).
+
 Timing plan
 -----------
 
 At the slow corner the scan flop takes about 100 ps from clock to output and 33 ps of setup. After 27 ps of
 uncertainty and the 5% derate a stage holds about 690 ps of logic, less the stage margins that the flow measures.
-Each 16 x 16 multiply takes two stages, cut inside the carry-save tree, and each weighted product (17 x 32 bits)
-three. The accumulate, the grid update and the FIFO's full and empty flags are the one-cycle loops.
-``m_axis_res_tready`` drives only the skid buffer's control flops, and every output port comes straight from a flop.
+Multipliers keep their partial products in carry-save form (radix-4 Booth) and leave the final add to the next
+stage. A lane forms ``w X``, ``w Z`` and ``w Y`` first and multiplies those by X, Z and Y, which gives the same exact
+products as the plan's order with five fewer 16 x 16 multipliers. Dividers take one radix-4 step (two quotient bits)
+a stage. The accumulate, the grid update and the FIFO's full and empty flags are the one-cycle loops.
+``m_axis_res_tready`` drives only the skid buffer's registers, and every output port comes straight from a flop.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with south as the long edge, and the core sits inside it with the same margin on every
+side. The core holds cells and macros at 53% utilization. With 11,873 um2 of placed cells (run P1) and 7,865 um2 of
+macros, the core is 270.5 x 133.4 um and the die 275.4 x 137.7 um.
+
+* The 202 stream pins stand on the south edge on M5 in the interface specification's order, the disparity stream
+  under the west half and the result stream in the south-east. Clock, reset and scan pins stand on the west edge on
+  M4.
+* Every macro has its pins on its left edge (M4), so macros stand in face-to-face pairs (one mirrored) around a
+  shared pin channel 14 um wide, and pairs stand back to back. The channels carry soft blockages, so they take
+  buffers but little logic.
+* The point store is two pairs (set 0 and set 1, 95 x 84 um), flush with the north edge and 20 um in from the west
+  edge. The FIFO and parser take the rows west of it and back-projection and point packing the rows under it.
+* The grid stands in the north-east corner, flush with the north and east edges, set 0 in the top row and set 1
+  under it, each row two pairs (61 x 71 um). Binning, the classifier and the egress take the rows under it.
+* Between the two clusters the central region takes the lanes and the solver. Each region is placed at a density of
+  at most 65%. Run P1 measured 45% to 50%.
+
+Power
+-----
+
+Rails run on M1 and M2, straps on M5 and M6 cover the core, M7 straps join the macros' M4 supply pins, and M8 and M9
+carry a mesh that only power uses, with the block's supply pins on M9. Signals route on M2 to M7. The IR analysis
+adds 3 mW for each point-store macro and 2 mW for each grid bank, and the static drop on each rail must stay within
+3%.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, whose output is inverted), swapped in after the floorplan and stitched by placement
+after the first global placement. Chain 0 holds the 1,071 ``clk_disp`` flops and chains 1 to 7 the ``clk_core`` flops,
+2,096 or 2,097 each. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first
+stage. ``scan_en`` has its own buffer tree, and the clock gates open while it is high. Shift runs at 100 MHz.
