@@ -683,6 +683,42 @@ def case_strides():
                    f'lies beyond Q2.13, so every plane is invalid')
     return case
 
+# 11. The second buffer set solving on an idle block
+
+def case_second_set():
+    camera = Camera(width=128, height=64, focal=100, cx=64, cy=16, baseline=0.3, stride=2, iterations=2,
+                    huber_k=0.1, bounds=[2.5, 3.0, 3.6, 4.4, 5.5, 7.0, 9.5, 14.0, 25.0])
+    image = render(camera, Scene())
+    # The last row is not sampled at stride 2, so its disparities change no result. Its last beat
+    # is the one that the idle back-projection pipeline goes on carrying while set 1 solves, and a
+    # far disparity there gives that pipeline a segment of 4 or more, whose point macro set 1 reads.
+    far_depth = 8.0
+    far = round(16 * camera.focal * camera.baseline / far_depth)
+    last = image.copy()
+    last[-1, -8:] = far
+    case = Case('second_set')
+    case.add(frame_beats(image[:2]))
+    case.add(camera.packet())
+    case.add(frame_beats(image))
+    case.add(frame_beats(last))
+    case.run()
+
+    config = model.decode_config([b.tdata for b in camera.packet()])[0]
+    assert (camera.height - 1) % camera.stride != 0
+    assert model.backproject(config, camera.width - 8, camera.height - 1, far).segment >= 4
+    assert [p.kind for p in case.reports] == [KIND_UNCONFIGURED, KIND_CONFIG]
+    first, second = case.frames
+    assert all(first.words[s] > 0 and first.valid[s] for s in range(4, model.SEGMENTS)), plane_summary(first)
+    assert (second.planes, second.valid, second.codes) == (first.planes, first.valid, first.codes)
+    case.expect = (f'a frame before any configuration (unconfigured report), then one configuration and two equal '
+                   f'frames of flat road, {camera.width} x {camera.height} px at stride {camera.stride}, sent back '
+                   f'to back, so that the second fills buffer set 1 and solves there with no frame filling; its '
+                   f'last row, which is not sampled, ends in a beat of far disparities (d = {far / 16} px, '
+                   f'{far_depth:g} m); both frames: {plane_summary(first)}, columns '
+                   f'{code_summary(first.codes)}')
+    return case
+
+
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
 
@@ -698,6 +734,7 @@ CASES = {
     'dr16_dr17': case_dr16_dr17,
     'review2': case_review2,
     'strides': case_strides,
+    'second_set': case_second_set,
 }
 
 
