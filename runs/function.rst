@@ -38,3 +38,29 @@ M2: second draw (commit 0892b77)
 
 27 of 30 mutants over all modules and 18 of 20 in control logic are caught. Five still survive and want better
 tests. They are listed as open in the README.
+
+M3: third draw, with the second-set case (commit after ce3f9a4)
+---------------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed (lines 99.5%, branches 97.9%)
+   PASS  mutants      2 of 2 items passed (28 of 30 over all modules, 18 of 20 in control logic)
+
+Survivor 23 turned every read of macro 3 into a write whenever the fill side's stale set and segment pointed at
+it. The second-set case fills set 1 last, with a far disparity in its final unsampled row, and now catches it.
+
+Four survivors remain. Each was run with shadow copies of the mutated register and assertions in a scratch copy of
+the RTL over all ten runs, with no difference seen.
+
+* 19: the scan enable inverted on the clock gate of the configuration's last holding register. In operation the
+  register then loads every cycle, but its value is used only in the cycle after it loads anyway. Only
+  ``scan_en`` high shows it, and the RTL runs hold it at 0.
+* 22: the half-word tag inverted at the lane feed. With one lane the two points of a word arrive in swapped order,
+  and the moment sums do not depend on order.
+* 105: the point store's configuration number loaded in every cycle but a frame start. It is read only at the
+  frame's end, when both versions hold the same value.
+* 97: the saturation value of ``unstored_points`` with one bit inverted. It shows only past 65,535 unstored points
+  in one frame, which takes a frame of over 4.2 million samples (about 18 s of simulation and 535,000 input
+  beats). The coverage report lists the same saturation branch as unreached. It is left as a known gap.
