@@ -1,4 +1,4 @@
-# Build of hosta_gpe: synthesis, floorplan and placement; later stages are not built yet.
+# Build of hosta_gpe: synthesis, floorplan, placement, clock tree, routing, GDS and sign-off.
 # The tool commands are in tools/flow.mk.
 
 TOP := hosta_gpe
@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PARAMETERS ?= LANES=1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff check-floorplan clean FORCE
 all: place
 
 # A stage runs again when the hash of its inputs changes, whatever their dates say.
@@ -62,17 +62,52 @@ $(STAMPS)/place: FORCE $(LAYOUT_RESULTS)/2_floorplan.odb
 $(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place
 	$(LAYOUT) do-place
 
-# Not built yet
-cts route final signoff:
-	@echo "The $@ stage is not built yet: the flow ends after placement."
-	@exit 1
+# Clock tree: SRAM clocks on the register tree, constraints read again, setup and hold repair in both corners
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/cts_pre.tcl flow/cts.tcl flow/stage_report.tcl constraints/func.sdc
+$(STAMPS)/cts: FORCE $(LAYOUT_RESULTS)/3_place.odb
+	$(call content_stamp,$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(CTS_SCRIPTS),)
+$(LAYOUT_RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(LAYOUT) do-cts
+
+# Global route with repair, then detailed route and filler cells
+route: $(LAYOUT_RESULTS)/5_route.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/route.tcl flow/stage_report.tcl
+$(STAMPS)/grt: FORCE $(LAYOUT_RESULTS)/4_cts.odb
+	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_SCRIPTS),)
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(LAYOUT) do-5_1_grt
+$(STAMPS)/route: FORCE $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(call content_stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk flow/fill.tcl,)
+$(LAYOUT_RESULTS)/5_route.odb: $(STAMPS)/route
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final: extraction, reports, GDS, and the views that sign-off reads
+FINAL_DIR := $(FLOW_DIR)/final
+final: $(FINAL_DIR)/$(TOP).gds
+$(STAMPS)/final: FORCE $(LAYOUT_RESULTS)/5_route.odb
+	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl flow/final.tcl flow/stage_report.tcl,)
+$(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
+	$(LAYOUT) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
+	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+# Whole sign-off run on the routed layout and its GDS
+SIGNOFF_OUT := build/signoff/$(TOP)
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	$(call run_layout_script,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
 
 clean:
-	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(SYNTH_DIR) $(STAMPS)
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/final $(SYNTH_DIR) $(STAMPS)
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR := $(FLOW_DIR)/equiv

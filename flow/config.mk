@@ -41,6 +41,9 @@ export TAP_DISTANCE_UM = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/write_def.tcl
 
+# Wire parasitics for estimates, with the clock on M5 and resistance on the power-only layers
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Routing layers
 # M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER = M2
@@ -53,7 +56,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 8
-# The setup margin at placement is the slack lost from placement to the clock tree. That stage is not built yet,
-# so the margin stays 0 until it is measured.
-export PLACE_SETUP_MARGIN_PS = 0
+# The setup margin at placement is the slack lost from placement to the clock tree: 24 ps on the first routed
+# build (clk_core from +4.1 ps placed to -20.0 ps on the built tree before its repair).
+export PLACE_SETUP_MARGIN_PS = 24
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The SRAM clock pins come off the tree before it is built and go on the register tree after it. The repair after
+# the tree runs in cts.tcl, once the constraints have been read again for the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The setup margin after the tree is the slack lost from the tree to global routing: 5 ps on the first routed build
+# (+15.5 ps to +10.8 ps). Global routing needs none, since detailed routing and extraction gained 5 ps there.
+export SETUP_SLACK_MARGIN = 5
+# Hold repair aims 10 ps past the hold check, since the fast corner's hold slack fell by up to 6 ps from global
+# routing to sign-off on the first routed builds.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and fill
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fill.tcl
+
+# Final
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

@@ -41,3 +41,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_sync_core_port.stage1"]
+reason = "asynchronous reset port, synchronized by two flops on clk_core before any use"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_disp_n"]
+to = ["u_reset.u_sync_disp_port.stage1"]
+reason = "asynchronous reset port, synchronized by two flops on clk_disp before any use"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst", "u_reset.u_sync_disp_port.stage2"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so that the FIFO is emptied on both sides together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray", "u_fifo.wr_gray", "u_seq.core_ready"]
+reason = "the FIFO's Gray pointers and the core_ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word"]
+to = ["u_parse.head_data"]
+reason = "FIFO storage read on clk_core; an entry is read only once the synchronized write pointer shows it written"
