@@ -43,7 +43,7 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth $(TECH_DIR)/dont_use.txt
 
 # Floorplan: die, pins, macros, scan flops, taps and power grid
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
 $(STAMPS)/floorplan: FORCE $(SYNTH_DIR)/$(TOP).v
 	$(call content_stamp,$(SYNTH_DIR)/$(TOP).v constraints/func.sdc $(FLOORPLAN_SCRIPTS) $(TECH_DIR)/dont_use.txt,)
@@ -56,7 +56,7 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 # Placement: timing-driven global placement, scan stitching, repair, detailed placement and timing repair
 place: $(LAYOUT_RESULTS)/3_place.odb
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/write_def.tcl
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/write_def.tcl
 $(STAMPS)/place: FORCE $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),)
 $(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place
@@ -64,7 +64,7 @@ $(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place
 
 # Clock tree: SRAM clocks on the register tree, constraints read again, setup and hold repair in both corners
 cts: $(LAYOUT_RESULTS)/4_cts.odb
-CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/cts_pre.tcl flow/cts.tcl flow/stage_report.tcl constraints/func.sdc
+CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/cts_pre.tcl flow/cts.tcl flow/stage_report.tcl constraints/func.sdc
 $(STAMPS)/cts: FORCE $(LAYOUT_RESULTS)/3_place.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(CTS_SCRIPTS),)
 $(LAYOUT_RESULTS)/4_cts.odb: $(STAMPS)/cts
@@ -73,7 +73,7 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(STAMPS)/cts
 # Global route with repair, then detailed route and filler cells
 route: $(LAYOUT_RESULTS)/5_route.odb
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
-ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/route.tcl flow/stage_report.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/route.tcl flow/stage_report.tcl
 $(STAMPS)/grt: FORCE $(LAYOUT_RESULTS)/4_cts.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_SCRIPTS),)
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMPS)/grt
@@ -87,7 +87,7 @@ $(LAYOUT_RESULTS)/5_route.odb: $(STAMPS)/route
 FINAL_DIR := $(FLOW_DIR)/final
 final: $(FINAL_DIR)/$(TOP).gds
 $(STAMPS)/final: FORCE $(LAYOUT_RESULTS)/5_route.odb
-	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl flow/final.tcl flow/stage_report.tcl,)
+	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/final.tcl flow/stage_report.tcl,)
 $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 	$(LAYOUT) do-finish do-gds
 	mkdir -p $(FINAL_DIR)
@@ -99,8 +99,15 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
+# The project's own checks follow: the floorplan check, the four-state reset check, and the routed checks (scan
+# shift, SLVT share, stage margins, RC correlation, clock report). A failing step does not stop the others.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory rc-extract checks-routed || status=1; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
@@ -115,3 +122,4 @@ EQUIV_DIR := $(FLOW_DIR)/equiv
 equiv: $(LAYOUT_RESULTS)/3_place.odb
 	$(call run_equivalence,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(PARAMETERS))
 include ci.mk
+include tools/checks.mk

@@ -23,10 +23,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # The core holds cells and macros at 53% utilization, the die is a 2:1 rectangle with the same margin on every side.
-# CELL_AREA_UM2 is the standard-cell area with scan flops. Left empty, it is measured from the synthesized netlist
-# at each floorplan, which serves until the RTL is frozen and the figure is written here.
+# CELL_AREA_UM2 is the standard-cell area with scan flops, measured from the synthesized netlist at RTL freeze
+# (11,282 um2, run R2), so the outline stays fixed: core 271.08 x 133.38 um, die 275.40 x 137.70 um.
 export CORE_UTILIZATION_TARGET = 53
-export CELL_AREA_UM2 =
+export CELL_AREA_UM2 = 11282
 export CORE_MARGIN_UM = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

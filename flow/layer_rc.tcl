@@ -1,9 +1,7 @@
 # Wire parasitics for estimates before extraction
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Clock nets route on M4 to M7 and are estimated at M5's values, under half of the platform's clock resistance
-set_wire_rc -clock -layer M5
+# Per-layer values fitted to the extraction of this block (generated, see its first lines)
+source [file join [file dirname [info script]] rc_table.tcl]
 
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis. Values from the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
