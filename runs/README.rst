@@ -5,12 +5,18 @@ Each run that decided something has a record in this folder. Figures are at the 
 with 5% OCV and the 27 ps setup uncertainty unless a record says otherwise. Hold before the clock tree is with
 ideal clocks and is not a sign-off figure.
 
-=== ================== ======== ================= ========== ========== ========== ======== ===== ============
-run stage reached      commit   WNS (ps)          TNS (ps)   hold (ps)  overflow   DRC      cells area (um2)
-=== ================== ======== ================= ========== ========== ========== ======== ===== ============
-S1  synthesis          7165050  +1 (estimate)     0          n/a        n/a        n/a      65675 9,975 cells
-P1  placement          7165050  core +4.1,        0          +1.1 ideal not run    not run  70930 11,873 cells
+=== ================== ======== ================= ========== =========== ========== ======== ===== ============
+run stage reached      commit   WNS (ps)          TNS (ps)   hold (ps)   overflow   DRC      cells area (um2)
+=== ================== ======== ================= ========== =========== ========== ======== ===== ============
+S1  synthesis          7165050  +1 (estimate)     0          n/a         n/a        n/a      65675 9,975 cells
+P1  placement          7165050  core +4.1,        0          +1.1 ideal  not run    not run  70930 11,873 cells
                                 disp +269.2
-=== ================== ======== ================= ========== ========== ========== ======== ===== ============
+R1  whole sign-off     deaacfa  +23.2             0          +2.3 (FF)   1 track    0        73436 12,025 cells
+R2  whole sign-off     8eb3222  +25.3             0          +7.7 (FF)   2 tracks   0        72323 11,865 cells
+R3  SIGNOFF PASS       8eb3222  +25.3             0          +7.7 (FF)   2 tracks   0        72323 11,865 cells
+=== ================== ======== ================= ========== =========== ========== ======== ===== ============
+
+WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
+the stock ones. Overflow is at global route; detailed routing ended with no violation in every routed run.
 
 Function runs of the sign-off command are in ``function.rst``.
