@@ -53,12 +53,12 @@ First review
      - the logic budget per stage was 60 ps too generous
      - high
      - 690 ps less margins, multipliers cut in the carry-save tree, three stages for weighted products
-     - placement run (runs/)
+     - placement run P1 (clk_core +4.1 ps placed), routed runs R1 and R2 (+25.3 ps at sign-off)
    * - DR-8
      - the rows under the macros could not hold their logic
      - high
      - point store 20 um from the west edge, grid in the north-east corner, central region for the lanes and solver, regions at most 65% dense
-     - placement run (runs/), layout picture
+     - placement run P1 (densities 45% to 50% per region), global-route overflow of 2 tracks in R2, layout pictures
    * - DR-9
      - the lane was underestimated and SLVT had no allowance
      - medium
@@ -68,12 +68,12 @@ First review
      - hold into the macros had no budget
      - medium
      - hold buffers counted in the channel rows
-     - clock tree run (not yet made)
+     - routed runs R1 and R2 (1,509 hold buffers in R2, hold +7.7 ps at FF at sign-off)
    * - DR-11
      - clock gates blocked the synchronous reset
      - medium
      - each gate's enable forced on in reset
-     - four-state simulation (scripts/)
+     - four-state reset check (make reset-x, in CI)
    * - DR-12
      - frames before any configuration
      - low
@@ -113,7 +113,7 @@ First review
      - die against core aspect, clk_disp uncertainty
      - low
      - the die is 2:1; clk_disp takes clk_core's uncertainty as an assumption
-     - floorplan check (scripts/), constraints
+     - floorplan check (make check-floorplan, in CI), constraints
 
 Second review
 -------------
