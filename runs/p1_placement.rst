@@ -25,7 +25,7 @@ The first two are the places to copy registers if the clock tree takes more than
 
 The supply check of the flow found five SRAMs unconnected in an earlier attempt; M7 straps over the macros joined
 them. The floorplan check passed, and failed as it must with two pins swapped in a copy of the pin list.
-eqcheck proved the RTL equal to the synthesized netlist and that equal to the placed netlist, with scan_en held at
+The equivalence checker proved the RTL equal to the synthesized netlist and that equal to the placed netlist, with scan_en held at
 0. signoff's early run on the placed DEF passed lock, placement (taps), sdc, constrained and exceptions.
 
 Not yet measured here: the clock tree, real hold, routing and the stage margins.

@@ -49,7 +49,7 @@ static IR drop                 2.85% (19.9 mV), limit 3%
 
 Every timing, layout and deck check passed. The ``rtl`` check could not pair 201 registers of the lane, all in the
 weighted-product carry-save registers and the Huber flag pipeline, which synthesis merges even with registers kept.
-``equiv`` (final against synthesized) passed, and eqcheck proves the synthesized netlist equal to the RTL with
+``equiv`` (final against synthesized) passed, and the equivalence checker proves the synthesized netlist equal to the RTL with
 registers unpaired, so the fix is a ``[[retimed]]`` entry for the lane with that reason. ``record`` needs a first
 run with ``--record``.
 

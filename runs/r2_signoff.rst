@@ -1,7 +1,7 @@
 R2: fitted RC table, frozen outline, first clean whole sign-off
 ===============================================================
 
-R1 showed two things to fix. The ``rtl`` check could not pair the lane's merged product registers, which eqcheck
+R1 showed two things to fix. The ``rtl`` check could not pair the lane's merged product registers, which the equivalence checker
 proves equal, and the flow's estimates before extraction used the platform's per-layer RC, with which only 58.6% of
 the 1,000 worst endpoints agreed with OpenRCX. For R2 the flow takes the table fitted to OpenRCX on R1's layout, the
 sign-off configuration lists ``u_lane[0].*`` under ``[[retimed]]``, and the layout was rebuilt from the floorplan

@@ -74,4 +74,4 @@ reason = "FIFO storage read on clk_core; an entry is read only once the synchron
 # Registers that synthesis restructured
 [[retimed]]
 registers = ["u_lane[0].*"]
-reason = "synthesis merges the lane's carry-save product registers and the Huber flag pipeline (u_lane[0].heavy, w*_sum_q, w*_carry_q, weight_*_q); eqcheck proves the synthesized netlist equal to the RTL with registers unpaired (make equiv), and the final netlist equal to the synthesized one (check equiv)"
+reason = "synthesis merges the lane's carry-save product registers and the Huber flag pipeline (u_lane[0].heavy, w*_sum_q, w*_carry_q, weight_*_q); the equivalence checker proves the synthesized netlist equal to the RTL with registers unpaired (make equiv), and the final netlist equal to the synthesized one (check equiv)"
