@@ -18,6 +18,7 @@ ci-function:
 
 # The committed cases equal what the reference model generates
 ci-cases:
+	mkdir -p build/model
 	python3 model/gen_cases.py --out build/model/cases > build/model/gen_cases.log
 	diff -r build/model/cases tests/cases
 
