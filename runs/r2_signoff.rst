@@ -67,3 +67,11 @@ the frozen cell area, byte-identical DEF and netlist) took 16 minutes and ended:
 
 Not applicable, as the command gives them: nothing is frozen (no ECO yet), ASAP7 has no antenna rules, no view is
 listed for ``rebuilt``, the block has no hardened level below it, and no ``[[fault]]`` is listed.
+
+Rebuild from a clean checkout
+-----------------------------
+
+In a fresh clone, ``make ci`` took 6 minutes 50 seconds and passed every step but the case comparison, which lacked
+its build folder and was mended at once. ``make final`` then rebuilt the layout from synthesis in a further 1.5
+minutes, and its DEF and netlist equal, byte for byte, those that R3 signed off (DEF sha256 b456b99e...). The
+placed DEF of the CI flow equals the one of the working build too.

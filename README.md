@@ -10,7 +10,8 @@ image column the nearest segment whose cell rises above its plane. It is one fla
 
 The block is **signed off**: the whole sign-off run R3 in both modes at every corner ends `SIGNOFF PASS hosta_gpe: 29
 passed` (not applicable: frozen, antenna, rebuilt, levels, faults), and the project's own checks pass on the same
-layout. Run R3 judged the layout that `make final` builds from commit 8eb3222.
+layout. Run R3 judged the layout that `make final` builds from commit 8eb3222, and a clean checkout rebuilds that
+layout byte for byte. `make ci` takes about 7 minutes.
 
 ## Targets
 
