@@ -73,3 +73,8 @@ max = 1024
 figure = "iteration_lane_cycles"
 value = "bench_iteration_cycles * bench_lanes"
 max = 1024
+
+# Outline fixed at RTL freeze: a 2:1 die of 275.40 x 137.70 um from the starting utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+max = 37923
