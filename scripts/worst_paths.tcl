@@ -1,0 +1,54 @@
+# Five worst setup or hold paths of the routed design at one corner, with extracted parasitics
+
+# One corner a session: the slow corner's libraries for setup, the fast corner's for hold
+set corner $::env(CORNER)
+set check $::env(CHECK)
+set count 5
+foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${corner}_nldm_*.lib*] {
+  read_liberty $lib
+}
+foreach view {fakeram_256x128 fakeregfile_128x64} {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$view.lib
+}
+read_db $::env(LAYOUT_RESULTS)/$::env(STAGE).odb
+set clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_spef $::env(SPEF)
+
+# Logic depth counts the cells from the launching register or port to the endpoint. The path's pins run from the
+# endpoint back through the launch clock's tree.
+proc logic_depth {path_end} {
+  set start [$path_end startpoint]
+  set depth 0
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [$pin instance] eq [$start instance]} {
+      break
+    }
+    if {[sta::pin_direction $pin] eq "output"} {
+      incr depth
+    }
+  }
+  return $depth
+}
+
+set delay_type [dict get {setup max hold min} $check]
+set out [open $::env(PATHS_OUT) w]
+puts $out "# $::env(STAGE), $check at $corner, extracted parasitics, ps"
+puts $out [format "%-3s %8s %5s  %-44s %s" rank slack depth startpoint endpoint]
+set rank 0
+foreach path_end [sta::find_timing_paths -path_delay $delay_type -group_path_count $count -endpoint_path_count 1 \
+    -sort_by_slack] {
+  if {[incr rank] > $count} break
+  set start [$path_end startpoint]
+  if {![$start is_top_level_port]} {
+    set start [$start instance]
+  }
+  set end [get_full_name [$path_end pin]]
+  puts $out [format "%-3d %8.1f %5d  %-44s %s" $rank [expr {[$path_end slack] * 1e12}] \
+    [logic_depth $path_end] [get_full_name $start] $end]
+}
+close $out
+puts [exec cat $::env(PATHS_OUT)]
+if {$rank == 0} {
+  utl::error CHK 40 "no $check path found at $corner"
+}
