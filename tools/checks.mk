@@ -39,7 +39,7 @@ define endpoint_slack
 endef
 
 .PHONY: check-scan-place check-scan-routed check-slvt-place check-slvt check-margins rc-extract rc-fit check-rc \
-  check-clocks checks-routed
+  check-clocks check-paths checks-routed
 
 # Scan shift
 check-scan-place:
@@ -104,6 +104,18 @@ check-clocks: $(ROUTED_SPEF)
 	  CLOCK_OUT=$(CHECKS_DIR)/clocks_routed.txt)
 	cat $(CHECKS_DIR)/clocks_4_cts.txt $(CHECKS_DIR)/clocks_routed.txt
 
+# Five worst setup paths at the slow corner and hold paths at the fast one, on the sign-off run's parasitics
+SIGNOFF_PARASITICS ?= build/signoff/hosta_gpe/parasitics
+check-paths:
+	@mkdir -p $(CHECKS_DIR)/paths
+	$(call run_check_script,scripts/worst_paths.tcl,$(CHECKS_DIR)/paths/setup_SS.log,\
+	  CORNER=SS CHECK=setup STAGE=$(ROUTED_STAGE) SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/SS.spef \
+	  PATHS_OUT=$(CURDIR)/$(CHECKS_DIR)/paths/setup_SS.txt)
+	$(call run_check_script,scripts/worst_paths.tcl,$(CHECKS_DIR)/paths/hold_FF.log,\
+	  CORNER=FF CHECK=hold STAGE=$(ROUTED_STAGE) SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/FF.spef \
+	  PATHS_OUT=$(CURDIR)/$(CHECKS_DIR)/paths/hold_FF.txt)
+	cat $(CHECKS_DIR)/paths/setup_SS.txt $(CHECKS_DIR)/paths/hold_FF.txt
+
 # Every check above on the routed design; -k runs the rest after a failure, and the status still fails
 checks-routed:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-routed check-slvt check-margins check-rc check-clocks
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-routed check-slvt check-margins check-rc check-clocks check-paths
