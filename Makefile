@@ -73,7 +73,7 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(STAMPS)/cts
 # Global route with repair, then detailed route and filler cells
 route: $(LAYOUT_RESULTS)/5_route.odb
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
-ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/route.tcl flow/stage_report.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/grt_pre.tcl flow/route.tcl flow/stage_report.tcl
 $(STAMPS)/grt: FORCE $(LAYOUT_RESULTS)/4_cts.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(ROUTE_SCRIPTS),)
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMPS)/grt

@@ -56,9 +56,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 8
-# The setup margin at placement is the slack lost from placement to the clock tree: 24 ps on the first routed
-# build (clk_core from +4.1 ps placed to -20.0 ps on the built tree before its repair).
-export PLACE_SETUP_MARGIN_PS = 24
+# Setup and hold margins, each the largest slack loss measured for its step over the recorded routed runs (R1, R2),
+# rounded up to a whole ps, and none where every run gained (derivation in the specification, Stage margins).
+# Placement to the built tree lost 24.0 ps (R1) and 27.5 ps (R2).
+export PLACE_SETUP_MARGIN_PS = 28
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -67,14 +68,16 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The setup margin after the tree is the slack lost from the tree to global routing: 5 ps on the first routed build
-# (+15.5 ps to +10.8 ps). Global routing needs none, since detailed routing and extraction gained 5 ps there.
+# The tree to global routing lost 4.5 ps (R1) and gained 0.6 ps (R2).
 export SETUP_SLACK_MARGIN = 5
-# Hold repair aims 10 ps past the hold check, since the fast corner's hold slack fell by up to 6 ps from global
-# routing to sign-off on the first routed builds.
-export HOLD_SLACK_MARGIN = 10
+# Global routing to the extracted design gained 12.6 ps (R1) and 6.6 ps (R2), so repair at global route aims at
+# zero slack (flow/grt_pre.tcl).
+export GRT_SETUP_MARGIN_PS = 0
+# Hold at the fast corner fell from the global-route estimate to sign-off by 7.7 ps (R1) and 2.3 ps (R2).
+export HOLD_SLACK_MARGIN = 8
 
 # Routing and fill
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fill.tcl
 
