@@ -47,6 +47,23 @@ foreach path_end [sta::find_timing_paths -path_delay $delay_type -group_path_cou
   puts $out [format "%-3d %8.1f %5d  %-44s %s" $rank [expr {[$path_end slack] * 1e12}] \
     [logic_depth $path_end] [get_full_name $start] $end]
 }
+
+# Worst slack of each stream's ports, for the integration notes
+puts $out "# worst $check slack of each stream's ports"
+foreach {label direction pattern} {
+  disparity_inputs from {s_axis_disp_tdata[*] s_axis_disp_tuser[*] s_axis_disp_tlast s_axis_disp_tvalid}
+  disparity_tready to {s_axis_disp_tready}
+  result_outputs to {m_axis_res_tdata[*] m_axis_res_tuser[*] m_axis_res_tlast m_axis_res_tvalid}
+  result_tready from {m_axis_res_tready}
+} {
+  set port_paths [sta::find_timing_paths -$direction [get_ports $pattern] -path_delay $delay_type -group_path_count 1 \
+    -sort_by_slack]
+  if {![llength $port_paths]} {
+    utl::error CHK 41 "no $check path $direction $label"
+  }
+  set path_end [lindex $port_paths 0]
+  puts $out [format "%-18s %8.1f  %s" $label [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
+}
 close $out
 puts [exec cat $::env(PATHS_OUT)]
 if {$rank == 0} {
