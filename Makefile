@@ -54,9 +54,10 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(LAYOUT) do-1_synth do-floorplan
 	$(call no_unmatched_constraints,$(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/2_1_floorplan.log)
 
-# Placement: timing-driven global placement, scan stitching, repair, detailed placement and timing repair
+# Placement: timing-driven global placement, scan stitching, spare gates, repair, detailed placement and timing repair
 place: $(LAYOUT_RESULTS)/3_place.odb
-PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/write_def.tcl
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+  flow/place_repair.tcl flow/write_def.tcl
 $(STAMPS)/place: FORCE $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),)
 $(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place
@@ -79,7 +80,7 @@ $(STAMPS)/grt: FORCE $(LAYOUT_RESULTS)/4_cts.odb
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(LAYOUT) do-5_1_grt
 $(STAMPS)/route: FORCE $(LAYOUT_RESULTS)/5_1_grt.odb
-	$(call content_stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk flow/fill.tcl,)
+	$(call content_stamp,$(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk $(TECH_DIR)/fill_cells.txt,)
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -494,3 +494,14 @@ Every flop is a scan flop (SDFH, whose output is inverted), swapped in after the
 after the first global placement. Chain 0 holds the 1,071 ``clk_disp`` flops and chains 1 to 7 the ``clk_core`` flops,
 2,096 or 2,097 each. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first
 stage. ``scan_en`` has its own buffer tree, and the clock gates open while it is high. Shift runs at 100 MHz.
+
+Spare gates
+-----------
+
+Spare gates are left in the layout for metal-only ECOs. Right after global placement the flow adds groups of one
+NAND2, one NOR2, an inverter and a buffer (LVT, the smallest drives that the don't-use list allows), each group
+beside a tie-low cell that holds all its inputs low. The groups stand on a regular grid over the standard-cell rows,
+and grid points over a macro or a channel blockage are skipped. The grid is sized for about 1% of the placed cells,
+which gives 169 groups (676 gates) at a pitch of 11.6 um. The spares and their ties are marked dont_touch, so repair
+keeps them, and their outputs are left open. We add no spare flops, since each would need a clock and a scan
+connection and would be one more register for the sign-off's register pairing to accept.

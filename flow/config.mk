@@ -54,6 +54,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Spare gates go in at the start of the resizer step, which is the next hook after global placement.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 8
 # Setup and hold margins, each the largest slack loss measured for its step over the recorded routed runs (R1, R2),
@@ -76,10 +78,9 @@ export GRT_SETUP_MARGIN_PS = 0
 # Hold at the fast corner fell from the global-route estimate to sign-off by 7.7 ps (R1) and 2.3 ps (R2).
 export HOLD_SLACK_MARGIN = 8
 
-# Routing and fill
+# Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fill.tcl
 
 # Final
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

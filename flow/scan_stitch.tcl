@@ -161,6 +161,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $order_file
 
 # scan_en buffer tree: a root at the port, a buffer a chain, and a leaf buffer for every 32 flops
+# Each net is named after its buffer with _net added: a Verilog netlist can't hold an instance and a net of one name.
 set scan_port [$block findBTerm scan_en]
 set port_net [$scan_port getNet]
 set other_loads [lmap iterm [$port_net getITerms] {
@@ -170,7 +171,7 @@ set other_loads [lmap iterm [$port_net getITerms] {
 set pin_box [$scan_port getBBox]
 set root [new_buffer scan_en_root BUFx12f$vt_suffix [list [$pin_box xMax] [$pin_box yMin]]]
 [$root findITerm A] connect $port_net
-set root_net [new_net scan_en_root]
+set root_net [new_net scan_en_root_net]
 [$root findITerm Y] connect $root_net
 foreach iterm $other_loads {
   $iterm connect $root_net
@@ -179,14 +180,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
   set chain_buffer [new_buffer scan_en_chain_$chain BUFx8$vt_suffix [center [lindex $flops [expr {[llength $flops] / 2}]]]]
   [$chain_buffer findITerm A] connect $root_net
-  set chain_net [new_net scan_en_chain_$chain]
+  set chain_net [new_net scan_en_chain_${chain}_net]
   [$chain_buffer findITerm Y] connect $chain_net
   set leaf 0
   for {set first 0} {$first < [llength $flops]} {incr first 32} {
     set group [lrange $flops $first [expr {$first + 31}]]
     set leaf_buffer [new_buffer scan_en_chain_${chain}_leaf_$leaf BUFx4$vt_suffix [center [lindex $group [expr {[llength $group] / 2}]]]]
     [$leaf_buffer findITerm A] connect $chain_net
-    set leaf_net [new_net scan_en_chain_${chain}_leaf_$leaf]
+    set leaf_net [new_net scan_en_chain_${chain}_leaf_${leaf}_net]
     [$leaf_buffer findITerm Y] connect $leaf_net
     foreach flop $group {
       [$flop findITerm SE] connect $leaf_net

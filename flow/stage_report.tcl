@@ -33,6 +33,7 @@ proc write_stage_summary {stage} {
   set cell_area 0.0
   set macro_area 0.0
   set hold_buffers 0
+  set spares {gates 0 ties 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -48,12 +49,17 @@ proc write_stage_summary {stage} {
     if {[string match hold* [$inst getName]]} {
       incr hold_buffers
     }
+    if {[regexp {^spare_\d+_\d+_(tie)?} [$inst getName] -> tie]} {
+      dict incr spares [expr {$tie eq "" ? "gates" : "ties"}]
+    }
   }
   set cells [tcl::mathop::+ {*}[dict values $counts]]
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
   puts $report [format "cells %d lvt %d rvt %d slvt %d slvt_pct %.1f hold_buffers %d" $cells [dict get $counts L] \
     [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}] $hold_buffers]
+  puts $report [format "spares gates %d ties %d cells_without_spares %d" [dict get $spares gates] [dict get $spares ties] \
+    [expr {$cells - [dict get $spares gates] - [dict get $spares ties]}]]
   puts $report [format "area_um2 cells %.0f macros %.0f core %.0f utilization_pct %.1f" $cell_area $macro_area $core_area \
     [expr {100 * ($cell_area + $macro_area) / $core_area}]]
   close $report

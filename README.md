@@ -41,8 +41,8 @@ Closed:
 - The bit-accurate reference model and its generated cases, the RTL (frozen, see the specification's RTL freeze),
   and the self-checking testbench, whose ten runs pass on the RTL and on both netlists.
 - Constraints for the functional and shift modes, the generated technology set-up, and the flow from synthesis to
-  GDS: scan swap and stitching into eight chains, the designed floorplan and power grid, placement, clock trees
-  with the SRAM clocks on the register tree, routing on M2 to M7, fill and the GDS merge.
+  GDS: scan swap and stitching into eight chains, the designed floorplan and power grid, placement with spare
+  gates, clock trees with the SRAM clocks on the register tree, routing on M2 to M7, fill and the GDS merge.
 - The project's own checks: floorplan and scan targets, the four-state reset check, scan shift through every chain,
   SLVT share, stage margins, RC correlation and the clock report.
 
@@ -52,8 +52,6 @@ Open:
 - The SRAM macros are abstract, so their timing and power are estimates.
 - Hold at the fast corner has 7.7 ps to spare, and the placement margin (24 ps) is below the 27.5 ps that R2 lost to
   the clock tree.
-- The scan stitch names the `scan_en` buffers and their nets alike, which the clock-tree hook renames, and the
-  generated fill list holds only LVT fillers, which the fill hook completes.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
