@@ -33,12 +33,16 @@ define run_synthesis
 	grep -E "FLOW-040|PROOF-001" $(1)/synth.log
 endef
 
+# Generated cell lists without their comment lines: a whole list on one line, or its line $(2)
+cell_list = $$(sed '/^\#/d' $(TECH_DIR)/$(1) | tr '\n' ' ')
+cell_line = $$(sed '/^\#/d' $(TECH_DIR)/$(1) | sed -n $(2)p)
+
 # Layout through OpenROAD-flow-scripts, one make target of that flow at a time
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   PROJECT_DIR=$(CURDIR) WORK_HOME=$(CURDIR)/$(FLOW_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$$(tr '\n' ' ' < $(TECH_DIR)/dont_use.txt)" FILL_CELLS="$$(tr '\n' ' ' < $(TECH_DIR)/fill_cells.txt)" \
-  TAP_CELL_NAME="$$(cat $(TECH_DIR)/tap_cells.txt)" CTS_BUF_LIST="$$(tr '\n' ' ' < $(TECH_DIR)/clock_cells.txt)" \
-  TIEHI_CELL_AND_PORT="$$(sed -n 1p $(TECH_DIR)/tie_cells.txt)" TIELO_CELL_AND_PORT="$$(sed -n 2p $(TECH_DIR)/tie_cells.txt)"
+  DONT_USE_CELLS="$(call cell_list,dont_use.txt)" FILL_CELLS="$(call cell_list,fill_cells.txt)" \
+  TAP_CELL_NAME="$(call cell_line,tap_cells.txt,1)" CTS_BUF_LIST="$(call cell_list,clock_cells.txt)" \
+  TIEHI_CELL_AND_PORT="$(call cell_line,tie_cells.txt,1)" TIELO_CELL_AND_PORT="$(call cell_line,tie_cells.txt,2)"
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
 LAYOUT_LOGS = $(FLOW_DIR)/logs/asap7/$(TOP)/base
 LAYOUT_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/base

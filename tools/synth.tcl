@@ -6,7 +6,10 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries
 # Standard cells first, since the first file gives the time unit (ps); the SRAM views are in ns.
-read_liberty -dont_use [split [string trim [read [open $::env(SYNTH_DONT_USE)]]] "\n"] {*}$::env(SYNTH_LIBS)
+set dont_use_file [open $::env(SYNTH_DONT_USE)]
+set dont_use [lsearch -all -inline -not -glob [split [string trim [read $dont_use_file]] "\n"] "#*"]
+close $dont_use_file
+read_liberty -dont_use $dont_use {*}$::env(SYNTH_LIBS)
 read_lef {*}$::env(SYNTH_LEFS)
 
 # Registers as written
