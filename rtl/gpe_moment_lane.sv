@@ -173,7 +173,9 @@ module gpe_moment_lane
   logic [18:0] divisor [DIVIDER_STAGES+1];
   logic [20:0] divisor_triple [DIVIDER_STAGES+1];
   logic [15:0] quotient [DIVIDER_STAGES+1];
-  logic        heavy [DIVIDER_STAGES+1];
+  // The flag is a packed vector: the sign-off's reading of the RTL named a one-bit unpacked array with a wire in
+  // element 0 in reverse order, so its registers did not pair with the netlist's.
+  logic [DIVIDER_STAGES:0] heavy;
 
   assign remainder[0] = {4'b0, huber_k[14:0]};
   assign divisor[0] = magnitude;

@@ -70,8 +70,3 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
 to = ["u_parse.head_data"]
 reason = "FIFO storage read on clk_core; an entry is read only once the synchronized write pointer shows it written"
-
-# Registers that synthesis restructured
-[[retimed]]
-registers = ["u_lane[0].*"]
-reason = "synthesis merges the lane's carry-save product registers and the Huber flag pipeline (u_lane[0].heavy, w*_sum_q, w*_carry_q, weight_*_q); the equivalence checker proves the synthesized netlist equal to the RTL with registers unpaired (make equiv), and the final netlist equal to the synthesized one (check equiv)"
