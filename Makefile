@@ -41,10 +41,10 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth $(TECH_DIR)/dont_use.txt
 	$(call run_synthesis,$(CURDIR)/$(SYNTH_DIR),$(abspath $(RTL_FILES)),$(PARAMETERS),$(CURDIR)/constraints/func.sdc)
 	grep -cE "DFFHQN|SDFH" $@ | sed 's/^/flops: /'
 
-# Floorplan: die, pins, macros, scan flops, taps and power grid
+# Floorplan: die, pins, macros, scan flops, taps, spare gates and power grid
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl \
-  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
+  flow/macros.tcl flow/tapcell.tcl flow/spare_cells.tcl flow/pdn.tcl flow/write_def.tcl
 $(STAMPS)/floorplan: FORCE $(SYNTH_DIR)/$(TOP).v
 	$(call content_stamp,$(SYNTH_DIR)/$(TOP).v constraints/func.sdc $(FLOORPLAN_SCRIPTS) $(TECH_DIR)/dont_use.txt,)
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -54,10 +54,10 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(LAYOUT) do-1_synth do-floorplan
 	$(call no_unmatched_constraints,$(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/2_1_floorplan.log)
 
-# Placement: timing-driven global placement, scan stitching, spare gates, repair, detailed placement and timing repair
+# Placement: timing-driven global placement, scan stitching, repair, detailed placement and timing repair
 place: $(LAYOUT_RESULTS)/3_place.odb
-PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
-  flow/place_repair.tcl flow/write_def.tcl
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+  flow/write_def.tcl
 $(STAMPS)/place: FORCE $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),)
 $(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place

@@ -487,6 +487,11 @@ floorplan is 11,282 um2, which with 7,865 um2 of macros at 53% utilization gives
 die of 275.4 x 137.7 um, a 2:1 rectangle with south as the long edge. The flow takes the area from its settings from
 now on, so the outline stays fixed. Later RTL changes need a reason from a report, a review or a failing test.
 
+One declaration changed after the freeze. The sign-off's register pairing read the one-bit Huber flag pipeline of
+the moment lane (``heavy``, an unpacked array whose element 0 is a wire) with its indices reversed, so 201 lane
+registers failed to pair. The flag is now a packed vector, the synthesized netlist is byte-identical, and every
+register pairs with no exception.
+
 Scan
 ----
 
@@ -498,10 +503,12 @@ stage. ``scan_en`` has its own buffer tree, and the clock gates open while it is
 Spare gates
 -----------
 
-Spare gates are left in the layout for metal-only ECOs. Right after global placement the flow adds groups of one
-NAND2, one NOR2, an inverter and a buffer (LVT, the smallest drives that the don't-use list allows), each group
-beside a tie-low cell that holds all its inputs low. The groups stand on a regular grid over the standard-cell rows,
-and grid points over a macro or a channel blockage are skipped. The grid is sized for about 1% of the placed cells,
-which gives 169 groups (676 gates) at a pitch of 11.6 um. The spares and their ties are marked dont_touch, so repair
-keeps them, and their outputs are left open. We add no spare flops, since each would need a clock and a scan
-connection and would be one more register for the sign-off's register pairing to accept.
+Spare gates are left in the layout for metal-only ECOs. At the floorplan, right after the taps, the flow fixes
+groups of one NAND2, one NOR2, an inverter and a buffer (LVT, the smallest drives that the don't-use list allows)
+in the rows, each group beside a tie-low cell that holds all its inputs low. The groups stand on a regular grid,
+each at the free spot nearest its grid point, and grid points over a macro or a channel blockage are skipped. The
+grid is sized for 1% of the cells at that point, which gives 174 groups (696 gates and 174 ties) at a pitch of
+12.0 um across and 11.9 um up, in rows from y = 8.1 um to y = 126.9 um (run R4). Being fixed before
+global placement, they displace nothing. They are marked dont_touch, so repair keeps them, and their outputs are
+left open. The stage reports count the cells with and without them. We add no spare flops, since each would need a
+clock and a scan connection and would be one more register for the sign-off's register pairing to accept.

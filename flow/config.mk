@@ -36,6 +36,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# The tap script also fixes the spare gates (flow/spare_cells.tcl) in the rows.
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE_UM = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
@@ -54,8 +55,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-# Spare gates go in at the start of the resizer step, which is the next hook after global placement.
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 8
 # Setup and hold margins, each the largest slack loss measured for its step over the recorded routed runs (R1, R2),

@@ -1,5 +1,8 @@
 # Spare gates for metal-only changes, in tied-off groups on a grid over the rows
 
+# The groups are fixed before global placement, so the placer spreads the logic around them. Added after it, they
+# displaced about 850 placed cells in legalization.
+
 # There are no spare flops. A flop would need a clock and a scan connection, and every spare register would have
 # to be accepted by the sign-off's register pairing against the RTL.
 
@@ -28,7 +31,7 @@ foreach {role master_name} $group {
   incr group_width [$master getWidth]
 }
 
-# About 1% of the placed cells
+# About 1% of the cells
 set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,6 +58,15 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Taps and end caps already stand in the rows, indexed by row
+set taps_at {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isFixed]} {
+    set box [$inst getBBox]
+    dict lappend taps_at [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 proc overlaps {x0 y0 x1 y1 boxes} {
@@ -101,16 +113,26 @@ set tie_nets {}
 set used_rows {}
 for {set grid_row 0} {$grid_row * $row_step + $row_step / 2 < [llength $row_ys]} {incr grid_row} {
   set y [lindex $row_ys [expr {$grid_row * $row_step + $row_step / 2}]]
+  set row_taps [expr {[dict exists $taps_at $y] ? [dict get $taps_at $y] : {}}]
   for {set column 0} {1} {incr column} {
-    set x [expr {[$core xMin] + $site_width * round(($column + 0.5) * $pitch_x / $site_width)}]
-    if {$x + $group_width > [$core xMax]} break
-    if {[overlaps $x $y [expr {$x + $group_width}] [expr {$y + $row_height}] $keep_outs]} continue
+    set grid_x [expr {[$core xMin] + $site_width * round(($column + 0.5) * $pitch_x / $site_width)}]
+    if {$grid_x + $group_width > [$core xMax]} break
+    # Nearest free spot within a quarter pitch, clear of taps, macros and blockages
     set row {}
-    foreach candidate [dict get $rows_at $y] {
-      set box [$candidate getBBox]
-      if {[$box xMin] <= $x && $x + $group_width <= [$box xMax]} {
-        set row $candidate
+    for {set step 0} {$step * $site_width <= $pitch_x / 4} {incr step} {
+      foreach x [list [expr {$grid_x + $step * $site_width}] [expr {$grid_x - $step * $site_width}]] {
+        set x1 [expr {$x + $group_width}]
+        set y1 [expr {$y + $row_height}]
+        if {[overlaps $x $y $x1 $y1 $keep_outs] || [overlaps $x $y $x1 $y1 $row_taps]} continue
+        foreach candidate [dict get $rows_at $y] {
+          set box [$candidate getBBox]
+          if {[$box xMin] <= $x && $x1 <= [$box xMax]} {
+            set row $candidate
+          }
+        }
+        if {$row ne ""} break
       }
+      if {$row ne ""} break
     }
     if {$row eq ""} continue
 
@@ -121,7 +143,7 @@ for {set grid_row 0} {$grid_row * $row_step + $row_step / 2 < [llength $row_ys]}
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$role]
       $inst setOrient [$row getOrient]
       $inst setLocation $left $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       incr left [[$inst getMaster] getWidth]
       foreach iterm [$inst getITerms] {
         if {$role eq "tie" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
