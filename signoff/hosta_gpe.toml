@@ -16,6 +16,15 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# Long bench run
+# Two frames of 4.2 million samples close a point-store slice in each buffer set and saturate unstored_points.
+# The run takes 31 s on the RTL and about 25 minutes on each netlist, so it is an extra bench, not a main one.
+[[extra_bench]]
+top = "hosta_gpe_tb"
+files = ["tb/hosta_gpe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=unstored"]
+
 # Modes
 [[mode]]
 name = "func"

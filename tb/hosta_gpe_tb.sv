@@ -472,6 +472,8 @@ module hosta_gpe_tb;
     return $sformatf("case %s packet %0d (%s)", case_name[packet_case[p]], packet_number[p], kind);
   endfunction
 
+  int saturated_results = 0;
+
   function automatic void take_beat(logic [66:0] got);
     logic [66:0] want;
     if (got[65]) begin
@@ -485,6 +487,7 @@ module hosta_gpe_tb;
         fail($sformatf("first beat of a packet has tuser %b", got[66:65]));
       if (got[1:0] == 2'd0) begin
         frame_results_got++;
+        if (got[63:48] === 16'hffff) saturated_results++;
         if (frame_results_seen < MAX_PACKETS) frame_result_time[frame_results_seen] = $realtime;
         frame_results_seen++;
         if (frame_expect.size() == 0) fail($sformatf("unexpected frame result %h", got[63:0]));
@@ -979,7 +982,7 @@ module hosta_gpe_tb;
     foreach (stalled_before[i]) stalled_before[i] = 1'b0;
     say($sformatf("BENCH test %s seed %0d clk_core %0d ps clk_disp %0d ps phase %0.3f ns", test_name, seed,
              core_high_ps + core_low_ps, disp_high_ps + disp_low_ps, disp_phase));
-    if (timeout_us == 0.0) timeout_us = 1000.0;
+    if (timeout_us == 0.0) timeout_us = test_name == "unstored" ? 12000.0 : 1000.0;
     fork
       run_core_clock();
       run_disp_clock();
@@ -1026,6 +1029,7 @@ module hosta_gpe_tb;
       "reset_core": run_reset_core();
       "reset_disp": run_reset_disp();
       "reset_min": run_reset_min();
+      "unstored": run_unstored();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1117,6 +1121,48 @@ module hosta_gpe_tb;
     output_hold = 1'b0;
     wait_sent();
     wait_results();
+  endtask
+
+  // Frames of over four million samples, enough to close a segment's slice and saturate
+  // unstored_points in each buffer set. The case holds each run of equal rows once, and meta
+  // lines 4 on give each run's first line in in.hex, its length in beats and how often it is sent.
+  task automatic run_unstored();
+    int c;
+    int index;
+    int last;
+    int repeats;
+    load_case(case_override != "" ? case_override : "unstored", c);
+    index = case_in_first[c];
+    last = case_in_first[c] + case_in_count[c];
+    power_up(20, index, 1);
+    expect_case(c, 1'b1);
+    index++;
+
+    repeats = 0;
+    for (int line = 4; line + 2 < 16 && case_meta[c][line] !== 32'hffff_ffff; line += 3) begin
+      int first;
+      int beats;
+      int count;
+      first = case_in_first[c] + int'(case_meta[c][line]);
+      beats = int'(case_meta[c][line + 1]);
+      count = int'(case_meta[c][line + 2]);
+      if (first < index || beats <= 0 || count <= 0 || first + beats > last)
+        fatal($sformatf("unstored: meta.hex line %0d gives no repeated block inside the case", line));
+      send_beats(index, first - index);
+      repeat (count) send_beats(first, beats);
+      index = first + beats;
+      repeats++;
+    end
+    if (repeats == 0) fatal("unstored: meta.hex gives no repeated block");
+    send_beats(index, last - index);
+    wait_sent();
+    wait_results();
+
+    say($sformatf("BENCH unstored: %0d beats sent, %0d of %0d frame results carry unstored_points 65535",
+                  accepted_beats, saturated_results, frame_results_got));
+    if (frame_results_got != case_frames[c] || saturated_results != frame_results_got)
+      fail($sformatf("unstored: %0d frame results, %0d of them with unstored_points at 65535, expected %0d",
+                     frame_results_got, saturated_results, case_frames[c]));
   endtask
 
   // Minimum-length resets swept over a beat's crossing between the clocks
