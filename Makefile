@@ -1,4 +1,4 @@
-# Build of hosta_gpe: synthesis, floorplan, placement, clock tree, routing, GDS and sign-off.
+# Build of hosta_gpe: synthesis, floorplan, placement, clock tree, routing, GDS, hand-off views and sign-off.
 # The tool commands are in tools/flow.mk.
 
 TOP := hosta_gpe
@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PARAMETERS ?= LANES=1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route final views update-views signoff check-floorplan clean FORCE
 all: place
 
 # A stage runs again when the hash of its inputs changes, whatever their dates say.
@@ -98,11 +98,76 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
+# Hand-off views of the routed block, built from the final database, which stays as it is. VIEWS_FROM names a copy of
+# the routed layout to build from instead, laid out as results/ (6_final.odb), final/ (DEF and GDS) and constraints/.
+# The LEF and both timing models are committed in views/ (make update-views copies them there).
+VIEWS_DIR ?= build/views
+VIEWS_FROM ?=
+VIEWS_RESULTS = $(if $(VIEWS_FROM),$(VIEWS_FROM)/results,$(LAYOUT_RESULTS))
+VIEWS_FINAL = $(if $(VIEWS_FROM),$(VIEWS_FROM)/final,$(FINAL_DIR))
+VIEWS_SDC = $(if $(VIEWS_FROM),$(VIEWS_FROM)/constraints,constraints)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW = $(VIEWS_DIR)/$(TOP)
+VIEWS_ODB = $(abspath $(VIEWS_RESULTS)/6_final.odb)
+VIEWS_DEF = $(abspath $(VIEWS_FINAL)/$(TOP).def)
+views: $(VIEW).gds $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib $(VIEW).v $(VIEW)_physical.v \
+  $(VIEW)_slow.spef $(VIEW)_fast.spef $(VIEW)_func.sdc $(VIEW)_shift.sdc $(VIEWS_WORK)/read_back.txt
+
+# The views are built again when the routed database, its GDS or the constraints change
+$(VIEWS_DIR)/views.stamp: FORCE $(VIEWS_FINAL)/$(TOP).gds
+	$(call content_stamp,$(VIEWS_RESULTS)/6_final.odb $(VIEWS_FINAL)/$(TOP).def $(VIEWS_FINAL)/$(TOP).gds \
+	  $(VIEWS_SDC)/func.sdc $(VIEWS_SDC)/shift.sdc,)
+	@mkdir -p $(VIEWS_WORK)
+
+# GDS as sign-off reads it
+$(VIEW).gds: $(VIEWS_DIR)/views.stamp
+	cp $(VIEWS_FINAL)/$(TOP).gds $@
+
+# LEF abstract and netlists, with and without taps, fill and decaps
+$(VIEW).lef: $(VIEWS_DIR)/views.stamp scripts/views/lef.tcl
+	$(call run_check_script,scripts/views/lef.tcl,$(VIEWS_WORK)/lef.log,ROUTED_ODB=$(VIEWS_ODB) LEF_OUT=$(abspath $@))
+$(VIEW).v $(VIEW)_physical.v &: $(VIEWS_DIR)/views.stamp scripts/views/netlist.tcl
+	$(call run_check_script,scripts/views/netlist.tcl,$(VIEWS_WORK)/netlist.log,\
+	  ROUTED_ODB=$(VIEWS_ODB) NETLIST_OUT=$(abspath $(VIEW).v) PHYSICAL_NETLIST_OUT=$(abspath $(VIEW)_physical.v))
+
+# Parasitics of each corner, extracted as sign-off extracts them
+$(VIEW)_%.spef: $(VIEWS_DIR)/views.stamp scripts/views/spef.tcl
+	$(call run_openroad_script,scripts/views/spef.tcl,$(VIEWS_WORK)/spef_$*.log,\
+	  ROUTED_DEF=$(VIEWS_DEF) CORNER=$* SPEF_OUT=$(abspath $@))
+	grep -q "RCX-0045" $(VIEWS_WORK)/spef_$*.log || { echo "no extraction in $(VIEWS_WORK)/spef_$*.log"; exit 1; }
+
+# Timing model of each corner, from the functional constraints without input drivers
+$(VIEWS_WORK)/func_no_drivers.sdc: $(VIEWS_DIR)/views.stamp
+	grep -v '^[[:space:]]*set_driving_cell' $(VIEWS_SDC)/func.sdc > $@
+$(VIEW)_%.lib: $(VIEW)_%.spef $(VIEWS_WORK)/func_no_drivers.sdc scripts/views/liberty.tcl
+	$(call run_check_script,scripts/views/liberty.tcl,$(VIEWS_WORK)/liberty_$*.log,\
+	  ROUTED_ODB=$(VIEWS_ODB) CORNER=$* SPEF=$(abspath $<) SDC=$(abspath $(VIEWS_WORK)/func_no_drivers.sdc) \
+	  LIBERTY_OUT=$(abspath $@))
+
+# Stand-alone constraints of each mode
+$(VIEW)_%.sdc: $(VIEW)_slow.spef $(VIEW)_fast.spef $(VIEWS_SDC)/%.sdc scripts/views/sdc.tcl
+	$(call run_openroad_script,scripts/views/sdc.tcl,$(VIEWS_WORK)/sdc_$*.log,\
+	  ROUTED_DEF=$(VIEWS_DEF) SPEF_SLOW=$(abspath $(VIEW)_slow.spef) SPEF_FAST=$(abspath $(VIEW)_fast.spef) \
+	  SDC=$(abspath $(VIEWS_SDC)/$*.sdc) SDC_OUT=$(abspath $@))
+
+# The LEF and both models read back, against the routed block's own timing
+$(VIEWS_WORK)/read_back.txt: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib scripts/views/read_back.tcl
+	$(call run_openroad_script,scripts/views/read_back.tcl,$(VIEWS_WORK)/read_back.log,\
+	  VIEW_LEF=$(abspath $(VIEW).lef) VIEW_LIB_SLOW=$(abspath $(VIEW)_slow.lib) VIEW_LIB_FAST=$(abspath $(VIEW)_fast.lib) \
+	  ROUTED_DEF=$(VIEWS_DEF) SPEF_SLOW=$(abspath $(VIEW)_slow.spef) SPEF_FAST=$(abspath $(VIEW)_fast.spef) \
+	  SDC=$(abspath $(VIEWS_WORK)/func_no_drivers.sdc) OUT_DIR=$(abspath $(VIEWS_WORK)))
+	cat $@
+
+# Committed copies of the LEF and timing models
+update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
+	mkdir -p views
+	cp $^ views/
+
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
 # The project's own checks follow: the floorplan check, the four-state reset check, and the routed checks (scan
 # shift, SLVT share, stage margins, RC correlation, clock report). A failing step does not stop the others.
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

@@ -79,3 +79,16 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
 to = ["u_parse.head_data"]
 reason = "FIFO storage read on clk_core; an entry is read only once the synchronized write pointer shows it written"
+
+# Hand-off views that are committed, as make views builds them
+[[rebuilt]]
+committed = "views/hosta_gpe.lef"
+built = "build/views/hosta_gpe.lef"
+
+[[rebuilt]]
+committed = "views/hosta_gpe_slow.lib"
+built = "build/views/hosta_gpe_slow.lib"
+
+[[rebuilt]]
+committed = "views/hosta_gpe_fast.lib"
+built = "build/views/hosta_gpe_fast.lib"
