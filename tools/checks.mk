@@ -16,6 +16,12 @@ define run_check_script
 	$(LAYPNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 endef
 
+# A script in OpenROAD itself, which reads a saved layout as DEF: $(1) script, $(2) log, $(3) environment
+define run_openroad_script
+	$(3) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+endef
+
 # Scan shift through all chains of a stage's netlist, with the kit's cell models where they lie. $(1) stage
 define run_scan_shift
 	rm -rf $(CHECKS_DIR)/scan_$(1) && mkdir -p $(CHECKS_DIR)/scan_$(1)
