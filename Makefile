@@ -32,6 +32,12 @@ $(STAMPS)/tech: FORCE
 $(TECH_DIR)/dont_use.txt: $(STAMPS)/tech
 	python3 flow/tech_setup.py --platform $(PLATFORM_DIR) --vt LVT RVT SLVT --out $(TECH_DIR)
 
+# Committed copies of the cell lists, which sign-off compares with the ones just generated
+.PHONY: update-cells
+update-cells: $(TECH_DIR)/dont_use.txt
+	mkdir -p flow/cells
+	cp $(TECH_DIR)/*.txt flow/cells/
+
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 $(STAMPS)/synth: FORCE

@@ -92,3 +92,8 @@ built = "build/views/hosta_gpe_slow.lib"
 [[rebuilt]]
 committed = "views/hosta_gpe_fast.lib"
 built = "build/views/hosta_gpe_fast.lib"
+
+# Cell lists of the technology set-up, as flow/tech_setup.py generates them
+[[rebuilt]]
+committed = "flow/cells/*.txt"
+built = "build/flow/tech/*.txt"
