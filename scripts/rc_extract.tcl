@@ -10,6 +10,23 @@ foreach view {fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(ROUTED_DEF)
 
+# Via resistance
+# Neither the extraction rules nor the technology LEF give a via any resistance, and OpenRCX then writes a via as a
+# short piece of the lower metal. The cut layers take the platform's via values, as in the sign-off's extraction.
+set cuts 0
+set rc_file [open $platform/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohm * 1000.0}]
+    incr cuts
+  }
+}
+close $rc_file
+if {$cuts == 0} {
+  error "no via resistance in $platform/setRC.tcl"
+}
+puts "via resistance set on $cuts cut layers"
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT_DIR)/routed.spef
 
