@@ -1,0 +1,128 @@
+Hosta-GPE implementation flow
+=============================
+
+Hosta-GPE is built by one Makefile from the RTL to a signed-off GDS and the hand-off views. Synthesis runs first,
+then OpenROAD-flow-scripts takes the netlist through floorplan, placement, clock tree, routing and the GDS merge,
+with our own Tcl hooks at each stage. This note walks through the flow in the order that make runs it. The tool
+commands and versions are in ``tools/README.rst``; the design and its floorplan are in the block specification.
+
+Running it
+----------
+
+``make final`` builds the routed layout and its GDS under ``build/flow``, ``make views`` writes the hand-off views
+into ``build/views``, and ``make signoff`` runs the sign-off command and the project's own checks on the result. A
+stage runs again only when the content of its inputs changes (the stamps under ``build/flow/stamps`` hold their
+hashes), so a fresh checkout with an old build folder redoes just what changed. The layout repeats exactly at a
+fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the default).
+
+Technology set-up
+-----------------
+
+``flow/tech_setup.py`` reads the installed ASAP7 platform (Liberty at the slow corner and the cell LEFs of the
+LVT, RVT and SLVT libraries) and writes the cell lists into ``build/flow/tech``. It only ever removes cells from
+what the platform offers. Each list starts with a comment line that names the script.
+
+======================== ================================================================================
+list                     contents
+======================== ================================================================================
+dont_use.txt             cells barred in layout: barred in their own Liberty, drives below x1 (the
+                         platform bars them for pin access), latches, clock gates without a test enable,
+                         flops with an asynchronous set or reset, falling-edge flops, and flops without a
+                         scan twin
+dont_use_synthesis.txt   the same, plus the scan flops (swapped in after synthesis) and the clock gates
+                         (instantiated in the RTL, never inferred)
+dont_use_reasons.txt     the reason for every barred cell
+clock_cells.txt          buffers of drive 4 and up in the first threshold, for the clock tree
+tap_cells.txt            the first threshold's tap cell, also used as end cap
+tie_cells.txt            the tie-high and tie-low cells with their output pins
+fill_cells.txt           the filler and decap cells of every threshold, decaps first
+======================== ================================================================================
+
+Constraints by mode
+-------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are in ps and fF, and are arranged by clock and by
+interface. Both give each clock its period, 27 ps of setup and 8 ps of hold uncertainty, the 5% derate (10% on the
+typical-only SRAM views), the BUFx2 driver and 4 fF load on every port, and port budgets that count from the mean
+clock arrival at the port registers. The functional mode holds ``scan_en`` at 0, and times the stream ports with
+the specification's budgets (625 ps on the disparity stream, 365 ps on the result stream). The shift mode holds
+``scan_en`` at 1, runs both clocks at 10 ns and gives every port 2 ns. In both modes the crossings between the two
+clocks and the reset inputs are bounded by one ``clk_core`` period, without a hold check. The layout flow reads
+the functional SDC, with ``scan_en`` left free in the repair steps so that shift paths get hold repair too.
+
+Stages and hooks
+----------------
+
+The hooks run in this order. Each is a plain OpenROAD script that finds its objects by query.
+
+=================== ============================ ==============================================================
+stage               hook                         what it does
+=================== ============================ ==============================================================
+synthesis           ``tools/synth.tcl``          maps the RTL at the slow corner on all three thresholds, keeps
+                                                 register names and polarity, and keeps the clock gates
+floorplan           ``flow/floorplan.tcl``       sizes the core from the frozen cell area at 53% and the 2:1
+                                                 die around it
+                    ``flow/pins.tcl``            places the stream pins on M5 south in ``flow/pin_order.txt``
+                                                 order, and the clock, reset and scan pins on M4 west
+                    ``flow/scan_swap.tcl``       swaps every DFFHQN for its SDFH twin, with SE on ``scan_en``
+                    ``flow/macros.tcl``          places the point store in the north-west and the grid in the
+                                                 north-east, in face-to-face pairs around 14 um pin channels
+                    ``flow/tapcell.tcl``         taps and end caps every 25 um, then the spare gates
+                                                 (``flow/spare_cells.tcl``), fixed in the rows
+                    ``flow/pdn.tcl``             M1 and M2 rails, M5 and M6 straps, M7 to an M8 and M9 mesh,
+                                                 supply pins on M9, and macro grids over the SRAMs
+placement           ``flow/scan_stitch.tcl``     after the first global placement: eight chains by location
+                                                 and the ``scan_en`` buffer tree
+                    ``flow/place_repair.tcl``    setup repair with the placement margin, and the placement
+                                                 reports (slack, thresholds, density by region)
+clock tree          ``flow/cts_pre.tcl``         takes the SRAM clock pins off the clock nets
+                    ``flow/cts.tcl``             hangs the SRAM clocks on the register tree, reads the SDC again
+                                                 for the built tree, and repairs setup and hold
+global route        ``flow/grt_pre.tcl``         gives the repair at global route its own setup margin
+                    ``flow/route.tcl``           stage summary after repair
+final               ``flow/final.tcl``           reads the extracted parasitics for each corner and writes the
+                                                 final summary
+=================== ============================ ==============================================================
+
+``flow/layer_rc.tcl`` gives every stage the wire parasitics for its estimates: it sources the fitted table
+``flow/rc_table.tcl`` and adds resistance for M8 and M9, which the platform leaves out.
+
+RC table
+--------
+
+The estimates before extraction use per-layer resistance and capacitance fitted to OpenRCX on this block.
+``make rc-extract`` extracts the routed layout with the platform's extraction rules, after giving the cut layers
+the platform's via resistance as the sign-off's extraction does (the kit gives vias none). ``make rc-fit`` then
+fits each metal's R and C per um and each via's R by least squares over every routed net of 1 um or more, and
+writes ``flow/rc_table.tcl`` with the fit's errors in its header. A layer with too little wire keeps the platform's
+value. The committed table was fitted on run R4's layout. The block specification (Parasitics before extraction)
+puts each value beside the extraction rules and the platform's. ``make check-rc`` measures the correlation on a
+routed layout: the global-route estimate against the extracted parasitics at the 1,000 worst setup endpoints. Run
+it without refitting first, so that it judges a layout the table was not fitted on (R5: 98.9% within 15 ps, mean
+offset -3.61 ps).
+
+Margins
+-------
+
+Each setup margin is the largest slack loss measured for its step over the recorded routed runs, rounded up to a
+whole picosecond, and zero where every run gained. The hold margin follows the same rule with the fast corner's
+hold slack lost from global route to sign-off. ``make check-margins`` measures the setup losses on a routed build.
+The block specification (Stage margins) holds the figures of every run.
+
+=================== ======== ================================================ ========================
+margin              value    largest measured loss (run)                      flow setting
+=================== ======== ================================================ ========================
+placement           28 ps    28.0 ps (R5), 27.5 ps (R2)                       PLACE_SETUP_MARGIN_PS
+clock tree          5 ps     4.5 ps (R1)                                      SETUP_SLACK_MARGIN
+global route        0 ps     none, every run gained (5.6 to 12.7 ps)          GRT_SETUP_MARGIN_PS
+hold                8 ps     7.7 ps (R1)                                      HOLD_SLACK_MARGIN
+=================== ======== ================================================ ========================
+
+Own checks
+----------
+
+The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
+check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
+design), ``make reset-x`` (no control output unknown after reset, four-state), and ``make checks-routed`` (scan
+shift through every chain of the routed netlist, the SLVT share at each stage, the stage margins, the RC
+correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every landing.
