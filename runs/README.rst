@@ -14,9 +14,13 @@ P1  placement          7165050  core +4.1,        0          +1.1 ideal  not run
 R1  whole sign-off     deaacfa  +23.2             0          +2.3 (FF)   1 track    0        73436 12,025 cells
 R2  whole sign-off     8eb3222  +25.3             0          +7.7 (FF)   2 tracks   0        72323 11,865 cells
 R3  SIGNOFF PASS       8eb3222  +25.3             0          +7.7 (FF)   2 tracks   0        72323 11,865 cells
+R4  sign-off, timing,  545d0e6  +29.9             0          +4.4 (FF)   13 tracks  0        72771 11,915 cells
+    layout and logic
+R5  SIGNOFF PASS       9e0a344  +33.3             0          +7.5 (FF)   7 tracks   0        73128 11,943 cells
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
 the stock ones. Overflow is at global route; detailed routing ended with no violation in every routed run.
 
-Function runs of the sign-off command are in ``function.rst``.
+R4 and R5 carry 870 spare cells each (``r4_r5_closure.rst``). Function runs of the sign-off command are in
+``function.rst``, and the hand-off views in ``views.rst``.

@@ -1,11 +1,12 @@
-V1: hand-off views of R3's layout
-=================================
+V1 and V2: hand-off views of R3's and R5's layouts
+=================================================
 
 ``make views`` builds the views that chip integration takes from the routed block, from the final database and
-without writing to it. This first build ran on a copy of R3's layout (DEF sha256 b456b99e...), given to make as
-``VIEWS_FROM``, because the flow scripts were being changed at the time. It ran twice with 4 threads, in 6 minutes
-40 seconds and 7 minutes 19 seconds, and the two runs gave byte-identical files except for the ``*DATE`` line that
-the extraction writes into each SPEF.
+without writing to it. The first build (V1) ran on a copy of R3's layout (DEF sha256 b456b99e...), given to make
+as ``VIEWS_FROM``, because the flow scripts were being changed at the time. It ran twice with 4 threads, in 6
+minutes 40 seconds and 7 minutes 19 seconds, and the two runs gave byte-identical files except for the ``*DATE``
+line that the extraction writes into each SPEF. V2 is the build of R5's layout (commit 9e0a344) in the working
+build folder, in 7 minutes 44 seconds with 4 threads; its LEF and models are the ones committed in ``views/``.
 
 ============= ========================== ===================================================
 view          file in build/views        written by
@@ -53,7 +54,7 @@ and 0 C), that corner's SPEF and the func SDC without its ``set_driving_cell`` l
 the driver out matters because the writer counts a driving cell on the clock port into every arc.
 
 The models hold setup and hold constraints with the block's own 5% derates in them. The clock-to-output arcs and
-the clock tree paths (insertion delay, 196.7 to 257.3 ps on clk_core at SS) carry no derate, so a top applies its
+the clock tree paths (insertion delay, 196.8 to 255.6 ps on clk_core at SS on R5) carry no derate, so a top applies its
 own to them. Early arcs are timing groups of their own with ``sdf_cond : "1'b1"``, and OpenSTA takes them for hold.
 The writer leaves out exceptions with ``-through`` or ``-to`` and warns about it. In the func SDC those are the
 bounds of the clock crossings, which start at registers, so no port arc is affected.
@@ -73,8 +74,8 @@ the helper that the mode SDCs source picks the register nearest the mean clock a
 own at each corner, ``u_backproj.div_divisor[13][12]`` and ``u_fifo.g_entry[1].word[56]`` at SS, so port budgets
 read against the stand-alone files can differ from sign-off's by a few ps.
 
-Read into the routed block at each corner with the extracted parasitics, the stand-alone files gave these worst
-slacks:
+Read into R3's routed block at each corner with the extracted parasitics, the stand-alone files of V1 gave these
+worst slacks (this comparison was not repeated on R5):
 
 ===== ====== ================== ================ ================= ===============
 mode  corner setup, stand-alone setup, sign-off  hold, stand-alone hold, sign-off
@@ -99,54 +100,57 @@ parasitics. For each port the arc is the worst over the port's endpoints. It cou
 block and leaves out uncertainty and reconvergence pessimism. For the clocks, the model's clock tree path at zero
 slew stands beside the block's insertion delay without derates.
 
+The table is V2's, on R5.
+
 ====== ==================== ======================== ========== ========== ==========
 corner port                 arc                      model (ps) block (ps) difference
 ====== ==================== ======================== ========== ========== ==========
-slow   s_axis_disp_tdata[0] setup to clk_disp             72.44      72.37       0.07
-slow   s_axis_disp_tdata[0] hold to clk_disp              31.79      31.74       0.05
-slow   s_axis_disp_tvalid   setup to clk_disp            166.53     166.46       0.07
-slow   s_axis_disp_tvalid   hold to clk_disp              61.36      61.44      -0.08
-slow   s_axis_disp_tready   late from clk_disp           352.08     352.04       0.05
-slow   s_axis_disp_tready   early from clk_disp          292.60     293.09      -0.49
-slow   m_axis_res_tdata[0]  late from clk_core           407.85     407.44       0.41
-slow   m_axis_res_tdata[0]  early from clk_core          343.42     343.38       0.04
-slow   m_axis_res_tvalid    late from clk_core           428.75     428.38       0.37
-slow   m_axis_res_tvalid    early from clk_core          360.25     360.17       0.08
-slow   m_axis_res_tready    setup to clk_core            144.73     144.41       0.32
-slow   m_axis_res_tready    hold to clk_core             117.79     110.50       7.29
-slow   clk_core             latest clock tree path       257.33     257.23       0.10
-slow   clk_core             earliest clock tree path     196.69     196.63       0.06
-slow   clk_disp             latest clock tree path       162.37     162.38      -0.01
-slow   clk_disp             earliest clock tree path     146.30     146.32      -0.02
-fast   s_axis_disp_tdata[0] setup to clk_disp             22.14      21.95       0.19
-fast   s_axis_disp_tdata[0] hold to clk_disp              26.45      26.48      -0.03
-fast   s_axis_disp_tvalid   setup to clk_disp             80.88      80.88       0.00
-fast   s_axis_disp_tvalid   hold to clk_disp              41.67      41.65       0.02
-fast   s_axis_disp_tready   late from clk_disp           196.83     196.70       0.13
-fast   s_axis_disp_tready   early from clk_disp          167.78     167.82      -0.04
-fast   m_axis_res_tdata[0]  late from clk_core           227.14     227.03       0.11
-fast   m_axis_res_tdata[0]  early from clk_core          194.20     194.22      -0.02
-fast   m_axis_res_tvalid    late from clk_core           235.78     235.71       0.07
-fast   m_axis_res_tvalid    early from clk_core          201.50     201.53      -0.04
-fast   m_axis_res_tready    setup to clk_core             68.76      68.62       0.14
-fast   m_axis_res_tready    hold to clk_core              86.10      81.76       4.34
-fast   clk_core             latest clock tree path       164.55     164.50       0.06
-fast   clk_core             earliest clock tree path     123.97     123.97       0.00
-fast   clk_disp             latest clock tree path       105.10     105.07       0.03
-fast   clk_disp             earliest clock tree path      92.61      92.60       0.01
+slow   s_axis_disp_tdata[0] setup to clk_disp             22.36      22.38      -0.02
+slow   s_axis_disp_tdata[0] hold to clk_disp              70.64      70.64       0.00
+slow   s_axis_disp_tvalid   setup to clk_disp            171.08     170.95       0.13
+slow   s_axis_disp_tvalid   hold to clk_disp              83.36      83.37      -0.01
+slow   s_axis_disp_tready   late from clk_disp           369.65     369.48       0.18
+slow   s_axis_disp_tready   early from clk_disp          303.37     303.57      -0.20
+slow   m_axis_res_tdata[0]  late from clk_core           405.29     405.08       0.21
+slow   m_axis_res_tdata[0]  early from clk_core          339.20     339.38      -0.18
+slow   m_axis_res_tvalid    late from clk_core           393.15     392.78       0.37
+slow   m_axis_res_tvalid    early from clk_core          331.10     331.10      -0.01
+slow   m_axis_res_tready    setup to clk_core            102.84      96.02       6.82
+slow   m_axis_res_tready    hold to clk_core             106.72     106.68       0.04
+slow   clk_core             latest clock tree path       255.63     255.52       0.11
+slow   clk_core             earliest clock tree path     196.80     196.82      -0.02
+slow   clk_disp             latest clock tree path       162.85     162.83       0.02
+slow   clk_disp             earliest clock tree path     148.19     148.21      -0.02
+fast   s_axis_disp_tdata[0] setup to clk_disp              4.57       4.60      -0.03
+fast   s_axis_disp_tdata[0] hold to clk_disp              47.07      47.02       0.05
+fast   s_axis_disp_tvalid   setup to clk_disp             79.79      79.69       0.10
+fast   s_axis_disp_tvalid   hold to clk_disp              58.37      58.33       0.04
+fast   s_axis_disp_tready   late from clk_disp           202.01     201.79       0.21
+fast   s_axis_disp_tready   early from clk_disp          171.69     171.80      -0.12
+fast   m_axis_res_tdata[0]  late from clk_core           224.65     224.47       0.18
+fast   m_axis_res_tdata[0]  early from clk_core          191.45     191.51      -0.06
+fast   m_axis_res_tvalid    late from clk_core           218.17     217.98       0.19
+fast   m_axis_res_tvalid    early from clk_core          186.56     186.56       0.00
+fast   m_axis_res_tready    setup to clk_core             40.95      40.82       0.13
+fast   m_axis_res_tready    hold to clk_core              77.24      77.05       0.19
+fast   clk_core             latest clock tree path       163.98     163.94       0.04
+fast   clk_core             earliest clock tree path     124.52     124.50       0.02
+fast   clk_disp             latest clock tree path       103.66     103.64       0.02
+fast   clk_disp             earliest clock tree path      92.43      92.42       0.01
 ====== ==================== ======================== ========== ========== ==========
 
-Only the hold constraint of ``m_axis_res_tready`` differs by more than 2 ps, by 7.3 ps at SS and 4.3 ps at FF. At
-both corners its worst endpoint is ``u_egress.out_data[54]``, reached through the AO332x1 cell ``_108585_`` from C1
-to Y, which has a separate arc for each state of its other inputs. The layout tool's timer, which writes the model,
-takes the fastest of them for the early path (33.9 ps at SS), and OpenSTA takes 40.6 ps. The slower slew that
-follows also moves the library hold time from 12.24 to 11.68 ps. The model therefore asks 7.3 ps more hold at the
-port than sign-off's timer needs, which is on the safe side for the top.
+Only the setup constraint of ``m_axis_res_tready`` at the slow corner differs by more than 2 ps, by 6.8 ps. Its
+worst endpoint is ``u_egress.out_data[55]``, reached through the OA332x1 cell ``_108568_``, which has a separate
+arc for each state of its other inputs. The layout tool's timer, which writes the model, takes 95.6 ps for that
+cell on the late path, and OpenSTA takes 89.1 ps, so the model asks 6.8 ps more setup at the port than sign-off's
+timer needs, which is on the safe side for the top. On R3's layout (V1) the same kind of cell gave the only other
+difference over 2 ps, in the hold constraint of the same port (7.3 ps at SS, 4.3 ps at FF, through the AO332x1
+``_108585_``).
 
 Not checked
 -----------
 
 No top has placed or routed against the LEF yet, and the netlists and SPEF have not been read by a top-level timer.
-The models cover mode func only, and shift is given by its stand-alone SDC. The views in ``views/`` are of R3's
-layout, so after the next routed build ``make views`` and ``make update-views`` must run again and the views be
-committed, or the ``rebuilt`` check fails.
+The models cover mode func only, and shift is given by its stand-alone SDC. After a new routed build ``make views``
+and ``make update-views`` must run again and the views be committed, or the ``rebuilt`` check fails; on R5 it passed
+10 of 10 items (the LEF, both models and the seven cell lists).
