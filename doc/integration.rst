@@ -2,7 +2,40 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification.
+packets are in the interface specification, and the function in the block specification. Figures are from run R5,
+the signed-off layout, unless a line says otherwise.
+
+Views
+-----
+
+``make views`` builds every view from the routed database into ``build/views``. The LEF and the two timing models
+are also committed in ``views/``, and sign-off checks that they equal a fresh build.
+
+=============== ============================== =============================================================
+view            file                           contents
+=============== ============================== =============================================================
+layout          ``hosta_gpe.gds``              the merged GDS that sign-off reads
+abstract        ``hosta_gpe.lef``              275.4 x 137.7 um; stream pins on M5 (south), clock, reset and
+                                               scan pins on M4 (west), VDD and VSS on M9 (14 straps each,
+                                               with the 7 M8 straps of each net in the same pin);
+                                               obstructions on M1 to M7 over the whole block
+timing, slow    ``hosta_gpe_slow.lib``         SS, 0.63 V, 100 C, maximum RC, mode func
+timing, fast    ``hosta_gpe_fast.lib``         FF, 0.77 V, 0 C, minimum RC, mode func
+netlist         ``hosta_gpe.v``,               routed netlist without and with the physical cells (taps,
+                ``hosta_gpe_physical.v``       fill, decaps)
+parasitics      ``hosta_gpe_slow.spef``,       extracted as sign-off extracts them; the kit's rules have one
+                ``hosta_gpe_fast.spef``        model, so both files hold the same values
+constraints     ``hosta_gpe_func.sdc``,        each mode's constraints with every figure resolved and nothing
+                ``hosta_gpe_shift.sdc``        sourced
+=============== ============================== =============================================================
+
+Each timing model was written in a session with only its own corner loaded, from the functional constraints
+without the input driver, and it holds the clock insertion of both clocks. Time the models with propagated clocks
+and one corner in each session. With ideal clocks the timer drops the model's clock tree path from its arcs, and
+with both models loaded at once it took the slow model's clock tree path at the fast corner too. A model's arcs
+agree with the routed block within 0.4 ps, except the setup of ``m_axis_res_tready`` at the slow corner, which the
+model states 6.8 ps more pessimistic (``runs/views.rst``). The models cover mode func only; shift is given by its
+SDC.
 
 Clocks
 ------
@@ -17,6 +50,23 @@ clk_disp   1,250 ps  27 ps, 8 ps (assumed) the stereo matcher's clock
 
 The two clocks are asynchronous and may come from unrelated sources. The block needs no phase relation between them.
 In scan shift both run at 10 ns from the tester, with ``scan_en`` high.
+
+Each clock has its own tree inside the block. The insertion below is the mean clock arrival at the registers, from
+the clock pin with the sign-off's extracted parasitics, and it is what the port budgets count from.
+
+========== ============== ============== ==============
+clock      SS             TT             FF
+========== ============== ============== ==============
+clk_core   221 ps         169 ps         139 ps
+clk_disp   164 ps         124 ps         102 ps
+========== ============== ============== ==============
+
+No port register's clock arrival lies more than 11.4 ps from its clock's mean (the limit is 30 ps). The sign-off's
+clock skew between launching and capturing registers is 22.2 ps at worst, and the insertion at the SRAM clock pins
+reaches 265 ps on clk_core at SS, since they hang on the register tree at its leaf depth.
+
+The SoC's tree must deliver each clock pin early by the block's mean insertion, so that the block's port registers
+are clocked together with the SoC's own registers on the other side of each stream.
 
 Port budgets
 ------------
@@ -61,6 +111,21 @@ block's clock pins balanced to its own port registers.
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load. Every output comes straight from a
 register, and ``m_axis_res_tready`` drives only the skid buffer's control registers.
 
+The block meets every budget. Its worst slack inside the budget on each stream is:
+
+=========================================== ================ ===============
+ports                                       setup, SS        hold, FF
+=========================================== ================ ===============
+s_axis_disp_tdata, tuser, tlast, tvalid     +235.6 ps        +13.9 ps
+s_axis_disp_tready                          +381.6 ps        +63.1 ps
+m_axis_res_tdata, tuser, tlast, tvalid      +258.8 ps        +37.0 ps
+m_axis_res_tready                           +181.8 ps        +43.5 ps
+=========================================== ================ ===============
+
+Inside the block the worst hold slack at the fast corner is +7.5 ps (setup +33.3 ps at the slow corner). The SoC
+must not eat into it: the block's clocks must arrive with the skew and slew that the block was signed off with,
+so the SoC's tree should end at the clock pins with a slew no worse than a BUFx2 driver gives.
+
 Resets
 ------
 
@@ -100,6 +165,19 @@ in front of it, and columns whose points have no usable plane report unknown.
 Power and IR drop
 -----------------
 
-The block's supply pins are on M9. The IR analysis assumes 3 mW for each point-store macro and 2 mW for each grid
-bank at full activity, since the SRAM views are abstract. The static drop within the block is held to 3% per rail.
-The SoC's own grid drop adds to this, so the SoC must share out its drop budget between its levels.
+VDD and VSS enter the block on M9, each as 14 straps 1.6 um wide at a 20 um pitch across the whole height, with
+M8 straps below them. The SoC's mesh connects to the M9 straps. On the signed-off workload the block draws about
+116 mW at the typical corner, of which 88.8 mW is the SRAM estimate, so the top must deliver about 165 mA at
+0.7 V.
+
+The static drop inside the block, fed at its M9 pins, is 2.85% (19.9 mV) on each rail, with the SRAMs at the
+specification's estimates of 3 mW for each point-store macro and 2 mW for each grid bank. The drops of the levels
+add, and the block already uses 2.85% of the 3% limit, so only 0.15% (about 1 mV) is left for the SoC's grid up to
+the block's pins. The SoC must either hold its own drop to that or share the limit out differently with the block.
+
+SRAM views
+----------
+
+The twelve SRAMs are the platform's abstract macros, with a typical-only timing view. Their timing carries a 10%
+derate instead of 5%, and the macro timing, the power and the IR figure that rest on them are estimates. Paths into
+and out of the SRAMs stay inside the block.
