@@ -53,6 +53,32 @@ after the tree's repair. The margin was left as set, since changing it moves the
 
 .. image:: route.png
 
+Worst paths of R2 and R3
+------------------------
+
+Measured afterwards on the same layout with ``make check-paths`` (setup at SS, hold at FF, sign-off's parasitics;
+depth counts the cells from the launching register to the endpoint):
+
+.. code-block:: text
+
+   # setup at SS
+   1  25.3  27  u_backproj.u_product_z.high_q[4]           u_backproj.u_product_z.scaled[26]/D
+   2  31.1  33  u_lane[0].wz_carry_q[0]                    u_lane[0].wz[31]/D
+   3  31.2  29  u_solver.u_adder.greater_mantissa_add[0]   u_solver.u_adder.total[64]/D
+   4  31.4  32  u_solver.u_adder.aligned[12]               u_solver.u_adder.total[63]/D
+   5  32.4  29  u_lane[0].scaled_prediction[0]             u_lane[0].magnitude_triple[20]/D
+   # hold at FF
+   1   7.7   0  u_backproj.u_product_z.part_q[0][8]        u_backproj.u_product_z.part_q[1][2]/SI
+   2   8.1   0  u_fifo.g_entry[7].word[40]                 u_fifo.g_entry[2].word[35]/SI
+   3   8.3   0  u_fifo.g_entry[2].word[52]                 u_fifo.g_entry[0].word[97]/SI
+   4   8.7   0  u_backproj.u_product_y.part_q[1][3]        u_backproj.u_product_y.part_q[1][4]/SI
+   5   8.9   0  u_lane[0].point_pipe[11][7]                u_lane[0].point_pipe[11][13]/SI
+
+The worst setup path is the last stage of back-projection's Z product, where the partial products' high half
+(``high_q``) is added and scaled through a ripple of full adders, 27 cells deep. If the clock were pushed, that adder
+would be the first to split or to take a faster structure; the hold paths are scan hops with no logic between
+flops.
+
 R3: the same layout with the stale rows removed
 -----------------------------------------------
 

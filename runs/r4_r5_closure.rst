@@ -144,14 +144,36 @@ launching register and the endpoint):
    4   7.9   0  u_lane[0].bz_carry_q[0]           u_lane[0].point_pipe[2][47]/SI
    5   8.1   0  u_backproj.div_divisor[11][0]     u_backproj.div_remainder[12][3]/SI
 
-The worst setup path starts at the classifier's set select. ``sweep_set`` picks one buffer set's registered grid
+R4's, for comparison:
+
+.. code-block:: text
+
+   # setup at SS
+   1  29.8  28  u_lane[0].bz_carry_q[0]           u_lane[0].scaled_prediction[19]/D
+   2  32.3  30  u_lane[0].wy_sum_q[0]             u_lane[0].wy[31]/D
+   3  37.5  30  u_lane[0].control_pipe[14][4]     u_lane[0].ls_sums[383]/D
+   4  38.1  29  u_lane[0].control_pipe[14][4]     u_lane[0].ls_sums[382]/D
+   5  38.8  26  u_lane[0].wxz_carry_q[1]          u_lane[0].ls_sums[477]/D
+   # hold at FF
+   1   4.9   1  u_pstore.write_data[10]           u_point_ram_3.u_macro/wd_in[10]
+   2   6.3   1  u_pstore.write_data[10]           u_point_ram_2.u_macro/wd_in[10]
+   3   6.6   0  u_lane[0].point_pipe[13][19]      u_lane[0].wzy_carry_q[34]/SI
+   4   7.5   0  u_lane[0].wzy_sum_q[1]            u_lane[0].wzy_carry_q[4]/SI
+   5   7.5   0  u_backproj.div_bits[10][30]       u_backproj.div_remainder[11][2]/SI
+
+R4's worst hold figure by this script (4.9 ps) is 0.5 ps above sign-off's (4.4 ps). Sign-off reads the sequential
+cells' Liberty from a copy of its own, which we have not compared with the platform's.
+
+The worst setup path of R5 starts at the classifier's set select. ``sweep_set`` picks one buffer set's registered grid
 read data for all four banks (256 bits of 2:1 muxes behind a buffer tree), and the selected height then goes
 through the 18-bit subtraction of c + k in the same cycle. The next ones are the column bound of back-projection
 from the configuration copy, the classifier's corner sum, and the lane's weighted-product carry-propagate adder. If
 the clock were pushed, we would first give the classifier a registered copy of the set select for each bank, or
 move the set mux ahead of the read-data registers' consumers by one stage (the sweep has cycles to spare), and then
-let the placement repair use more SLVT, which stands at 9.4% against the 28% cap. The hold paths are scan hops
-from one flop's output to the next one's scan input at the fast corner, with no logic between them.
+let the placement repair use more SLVT, which stands at 9.4% against the 28% cap. In R4 the lane's four-operand
+prediction sum (``ax`` and ``bz`` in carry-save form, 28 levels) was worst; a 4:2 compression in the product stage
+would leave it a two-operand add. The hold paths of R5 are scan hops from one flop's output to the next one's scan
+input at the fast corner, with no logic between them; R4's worst were SRAM write-data inputs.
 
 Noticed and left open
 ---------------------
