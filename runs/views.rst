@@ -1,5 +1,5 @@
 V1 and V2: hand-off views of R3's and R5's layouts
-=================================================
+==================================================
 
 ``make views`` builds the views that chip integration takes from the routed block, from the final database and
 without writing to it. The first build (V1) ran on a copy of R3's layout (DEF sha256 b456b99e...), given to make
