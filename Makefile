@@ -22,6 +22,7 @@ all: place
 # $(1) input files, $(2) settings
 define content_stamp
 	@mkdir -p $(dir $@)
+	@cat $(1) > /dev/null
 	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
@@ -40,7 +41,7 @@ update-cells: $(TECH_DIR)/dont_use.txt
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
-$(STAMPS)/synth: FORCE
+$(STAMPS)/synth: FORCE $(TECH_DIR)/dont_use.txt
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or names none"; exit 1; }
 	$(call content_stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk $(TECH_DIR)/dont_use_synthesis.txt,$(PARAMETERS) $(SYNTH_VT))
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth $(TECH_DIR)/dont_use.txt
