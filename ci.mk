@@ -9,7 +9,7 @@ PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
 # Four-state reset check: no control output unknown after reset
 reset-x ci-reset-x:
-	$(call run_reset_x,$(RESET_X_DIR)/run.log,)
+	$(call run_reset_x,$(RESET_X_DIR)/run.log,) || { grep -E "RESET-X|unknown" $(RESET_X_DIR)/run.log | tail -5; exit 1; }
 	tail -1 $(RESET_X_DIR)/run.log
 
 # Lock, design, bench, coverage and mutants by the sign-off command

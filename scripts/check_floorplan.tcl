@@ -3,11 +3,11 @@
 set project $::env(PROJECT_DIR)
 set results $::env(LAYOUT_RESULTS)
 set pin_list [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "$project/flow/pin_order.txt"}]
-set failures 0
+set failures {}
 
 proc fail {text} {
   puts "FAIL: $text"
-  incr ::failures
+  lappend ::failures $text
 }
 
 proc pass {text} {
@@ -289,8 +289,12 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
 }
 pass "scan chains: [lmap {chain names} $chains { llength $names }]"
 
-if {$failures} {
-  puts "check_floorplan: $failures failed"
+# Failures again at the end, where a short log tail shows them
+if {[llength $failures]} {
+  foreach text $failures {
+    puts "FAIL: $text"
+  }
+  puts "check_floorplan: [llength $failures] failed"
   exit 1
 }
 puts "check_floorplan: all passed"
