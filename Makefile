@@ -186,6 +186,13 @@ signoff: final views
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	$(call run_layout_script,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
 
+# Faults of the sign-off run: a script from tests/faults edits a saved stage in place
+.PHONY: fault-edit
+fault-edit:
+	test -f "$(FAULT_SCRIPT)" || { echo "no fault script '$(FAULT_SCRIPT)'"; exit 1; }
+	$(call run_layout_script,$(FAULT_SCRIPT),$(FLOW_DIR)/fault_edit.log)
+	tail -1 $(FLOW_DIR)/fault_edit.log
+
 clean:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(FLOW_DIR)/final $(SYNTH_DIR) $(STAMPS)
 

@@ -97,3 +97,40 @@ built = "build/views/hosta_gpe_fast.lib"
 [[rebuilt]]
 committed = "flow/cells/*.txt"
 built = "build/flow/tech/*.txt"
+
+# The project's own checks, each made to fail on a bad input
+[[fault]]
+name = "south_pin_order"
+patch = "tests/faults/pin_order.patch"
+command = "make -o build/flow/results/asap7/hosta_gpe/base/3_place.odb check-floorplan"
+says = "FAIL: the south pins"
+needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb"]
+
+[[fault]]
+name = "control_register_without_reset"
+patch = "tests/faults/reset_unknown.patch"
+command = "make reset-x"
+says = "RESET-X FAIL"
+
+[[fault]]
+name = "broken_scan_chain"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl"
+command = "make check-scan-routed"
+says = "flops in"
+needs = ["build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/slvt_swap.tcl"
+command = "make check-slvt"
+says = "FAIL: 6_final"
+needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb", "build/flow/results/asap7/hosta_gpe/base/4_cts.odb",
+  "build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
+
+[[fault]]
+name = "wrong_rc_table"
+patch = "tests/faults/rc_table.patch"
+command = "make -o build/flow/results/asap7/hosta_gpe/base/6_final.odb check-rc"
+says = "FAIL:"
+needs = ["build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/base/6_final.odb",
+  "build/checks/rc/routed.spef", "build/checks/rc/routed.def"]
