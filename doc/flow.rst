@@ -126,3 +126,26 @@ check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains 
 design), ``make reset-x`` (no control output unknown after reset, four-state), and ``make checks-routed`` (scan
 shift through every chain of the routed netlist, the SLVT share at each stage, the stage margins, the RC
 correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every landing.
+
+Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
+a copy of the project and its build, and the check must then fail and say why:
+
+=============================== ========================================= =================================
+fault                           bad input (``tests/faults``)              check that must fail
+=============================== ========================================= =================================
+south_pin_order                 two south pins swapped in the interface   floorplan check
+                                document's pin order
+control_register_without_reset  a result-stream control register without  four-state reset check
+                                its reset
+broken_scan_chain               chain 3 of the routed database skips one  scan shift
+                                flop
+slvt_over_share                 every RVT cell of the routed database     SLVT share
+                                swapped to SLVT
+wrong_rc_table                  four times the fitted resistance and 1.5  RC correlation
+                                times the capacitance on M2 to M7
+=============================== ========================================= =================================
+
+The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
+have no fault. Note that the reset check cannot see the clock gates' reset forcing. The registers behind the six
+gates (the configuration's holding registers and copies, and the FIFO words) have no reset of their own, so the
+forcing resets nothing, and a trial without it passed the check.

@@ -3,7 +3,7 @@ Hosta-GPE integration notes
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
 packets are in the interface specification, and the function in the block specification. Figures are from run R5,
-the signed-off layout, unless a line says otherwise.
+unless a line says otherwise. Release 1.0 (run R7) rebuilt that layout byte for byte and signed it off again.
 
 Views
 -----
