@@ -17,10 +17,15 @@ R3  SIGNOFF PASS       8eb3222  +25.3             0          +7.7 (FF)   2 track
 R4  sign-off, timing,  545d0e6  +29.9             0          +4.4 (FF)   13 tracks  0        72771 11,915 cells
     layout and logic
 R5  SIGNOFF PASS       9e0a344  +33.3             0          +7.5 (FF)   7 tracks   0        73128 11,943 cells
+R6  SIGNOFF PASS,      12e34e9  +33.3             0          +7.5 (FF)   7 tracks   0        73128 11,943 cells
+    release bars
+R7  SIGNOFF PASS,      d45dc35  +33.3             0          +7.5 (FF)   7 tracks   0        73128 11,943 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
 the stock ones. Overflow is at global route; detailed routing ended with no violation in every routed run.
 
-R4 and R5 carry 870 spare cells each (``r4_r5_closure.rst``). Function runs of the sign-off command are in
+R4 to R7 carry 870 spare cells each (``r4_r5_closure.rst``). R6 and R7 ran from a clean checkout and rebuilt R5's
+layout byte for byte. R7 is release 1.0 (``release_1.0.rst``). Function runs of the sign-off command are in
 ``function.rst``, and the hand-off views in ``views.rst``.

@@ -8,31 +8,33 @@ image column the nearest segment whose cell rises above its plane. It is one fla
 
 ![Routed layout](runs/route_small.png)
 
-**Release 1.0 candidate.** The layout of run R5 (commit 9e0a344, rebuilt unchanged by every later commit) is
-**signed off**: the whole sign-off run in both modes at every corner ends `SIGNOFF PASS hosta_gpe: 29 passed` (not
-applicable: frozen, antenna, levels, faults, and record in the recording run), and the project's own checks pass on
-it. The release run from a clean checkout has not been made yet.
+**Release 1.0** (tag `v1.0`). Run R7 rebuilt the block from a clean checkout of commit d45dc35 and signed it
+off: the whole sign-off run in both modes at every corner ended `SIGNOFF PASS hosta_gpe: 31 passed`, the run with
+the release bars (`--release`) ended the same, and the project's own checks passed. The routed layout is
+byte-identical to that of R5, so the figures below are R7's and R5's alike. Later commits change only documents
+and run records.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | +33.3 ps (func SS); +554 ps in shift | R5 |
-| hold at SS, TT and FF | WNS >= 0 | +20.3, +12.4, +7.5 ps | R5 |
-| disparity and result port budgets (625 ps, 365 ps) | met, from the mean clock arrival | met, +181.8 ps or more; port skew 11.4 ps (limit 30 ps) | R5 |
-| SLVT share of instances | at most 28% | 9.7% placed, 9.5% clock tree, 9.4% routed | R5 |
-| static IR drop per rail | at most 3% | 2.85% (19.9 mV), an estimate | R5 |
-| starting utilization and outline | 53%, 2:1 die fixed at RTL freeze | 53% (core 271.1 x 133.4 um, die 275.4 x 137.7 um = 37,923 um2), 55.2% routed | R5 |
-| RC correlation, 1,000 worst setup endpoints | 95% within 15 ps, mean under 5 ps | 98.9%, mean -3.61 ps, on a layout the table was not fitted on | R5 |
-| stage margins | each from the measured loss | placement 28 ps, tree 5 ps, global route 0 ps, hold 8 ps; R5 lost 28.0, 2.5, -12.7 and 0.6 ps | R5 |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | +33.3 ps (func SS); +554 ps in shift | R7 |
+| hold at SS, TT and FF | WNS >= 0 | +20.3, +12.4, +7.5 ps | R7 |
+| disparity and result port budgets (625 ps, 365 ps) | met, from the mean clock arrival | met, +181.8 ps or more; port skew 11.4 ps (limit 30 ps) | R7 |
+| SLVT share of instances | at most 28% | 9.7% placed, 9.5% clock tree, 9.4% routed | R7 |
+| static IR drop per rail | at most 3% | 2.85% (19.9 mV), an estimate | R7 |
+| starting utilization and outline | 53%, 2:1 die fixed at RTL freeze | 53% (core 271.1 x 133.4 um, die 275.4 x 137.7 um = 37,923 um2), 55.2% routed | R7 |
+| RC correlation, 1,000 worst setup endpoints | 95% within 15 ps, mean under 5 ps | 98.9%, mean -3.61 ps, on a layout the table was not fitted on | R7 |
+| stage margins | each from the measured loss | placement 28 ps, tree 5 ps, global route 0 ps, hold 8 ps; R7 lost 28.0, 2.5, -12.7 and 0.6 ps | R7 |
 | back-projection throughput | 1,024 cycles for 1,024 samples | 1,024 | bench |
 | iteration over a full buffer x lanes | at most 1,024 cycles | 1,024 x 1 | bench |
-| cells | about 50,000 planned, at most 100,000 | 65,663 synthesized, 73,128 placed (72,258 without the 870 spare cells) | R5 |
-| routing and DRC | no violation, no class beyond a stock block's | 0 router violations, 0 DRC markers beyond the stock ones | R5 |
-| power (workload, typical corner) | recorded | 116.0 mW, of which the SRAM estimates 88.8 mW | R5 |
+| cells | about 50,000 planned, at most 100,000 | 65,663 synthesized, 73,128 placed (72,258 without the 870 spare cells) | R7 |
+| routing and DRC | no violation, no class beyond a stock block's | 0 router violations, 0 DRC markers beyond the stock ones | R7 |
+| power (workload, typical corner) | recorded | 116.0 mW, of which the SRAM estimates 88.8 mW | R7 |
 
 SRAM timing, power and the IR figure rest on the macros' abstract, typical-only views and are estimates. The run
-records are in [runs/](runs/README.rst); R5 is described in `runs/r4_r5_closure.rst`.
+records are in [runs/](runs/README.rst). The layout and its closure are described in `runs/r4_r5_closure.rst`, and
+the release runs in `runs/release_1.0.rst`.
 
 ## Hand-off views
 
@@ -54,7 +56,8 @@ Closed:
   placement, clock trees with the SRAM clocks on the register tree, routing on M2 to M7, fill and the GDS merge.
 - Every register pairs with the RTL in sign-off, with no exception.
 - The project's own checks: floorplan and scan targets, the four-state reset check, scan shift through every chain,
-  SLVT share, stage margins, RC correlation, the clock report and the worst-path report.
+  SLVT share, stage margins, RC correlation, the clock report and the worst-path report. Each check with a bar is
+  made to fail on a bad input in every sign-off run (the `faults` group, five faults).
 
 Open:
 - Three mutants survive (19, 22 and 105), although both mutant bars pass: they change nothing the ports can show.
@@ -63,7 +66,12 @@ Open:
 - The block's static IR drop takes 2.85% of the 3% limit, which leaves the SoC's grid about 1 mV up to the block's
   pins (doc/integration.rst).
 - Hold at the fast corner has 7.5 ps to spare; it moved between 4.4 and 7.7 ps over the last three layouts.
-- No ECO has been made, so the sign-off's frozen check and project faults are not applicable.
+- DRC runs the kit's deck on a sample of 79 of the die's 392 windows. A second draw found nothing either, and the
+  rest of the die has not been run through the deck. The kit has no LVS deck, so LVS traces metal to the pins.
+- The sign-off's register pairing is not a full proof: 618 of 49,023 compare points rest on random simulation.
+- The four-state reset check cannot see the clock gates' reset forcing, since no register behind a gate has a
+  reset (`doc/flow.rst`).
+- No ECO has been made, so the sign-off's frozen check does not apply.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
