@@ -82,8 +82,9 @@ Every check ran. The sign-off's own notes say where a check is partial, and thes
 integration:
 
 * DRC runs the kit's deck on a sample of the die: 79 of its 392 windows in each draw, the same draw in the whole
-  run and the release run. A second draw on R6 (``--seed 2``, 79 windows) also found no marker beyond the 13 rules
-  that stock blocks break. The rest of the die has not been run through the deck.
+  run and the release run. Eight more draws (``signoff run --only drc --seed 2`` to ``9``, on the same layout)
+  also found no marker beyond the 13 rules that stock blocks break. Together the nine draws covered 254 of the 392
+  windows (65%), counted by the windows' positions. The other 138 have not been run through the deck.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted no device.
 * The rtl check is not a full proof: 618 of its 49,023 compare points (in ``u_backproj.col_high`` and others)
   rest on 20,000 random cycles. Equivalence and the rtl check compare with ``scan_en`` at 0, and the scan chains

@@ -66,8 +66,8 @@ Open:
 - The block's static IR drop takes 2.85% of the 3% limit, which leaves the SoC's grid about 1 mV up to the block's
   pins (doc/integration.rst).
 - Hold at the fast corner has 7.5 ps to spare; it moved between 4.4 and 7.7 ps over the last three layouts.
-- DRC runs the kit's deck on a sample of 79 of the die's 392 windows. A second draw found nothing either, and the
-  rest of the die has not been run through the deck. The kit has no LVS deck, so LVS traces metal to the pins.
+- DRC runs the kit's deck on a sample of 79 of the die's 392 windows. Nine draws together covered 254 windows
+  (65%) with no marker beyond the stock ones, and the other 138 have not been run through the deck. The kit has no LVS deck, so LVS traces metal to the pins.
 - The sign-off's register pairing is not a full proof: 618 of 49,023 compare points rest on random simulation.
 - The four-state reset check cannot see the clock gates' reset forcing, since no register behind a gate has a
   reset (`doc/flow.rst`).
