@@ -118,7 +118,8 @@ bits  field             meaning
 3     flag 1            frame: the frame was ended early by a new frame start; configuration: wrong length
 4     flag 2            configuration: a value out of range
 5     flag 3            configuration: arrived inside a frame
-7:6   reserved          0
+6     saturated         at least one count of this beat stands at its largest value (release 1.1)
+7     reserved          0
 15:8  config_id         frame: its set's configuration number; report: the number after this packet
 23:16 aborted_frames    frames aborted by a disparity reset since the last status beat, saturating
 31:24 dropped_packets   configuration packets rejected, unconfigured frames and runs of beats outside
@@ -132,6 +133,12 @@ bits  field             meaning
 carries them, copied when the beat is built, and they restart from zero in that cycle. An event in that same cycle
 or later, while the beat waits under back-pressure, counts toward the next status beat, so back-pressure loses no
 report. A rejected configuration packet's own report already counts that packet in ``dropped_packets``.
+
+``saturated`` is set when ``aborted_frames`` or ``dropped_packets`` reads 255, or ``dropped_samples`` or
+``unstored_points`` reads 65,535, in this status beat. Software then knows that the count it reads is a lower bound.
+The flag is formed from the counts that the beat carries, so a status beat held under back-pressure keeps its own
+flag, and events that count toward the next beat do not change it. It is set on frame results, configuration reports
+and unconfigured reports alike. Release 1.0 sent bit 6 as 0, and plane and column beats are the same in both releases.
 
 Plane and column beats
 ~~~~~~~~~~~~~~~~~~~~~~
