@@ -10,7 +10,7 @@ set unknown {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  if {[$master isBlock] || [regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} continue
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
     dict incr counts $vt
   } else {

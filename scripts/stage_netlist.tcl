@@ -6,12 +6,12 @@ read_db $::env(LAYOUT_RESULTS)/$::env(STAGE).odb
 set block [ord::get_db_block]
 set removed 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [[$inst getMaster] getType]]} {
     odb::dbInst_destroy $inst
     incr removed
   }
 }
 if {!$removed} {
-  utl::error CHK 1 "No tap cells found in $::env(STAGE).odb"
+  utl::error CHK 1 "No tap, fill or decap cells found in $::env(STAGE).odb"
 }
 write_verilog $::env(NETLIST_OUT)
