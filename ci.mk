@@ -7,13 +7,14 @@ PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
 .PHONY: ci ci-function ci-cases ci-reset-x ci-flow ci-early reset-x
 
-# Four-state reset check: no control output unknown after reset
-reset-x ci-reset-x:
+# Four-state reset check on the release 1.1 RTL: no control output unknown after reset
+reset-x ci-reset-x: RTL_FILES = $(ECO_RTL_FILES)
+reset-x ci-reset-x: eco-sources
 	$(call run_reset_x,$(RESET_X_DIR)/run.log,) || { grep -E "RESET-X|unknown" $(RESET_X_DIR)/run.log | tail -5; exit 1; }
 	tail -1 $(RESET_X_DIR)/run.log
 
 # Lock, design, bench, coverage and mutants by the sign-off command
-ci-function:
+ci-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # The committed cases equal what the reference model generates
