@@ -44,7 +44,7 @@ columns ``u = 8b + i``.
 * A frame ends after the ``tlast`` of row ``height_rows - 1``. Image beats outside a frame are consumed and dropped,
   and each run of them up to its ``tlast`` counts once as a dropped packet.
 * A row with more beats than ``width_beats`` sets the frame's row-length flag, and its extra samples are dropped and
-  counted. A shorter row sets the same flag and simply ends.
+  counted, whatever their disparities (zeros included). A shorter row sets the same flag and simply ends.
 * A frame start before the frame's end ends that frame, sets its early-start flag, and begins the new frame. The
   block waits (holds ``tready`` low once the FIFO is full) until a buffer set is free before it takes a frame start.
 * Until the first valid configuration after a core reset, each frame (from its start beat to the next start beat or
@@ -79,7 +79,9 @@ applies from the next frame. A packet ends at its first ``tlast`` or just before
 comes first. It has the wrong length unless it ends with ``tlast`` on its third beat. Configuration beats after the
 third are consumed up to the packet's end, and an image beat that ends a packet is then handled as any image beat
 (it may start a frame). A packet of the wrong length, with a value out of range, or arriving inside a frame, is
-dropped and reported. Every packet is
+dropped and reported. The values are checked beat by beat as the first three beats arrive, so a short packet is also
+flagged out of range when a beat that it did carry holds a value out of range (a one-beat packet with ``focal`` = 0,
+say, reports both wrong length and out of range). Beats after the third are not checked. Every packet is
 answered by a configuration report, except one cut off by a disparity reset, which is discarded without a report. An accepted packet increments the configuration number (8 bits, wrapping, 0
 after a core reset, so the first accepted configuration is 1).
 
