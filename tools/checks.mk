@@ -45,7 +45,7 @@ define endpoint_slack
 endef
 
 .PHONY: check-scan-place check-scan-routed check-slvt-place check-slvt check-margins rc-extract rc-fit check-rc \
-  check-clocks check-paths checks-routed
+  check-clocks check-paths check-timing checks-routed
 
 # Scan shift
 check-scan-place:
@@ -121,6 +121,18 @@ check-paths:
 	  CORNER=FF CHECK=hold STAGE=$(ROUTED_STAGE) SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/FF.spef \
 	  PATHS_OUT=$(CURDIR)/$(CHECKS_DIR)/paths/hold_FF.txt)
 	cat $(CHECKS_DIR)/paths/setup_SS.txt $(CHECKS_DIR)/paths/hold_FF.txt
+
+# Setup and hold of the routed design on our own extraction, in one openroad session a corner. SDC names the mode.
+TIMING_SDC ?= $(CURDIR)/constraints/func.sdc
+check-timing: $(ROUTED_SPEF)
+	@mkdir -p $(CHECKS_DIR)/timing
+	$(call run_openroad_script,scripts/routed_timing.tcl,$(CHECKS_DIR)/timing/SS.log,\
+	  CORNER=SS SDC=$(TIMING_SDC) ROUTED_DEF=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def SPEF=$(CURDIR)/$(ROUTED_SPEF) \
+	  OUT_DIR=$(CURDIR)/$(CHECKS_DIR)/timing)
+	$(call run_openroad_script,scripts/routed_timing.tcl,$(CHECKS_DIR)/timing/FF.log,\
+	  CORNER=FF SDC=$(TIMING_SDC) ROUTED_DEF=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def SPEF=$(CURDIR)/$(ROUTED_SPEF) \
+	  OUT_DIR=$(CURDIR)/$(CHECKS_DIR)/timing)
+	grep -h "^corner" $(CHECKS_DIR)/timing/SS.txt $(CHECKS_DIR)/timing/FF.txt
 
 # Every check above on the routed design; -k runs the rest after a failure, and the status still fails
 checks-routed:
