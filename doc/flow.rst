@@ -118,6 +118,27 @@ global route        0 ps     none, every run gained (5.6 to 12.7 ps)          GR
 hold                8 ps     7.7 ps (R1)                                      HOLD_SLACK_MARGIN
 =================== ======== ================================================ ========================
 
+Timing of the routed design
+---------------------------
+
+``make check-timing`` times the routed layout, passed as DEF, on our own extraction (``make rc-extract``). It runs
+``scripts/routed_timing.tcl`` in OpenROAD once for SS and once for FF, each session with that corner's Liberty
+alone, and prints the worst and total negative setup and hold slack of each corner with the five worst paths of
+each. ``TIMING_SDC`` selects the mode (``constraints/func.sdc`` by default). We use it to judge ECOs on the routed
+database. On the 1.0 layout every endpoint's slack equalled the sign-off command's within 0.001 ps, in both modes
+at both corners (func: +33.26 ps setup and +20.31 ps hold at SS, +327.82 ps and +7.48 ps at FF).
+
+The flow's own final summary (``6_final_summary.txt``) read +17.2 ps at SS on the same layout, for two reasons:
+
+* The layout tool extracts the final design with its own engine. Its SPEF holds 10% more capacitance in total than
+  OpenRCX with the platform's rules (17% more on the median net), at the same resistance. Read by one timer, the
+  worst setup slack moves from +25.4 ps on its SPEF to +33.3 ps on ours.
+* The layout tool's timer takes the inputs of a gate that carry one signal as switching together, and OpenSTA takes
+  them one by one. On the summary's worst path (``u_solver.u_multiplier.b_q[4]`` to ``low_sum_q[27]``) the signal
+  reaches two inputs of one AO32 gate, which adds 13.2 ps (13.9 ps derated). That path has +45.9 ps in sign-off.
+
+The final summary therefore compares stages of the flow with each other, and its slack is not a sign-off figure.
+
 Own checks
 ----------
 
