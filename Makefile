@@ -252,10 +252,12 @@ signoff: final views eco-synth
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
-# Routed checks on the ECO layout
-.PHONY: checks-eco
+# Routed checks on the ECO layout, and its timing on our own extraction, which the ECO is closed on
+.PHONY: checks-eco eco-timing
 checks-eco: final
-	$(MAKE) --no-print-directory rc-extract checks-routed LAYOUT_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory rc-extract checks-routed check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
+eco-timing: final
+	$(MAKE) --no-print-directory rc-extract check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(LAYOUT_RESULTS)/3_place.odb

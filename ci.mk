@@ -17,11 +17,11 @@ reset-x ci-reset-x: eco-sources
 ci-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# The committed cases equal what the reference model generates
-ci-cases:
-	mkdir -p build/model
-	python3 model/gen_cases.py --out build/model/cases > build/model/gen_cases.log
-	diff -r build/model/cases tests/cases
+# The release 1.1 cases equal what its reference model generates
+ci-cases: eco-sources
+	rm -rf build/model && mkdir -p build/model
+	python3 $(ECO_SRC)/model/gen_cases.py --out build/model/cases > build/model/gen_cases.log
+	diff -r build/model/cases $(ECO_SRC)/tests/cases
 
 # Flow through placement, its floorplan check and equivalence with the RTL
 ci-flow: place check-floorplan equiv

@@ -1,4 +1,4 @@
-# Release 1.1: status beat bit 6, saturated
+# Release 1.1, change 1: status beat bit 6, saturated
 #
 # m_axis_res_tdata[6] = m_axis_res_tdata[6] | m_axis_res_tuser[1] & (aborted_frames == 255 | dropped_packets == 255
 #                       | dropped_samples == 65535 | unstored_points == 65535), on the port register's bits
@@ -41,3 +41,71 @@ saturated         OR4x1_ASAP7_75t_SL    eco_saturated           eco_aborted_full
 bit6              AO21x1_ASAP7_75t_SL   eco_tdata6              A1=m_axis_res_tuser[1] A2=eco_saturated B=m_axis_res_tdata[6]
 
 drive m_axis_res_tdata[6] eco_tdata6
+
+# Release 1.1, change 2: a configuration packet of the wrong length is not also flagged out of range
+#
+# u_egress.report_flags[2] takes the out-of-range flag through the OAI22 gate _114922_, whose A1 input is the
+# inverted flag (_022911_, the AND of the three range registers' inverted outputs). A1 becomes "in range, or the
+# length is wrong", from the length register's inverted output (_015355_). Both gates are spares.
+
+range_flag        inv                   eco_out_of_range        _022911_
+range_judged_n    nand2                 eco_range_judged_n      eco_out_of_range _015355_
+
+connect _114922_ A1 eco_range_judged_n
+
+# Release 1.1, change 3: zero disparities beyond the image width are not counted in dropped_samples
+#
+# The count of a beat beyond the width is the sum of its sampled lanes in three full adders (_116117_ takes lanes 0
+# to 2, _116113_ lanes 3 to 5, _116118_ lanes 6 and 7, inverted). Each of those inputs is gated with the lane's
+# nonzero flag, which the sample engine's mask already forms for every lane but lane 2. Lane 2's flag is built here
+# from the inverted outputs of head_data[47:32]. The nets were found by evaluating the 1.0 netlist's cones against
+# the RTL's sampled and nonzero signals, over every phase and stride. The gates in the sampled lanes' path are new
+# SLVT cells, since two spare levels there left the stride-to-count path 4 ps of slack. The rest are spares.
+
+# lane 0: sampled _065154_, nonzero _048964_
+lane0_counted     AND2x2_ASAP7_75t_SL   eco_lane0_counted       _065154_ _048964_
+connect _116117_ CI eco_lane0_counted
+
+# lane 1: sampled _065153_, nonzero _040868_
+lane1_counted     AND2x2_ASAP7_75t_SL   eco_lane1_counted       _065153_ _040868_
+connect _116117_ B eco_lane1_counted
+
+# lane 3: sampled _065155_, nonzero _056494_
+lane3_counted     AND2x2_ASAP7_75t_SL   eco_lane3_counted       _065155_ _056494_
+connect _116113_ A eco_lane3_counted
+
+# lane 4: sampled _056366_, nonzero _023775_
+lane4_counted     AND2x2_ASAP7_75t_SL   eco_lane4_counted       _056366_ _023775_
+connect _116113_ CI eco_lane4_counted
+
+# lane 5: sampled _056367_, nonzero _046671_
+lane5_counted     AND2x2_ASAP7_75t_SL   eco_lane5_counted       _056367_ _046671_
+connect _116113_ B eco_lane5_counted
+
+# lane 2: sampled _065159_, nonzero from head_data[47:32]'s inverted outputs
+lane2_nand2_0     nand2                 eco_lane2_nand2_0       _002509_ _002510_
+lane2_nand2_1     nand2                 eco_lane2_nand2_1       _002511_ _002512_
+lane2_nand2_2     nand2                 eco_lane2_nand2_2       _002513_ _002514_
+lane2_nand2_3     nand2                 eco_lane2_nand2_3       _002515_ _002516_
+lane2_nand2_4     nand2                 eco_lane2_nand2_4       _002517_ _002518_
+lane2_nand2_5     nand2                 eco_lane2_nand2_5       _002519_ _002520_
+lane2_nand2_6     nand2                 eco_lane2_nand2_6       _002521_ _002522_
+lane2_nand2_7     nand2                 eco_lane2_nand2_7       _002523_ _002524_
+lane2_zero4_0     nor2                  eco_lane2_zero4_0       eco_lane2_nand2_0 eco_lane2_nand2_1
+lane2_zero4_1     nor2                  eco_lane2_zero4_1       eco_lane2_nand2_2 eco_lane2_nand2_3
+lane2_zero4_2     nor2                  eco_lane2_zero4_2       eco_lane2_nand2_4 eco_lane2_nand2_5
+lane2_zero4_3     nor2                  eco_lane2_zero4_3       eco_lane2_nand2_6 eco_lane2_nand2_7
+lane2_nzero8_0    nand2                 eco_lane2_nzero8_0      eco_lane2_zero4_0 eco_lane2_zero4_1
+lane2_nzero8_1    nand2                 eco_lane2_nzero8_1      eco_lane2_zero4_2 eco_lane2_zero4_3
+lane2_zero        nor2                  eco_lane2_zero          eco_lane2_nzero8_0 eco_lane2_nzero8_1
+lane2_nonzero     inv                   eco_lane2_nonzero       eco_lane2_zero
+lane2_counted     AND2x2_ASAP7_75t_SL   eco_lane2_counted       _065159_ eco_lane2_nonzero
+connect _116117_ A eco_lane2_counted
+
+# lane 6: the adder takes it inverted; sampled _056364_, nonzero _055851_
+lane6_counted_n   nand2                 eco_lane6_counted_n     _056364_ _055851_
+connect _116118_ A eco_lane6_counted_n
+
+# lane 7: the adder takes it inverted; sampled _056362_, nonzero _048638_
+lane7_counted_n   nand2                 eco_lane7_counted_n     _056362_ _048638_
+connect _116118_ B eco_lane7_counted_n

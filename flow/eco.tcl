@@ -11,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Change list
 # A gate line is: name, kind, output net, input nets. The kind is a spare kind (nand2, nor2, inv, buf) or the name
 # of a library cell. An input may be written PIN=NET, and is otherwise taken in the cell's pin order. A drive line
-# is: drive, port, net.
+# (drive, port, net) gives a port's output buffer a new input net, and a connect line (connect, instance, pin, net)
+# moves an input pin of a cell onto another net.
 set spare_kinds {nand2 NAND2 nor2 NOR2 inv INV buf BUF}
 set gates {}
 set drives {}
@@ -23,7 +24,14 @@ foreach line [split [read $changes] "\n"] {
     if {[llength $words] != 3} {
       utl::error FLW 960 "Bad drive line in the change list: $line"
     }
-    lappend drives [lrange $words 1 2]
+    lappend drives [list drive {*}[lrange $words 1 2]]
+    continue
+  }
+  if {[lindex $words 0] eq "connect"} {
+    if {[llength $words] != 4} {
+      utl::error FLW 978 "Bad connect line in the change list: $line"
+    }
+    lappend drives [list connect {*}[lrange $words 1 3]]
     continue
   }
   lassign $words name kind output
@@ -128,10 +136,23 @@ dict for {name gate} $gates {
     }
   }
 }
+# Input pins that the drive and connect lines move
+proc moved_pin {drive} {
+  if {[lindex $drive 0] eq "drive"} {
+    return [lindex [input_iterms [port_buffer [lindex $drive 1]]] 0]
+  }
+  lassign $drive kind instance pin
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || ![[$inst findITerm $pin] isInputSignal]} {
+    utl::error FLW 979 "connect: no input $pin on $instance"
+  }
+  return [$inst findITerm $pin]
+}
+
 foreach drive $drives {
-  lassign $drive port net_name
+  set net_name [lindex $drive end]
   if {![dict exists $nets $net_name]} {
-    utl::error FLW 967 "drive $port: no gate of the list drives $net_name"
+    utl::error FLW 967 "[lrange $drive 0 end-1]: no gate of the list drives $net_name"
   }
 }
 
@@ -186,8 +207,7 @@ dict for {name gate} $gates {
   }
 }
 foreach drive $drives {
-  lassign $drive port net_name
-  dict lappend loads_of $net_name [list buffer [port_buffer $port]]
+  dict lappend loads_of [lindex $drive end] [list buffer [[moved_pin $drive] getInst]]
 }
 
 set position {}
@@ -433,11 +453,10 @@ dict for {name gate} $gates {
   $inst setDoNotTouch $spare
 }
 foreach drive $drives {
-  lassign $drive port net_name
-  set input [lindex [input_iterms [port_buffer $port]] 0]
+  set input [moved_pin $drive]
   dict set touched [[$input getNet] getName] 1
   $input disconnect
-  $input connect [dict get $nets $net_name]
+  $input connect [dict get $nets [lindex $drive end]]
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -455,9 +474,13 @@ puts $record ""
 puts $record [format "%-32s %10s" net wire_um]
 set unrouted 0
 foreach net_name [lsort [dict keys $touched]] {
-  set wire [[$block findNet $net_name] getWire]
+  set net [$block findNet $net_name]
+  set wire [$net getWire]
   if {$wire eq "NULL"} {
-    incr unrouted
+    # A net left with its driver alone, whose load moved to a new net, has nothing to route
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
     set length 0.0
   } else {
     set length [expr {[$wire getLength] / double($dbu)}]
