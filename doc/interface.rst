@@ -44,7 +44,7 @@ columns ``u = 8b + i``.
 * A frame ends after the ``tlast`` of row ``height_rows - 1``. Image beats outside a frame are consumed and dropped,
   and each run of them up to its ``tlast`` counts once as a dropped packet.
 * A row with more beats than ``width_beats`` sets the frame's row-length flag, and its extra samples are dropped and
-  counted, whatever their disparities (zeros included). A shorter row sets the same flag and simply ends.
+  counted. A shorter row sets the same flag and simply ends.
 * A frame start before the frame's end ends that frame, sets its early-start flag, and begins the new frame. The
   block waits (holds ``tready`` low once the FIFO is full) until a buffer set is free before it takes a frame start.
 * Until the first valid configuration after a core reset, each frame (from its start beat to the next start beat or
@@ -79,9 +79,7 @@ applies from the next frame. A packet ends at its first ``tlast`` or just before
 comes first. It has the wrong length unless it ends with ``tlast`` on its third beat. Configuration beats after the
 third are consumed up to the packet's end, and an image beat that ends a packet is then handled as any image beat
 (it may start a frame). A packet of the wrong length, with a value out of range, or arriving inside a frame, is
-dropped and reported. The values are checked beat by beat as the first three beats arrive, so a short packet is also
-flagged out of range when a beat that it did carry holds a value out of range (a one-beat packet with ``focal`` = 0,
-say, reports both wrong length and out of range). Beats after the third are not checked. Every packet is
+dropped and reported. Every packet is
 answered by a configuration report, except one cut off by a disparity reset, which is discarded without a report. An accepted packet increments the configuration number (8 bits, wrapping, 0
 after a core reset, so the first accepted configuration is 1).
 
@@ -141,6 +139,9 @@ report. A rejected configuration packet's own report already counts that packet 
 The flag is formed from the counts that the beat carries, so a status beat held under back-pressure keeps its own
 flag, and events that count toward the next beat do not change it. It is set on frame results, configuration reports
 and unconfigured reports alike. Release 1.0 sent bit 6 as 0, and plane and column beats are the same in both releases.
+Release 1.0 also counted zero disparities in beats beyond the image width in ``dropped_samples``, and flagged a
+configuration packet of the wrong length out of range as well when a beat that it carried held a value out of range.
+Release 1.1 does neither, as the block specification's corner cases require.
 
 Plane and column beats
 ~~~~~~~~~~~~~~~~~~~~~~

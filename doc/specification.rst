@@ -108,9 +108,9 @@ Sampling
 A beat of a row carries the disparities of image columns ``u = 8b + i`` for lane ``i`` of beat ``b``, and the row
 number ``v`` counts rows from 0 at the frame start. A position is sampled when ``u`` and ``v`` are both multiples of
 the sample stride. Sampled positions enter the back-projection in image order, one per ``clk_core`` cycle. A sampled
-position with ``u`` at or beyond the configured width (``8 x width_beats``) is dropped and counted, whatever its
-disparity. Within the width a disparity of zero is skipped and not counted. Each sample carries its row ``v`` to
-the point store, which uses it only to tell whether a segment's points span more than one image row.
+position with ``u`` at or beyond the configured width (``8 x width_beats``) is dropped and counted. A disparity of
+zero is skipped and not counted. Each sample carries its row ``v`` to the point store, which uses it only to tell
+whether a segment's points span more than one image row.
 
 Back-projection
 ~~~~~~~~~~~~~~~
@@ -498,9 +498,9 @@ register pairs with no exception.
 
 Release 1.1 (2026-12-23) turns status beat bit 6, reserved until then, into ``saturated``: the beat carries at least
 one count at its largest value. A saturating count that reads 255 or 65,535 is only a lower bound, and software had
-no way to tell that from the count alone. The change is made as an ECO on the routed 1.0 database (see the flow
-description). The 1.0 sources stay as they were released, so that the flow rebuilds the 1.0 layout, and the RTL and
-test changes are patches in ``eco/`` that the build applies to a copy.
+no way to tell that from the count alone. The change is made as an ECO on the routed 1.0 database (implementation
+flow, ECO on the routed database). The 1.0 sources stay as they were released, so that the flow rebuilds the 1.0
+layout, and the RTL and test changes are patches in ``eco/`` that the build applies to a copy.
 
 The flag is combinational logic between the result port register and the port, because the floorplan left no spare
 flop and every register of 1.0 had to stay as it is. It is formed from the port register's count bits, which are the
@@ -510,6 +510,11 @@ of added logic. After the port register the flag has the port's budget, 909 ps l
 of uncertainty, of which the 1.0 path used about 170 ps. Since no register changes, the sign-off's register pairing
 matches every register as in 1.0, and it compares the new logic at the output ``m_axis_res_tdata[6]``. That output is
 the one port that no longer comes straight from a flop.
+
+The testbench of release 1.1 found two faults of the 1.0 RTL against the corner cases above, and release 1.1 fixes
+both in the same ECO. A zero disparity in a beat beyond the image width was counted in ``dropped_samples``, because
+the beat's count summed the sampled lanes without their nonzero flags. A configuration packet of the wrong length was
+also flagged out of range when a beat that it carried held a value out of range. Neither fix adds a register.
 
 Scan
 ----
@@ -532,6 +537,7 @@ global placement, they displace nothing. They are marked dont_touch, so repair k
 left open. The stage reports count the cells with and without them. We add no spare flops, since each would need a
 clock and a scan connection and would be one more register for the sign-off's register pairing to accept.
 
-Release 1.1 uses none of them, and all 174 groups are left. Its change list mapped onto the spares (50 NAND2 and NOR2
-gates in seven levels) missed the result port's budget by 67 ps, so the change went in as 18 new cells instead (run
-record E1 and E2).
+Release 1.1 uses 20 of them: 13 NAND2, 5 NOR2 and 2 inverters, for the two fixes. That leaves 161 NAND2, 169 NOR2,
+172 inverters and all 174 buffers. The saturation flag itself went in as 18 new cells, because its change list
+mapped onto spares (50 NAND2 and NOR2 gates in seven levels) missed the result port's budget by 67 ps, and six more
+new cells carry the sampled lanes, where two spare levels left 4 ps of slack (run records E1 and E2).
