@@ -108,8 +108,9 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 # Release 1.1: an ECO on the routed 1.0 database
 # The 1.0 layout is rebuilt from the sources above, which stay as they were released, and must come out byte for byte
 # as released. The change list is then put onto spare gates or in as new cells, and the touched nets are routed again.
-# The later stages (placement, clock tree, global route and the scan chains) are linked beside the ECO database, so
-# that the project's own checks of the routed design read it as they read the 1.0 one.
+# The earlier stages (placement, clock tree, global route and the scan chains) are hard-linked beside the ECO
+# database, so that the project's own checks of the routed design read it as they read the 1.0 one. Copies of the
+# project, as the sign-off's faults make them, keep hard links as files and drop symbolic ones.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/eco
 ECO_LAYOUT = $(LAYOUT) FLOW_VARIANT=eco
 ECO_DIR := build/eco
@@ -123,7 +124,7 @@ $(ECO_RESULTS)/6_0_start.odb: $(STAMPS)/eco_start
 	@echo "$(RELEASE_1_0_DEF_SHA256)  $(FINAL_DIR)/$(TOP).def" | sha256sum --check --quiet - \
 	  || { echo "the rebuilt 1.0 layout differs from release 1.0: $(FINAL_DIR)/$(TOP).def"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
-	for stage in 3_place.odb 4_cts.odb 5_1_grt.odb scan_chains.txt; do ln -sfn ../base/$$stage $(ECO_RESULTS)/$$stage; done
+	for stage in 3_place.odb 4_cts.odb 5_1_grt.odb scan_chains.txt; do ln -f $(LAYOUT_RESULTS)/$$stage $(ECO_RESULTS)/$$stage; done
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(LAYOUT_RESULTS)/6_final.odb $@
 
@@ -155,7 +156,7 @@ $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_FILES = design.json $(shell find rtl tb model tests -type f | sort)
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 eco-sources: $(ECO_SRC)/design.json
 $(STAMPS)/eco_sources: FORCE
 	$(call content_stamp,$(ECO_SOURCE_FILES) $(ECO_PATCHES),)
@@ -241,12 +242,13 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 # The project's own checks follow: the floorplan check, the four-state reset check, and the routed checks (scan
 # shift, SLVT share, stage margins, RC correlation, clock report) on the ECO layout. A failing step does not stop the
 # others.
 signoff: final views eco-synth
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
@@ -280,3 +282,13 @@ equiv: $(LAYOUT_RESULTS)/3_place.odb
 	$(call run_equivalence,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(PARAMETERS))
 include ci.mk
 include tools/checks.mk
+
+# Pictures of the ECO layout with the nets it routed again: the block, and the part south-east where they lie
+ECO_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def ECO_MAP=$(ECO_RESULTS)/eco_map.txt \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+.PHONY: eco-picture
+eco-picture: final
+	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_block.png \
+	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_block.log 2>&1
+	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_egress.png ZOOM="150 0 275 90" \
+	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_egress.log 2>&1

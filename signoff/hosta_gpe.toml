@@ -112,7 +112,7 @@ name = "south_pin_order"
 patch = "tests/faults/pin_order.patch"
 command = "make -o build/flow/results/asap7/hosta_gpe/base/3_place.odb check-floorplan"
 says = "FAIL: the south pins"
-needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb"]
+needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb", "build/flow/results/asap7/hosta_gpe/base/3_place.sdc"]
 
 [[fault]]
 name = "control_register_without_reset"
@@ -122,19 +122,18 @@ says = "RESET-X FAIL"
 
 [[fault]]
 name = "broken_scan_chain"
-# The routed checks read the ECO layout, with the earlier stages linked from the 1.0 build
+# The routed checks read the ECO layout, with the earlier stages hard-linked from the 1.0 build
 build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 command = "make check-scan-routed LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "flops in"
-needs = ["build/flow/results/asap7/hosta_gpe/eco/6_final.odb",
-  "build/flow/results/asap7/hosta_gpe/base/scan_chains.txt"]
+needs = ["build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
 
 [[fault]]
 name = "slvt_over_share"
 build = "make fault-edit FAULT_SCRIPT=tests/faults/slvt_swap.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 command = "make check-slvt LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "FAIL: 6_final"
-needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb", "build/flow/results/asap7/hosta_gpe/base/4_cts.odb",
+needs = ["build/flow/results/asap7/hosta_gpe/eco/3_place.odb", "build/flow/results/asap7/hosta_gpe/eco/4_cts.odb",
   "build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
 
 [[fault]]
@@ -142,5 +141,5 @@ name = "wrong_rc_table"
 patch = "tests/faults/rc_table.patch"
 command = "make -o build/flow/results/asap7/hosta_gpe/eco/6_final.odb check-rc LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "FAIL:"
-needs = ["build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/eco/6_final.odb",
+needs = ["build/flow/results/asap7/hosta_gpe/eco/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/eco/6_final.odb",
   "build/checks/rc/routed.spef", "build/checks/rc/routed.def"]
