@@ -181,7 +181,7 @@ In sign-off, ``[frozen]`` compares the layout with the 1.0 DEF and keeps ports, 
 and the clock tree. equiv proves the ECO netlist equal to the 1.1 RTL synthesized, and rtl pairs it with the 1.1
 RTL. A metal-only change would also keep ``base_layers``. Release 1.1 cannot, since its saturation flag needs new
 cells: on spares alone it took seven levels of NAND2 and NOR2 gates and missed the result port's output budget by
-67 ps.
+42 ps.
 
 The nets of a change are named as the 1.0 netlist names them. A port name in the change list stands for the
 register bit that drives it, and ``~`` for that register's inverted output. Nets inside the logic have no names of

@@ -539,5 +539,5 @@ clock and a scan connection and would be one more register for the sign-off's re
 
 Release 1.1 uses 20 of them: 13 NAND2, 5 NOR2 and 2 inverters, for the two fixes. That leaves 161 NAND2, 169 NOR2,
 172 inverters and all 174 buffers. The saturation flag itself went in as 18 new cells, because its change list
-mapped onto spares (50 NAND2 and NOR2 gates in seven levels) missed the result port's budget by 67 ps, and six more
+mapped onto spares (50 NAND2 and NOR2 gates in seven levels) missed the result port's budget by 42 ps, and six more
 new cells carry the sampled lanes, where two spare levels left 4 ps of slack (run records E1 and E2).
