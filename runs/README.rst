@@ -21,11 +21,20 @@ R6  SIGNOFF PASS,      12e34e9  +33.3             0          +7.5 (FF)   7 track
     release bars
 R7  SIGNOFF PASS,      d45dc35  +33.3             0          +7.5 (FF)   7 tracks   0        73128 11,943 cells
     release bars
+E1  ECO, spares only   447190f  -41.6             -41.6      +20.3 (SS)  n/a        not run  73128 11,943 cells
+E2  ECO, logic and     447190f  +27.3             0          +7.5 (FF)   n/a        0        73152 11,946 cells
+    layout checks
+R8  SIGNOFF PASS,      7fed808  +27.3             0          +7.5 (FF)   7 tracks   0        73152 11,946 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
 the stock ones. Overflow is at global route; detailed routing ended with no violation in every routed run.
 
 R4 to R7 carry 870 spare cells each (``r4_r5_closure.rst``). R6 and R7 ran from a clean checkout and rebuilt R5's
-layout byte for byte. R7 is release 1.0 (``release_1.0.rst``). Function runs of the sign-off command are in
+layout byte for byte. R7 is release 1.0 (``release_1.0.rst``). E1, E2 and R8 are ECOs on R7's routed database
+(``release_1.1.rst``): E1 put the saturation flag on spares alone and missed the result port's budget, E2 is the
+change list of release 1.1, and R8 is release 1.1, from a clean checkout. Their figures are timed on our own
+extraction (E1, E2) and by the sign-off command (R8), which agree. Global-route overflow is the 1.0 build's, since
+an ECO routes only its own nets. Function runs of the sign-off command are in
 ``function.rst``, and the hand-off views in ``views.rst``.
