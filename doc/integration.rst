@@ -4,6 +4,9 @@ Hosta-GPE integration notes
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
 packets are in the interface specification, and the function in the block specification. Figures are from run R5,
 unless a line says otherwise. Release 1.0 (run R7) rebuilt that layout byte for byte and signed it off again.
+Release 1.1 (run R8) is an ECO on it. It changes only status beat bit 6 and two counts' corner cases, and the path of
+``m_axis_res_tdata[6]`` now runs through the flag's logic (+102.0 ps setup at SS, on our own extraction in sign-off's
+order). Its worst internal setup slack is +27.3 ps, and the views in ``views/`` are those of release 1.1.
 
 Views
 -----
@@ -109,7 +112,8 @@ block's clock pins balanced to its own port registers.
      - a fifth of the 10 ns shift period
 
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load. Every output comes straight from a
-register, and ``m_axis_res_tready`` drives only the skid buffer's control registers.
+register, apart from ``m_axis_res_tdata[6]``, which since release 1.1 passes through the saturation flag's logic after
+its register, and ``m_axis_res_tready`` drives only the skid buffer's control registers.
 
 The block meets every budget. Its worst slack inside the budget on each stream is:
 
@@ -118,7 +122,7 @@ ports                                       setup, SS        hold, FF
 =========================================== ================ ===============
 s_axis_disp_tdata, tuser, tlast, tvalid     +235.6 ps        +13.9 ps
 s_axis_disp_tready                          +381.6 ps        +63.1 ps
-m_axis_res_tdata, tuser, tlast, tvalid      +258.8 ps        +37.0 ps
+m_axis_res_tdata, tuser, tlast, tvalid      +102.0 ps        +37.0 ps
 m_axis_res_tready                           +181.8 ps        +43.5 ps
 =========================================== ================ ===============
 

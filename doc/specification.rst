@@ -379,7 +379,8 @@ Multipliers keep their partial products in carry-save form (radix-4 Booth) and l
 stage. A lane forms ``w X``, ``w Z`` and ``w Y`` first and multiplies those by X, Z and Y, which gives the same exact
 products as the plan's order with five fewer 16 x 16 multipliers. Dividers take one radix-4 step (two quotient bits)
 a stage. The accumulate, the grid update and the FIFO's full and empty flags are the one-cycle loops.
-``m_axis_res_tready`` drives only the skid buffer's registers, and every output port comes straight from a flop.
+``m_axis_res_tready`` drives only the skid buffer's registers, and every output port comes straight from a flop
+(``m_axis_res_tdata[6]`` since release 1.1 through the saturation flag's logic, see RTL freeze).
 
 Floorplan
 ---------

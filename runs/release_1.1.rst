@@ -99,14 +99,87 @@ sign-off command at every endpoint of the 1.0 layout within 0.001 ps.
 R8: release 1.1 from a clean checkout
 -------------------------------------
 
-To be filled in from the release run.
+R8 is a clean checkout of commit 7fed808 with an empty build folder: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+(the 1.0 layout, the ECO, the views, the whole sign-off run with the figures recorded, and the own checks), then
+``signoff run signoff/hosta_gpe.toml --release``. The 1.0 DEF came out with release 1.0's sha256 (c510a5af...), so
+the ECO stage went on, and the ECO DEF came out byte-identical to E2's (8ea7ee6c...). ``make signoff`` took 85
+minutes beside a CI run of the same commit (5 passed, 0 failed, 38 minutes) and DRC draws, and the release run 29.
+
+========================================= ========================== ==========================
+figure                                    R7 (release 1.0)           R8 (release 1.1)
+========================================= ========================== ==========================
+whole sign-off run                        PASS, 31 passed            PASS, 31 passed
+not applicable                            frozen, antenna, levels    antenna, levels, record
+release bars (``--release``)              PASS, 31 passed            PASS, 32 passed
+frozen (cells added, removed, resized,    n/a                        24, 0, 0, 0, 142
+moved; nets routed again)
+own checks                                all passed                 all passed
+setup WNS func SS, shift SS               +33.3 ps, +554.2 ps        +27.3 ps, +554.2 ps
+hold WNS func SS / TT / FF                +20.3 / +12.4 / +7.5 ps    +20.3 / +12.4 / +7.5 ps
+result port setup / hold, as the         +258.8 / +37.0 ps          +76.6 / +37.0 ps
+worst-path report reads them
+port skew, clock slew                     11.4 ps, 29.6 ps           11.4 ps, 29.6 ps
+static IR drop, power                     2.85%, 116.0 mW            2.85%, 116.0 mW
+synthesized cells, placed cells           65,663, 73,128             67,638, 73,152
+cell area                                 11,943 um2                 11,946 um2
+router violations, DRC markers            0, 0                       0, 0
+SLVT share routed                         9.4%                       9.4%
+RC correlation, mean offset               98.9%, -3.61 ps            98.4%, -3.17 ps
+coverage, lines and branches              99.5%, 97.9%               99.5%, 98.4%
+(release bench)
+mutants, all and control (whole run;      93.3%, 95.0% (90.0%)       93.3%, 95.0% (90.0%)
+release bench)
+========================================= ========================== ==========================
+
+The synthesized count is the 1.1 RTL's, which sign-off's size check reads. The worst-path report reads the
+constraints before the parasitics, which moves the port budgets' reference; ``make eco-timing``, in sign-off's
+order, gives the flag path +102.0 ps. The own checks' timing on our
+extraction read +27.30 ps setup at SS and +7.48 ps hold at FF, and sign-off +27.302 ps and +7.481 ps. The stage
+margins' check measured losses of 28.0, 2.5 and -4.6 ps (placement, clock tree, global route), the last from the 1.0
+global route to the ECO layout. The release run ended:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 707 s
+   PASS  mutants      2 of 2 items passed, 1816 s
+           note: survivor 97 (control): .../gpe_result_out.sv:59: bit 7 of a constant inverted in
+                 'sum[16] ? 16'hffff : sum[15:0]', in the logic of u_egress.set
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hosta_gpe: 32 passed; not applicable: antenna, levels
+
+Survivors 19, 22 and 105 are the same as in release 1.0 (``function.rst``). Mutant 97 saturates unstored_points,
+which only the long extra run reaches, as before.
 
 DRC where the metal changed
 ---------------------------
 
-To be filled in from the seeded DRC runs.
+The sign-off command runs the kit's deck on 79 of the die's 392 windows in a draw (a 28 x 14 grid of 9.84 um
+squares, numbered here by column from the west and row from the south). The changed wires and cells of E2 lie in
+47 windows, columns 12 to 25 and rows 0 to 4, found from the DEF's routes of the 142 touched nets and the places of
+the changed cells. A draw's windows were read back from the clips that it ran, by the standard-cell shapes in
+each. ``signoff run signoff/hosta_gpe.toml --only drc --seed N`` ran on E2's layout, which R8 rebuilt byte for
+byte, each with its own ``--out``, and R8's own draw counts too.
+
+@DRCTABLE@
+
+Every draw passed, with no marker beyond the rules that stock blocks break.
 
 What went unchecked
 -------------------
 
-To be filled in.
+* @DRCMISSING@
+* The saturation flag is not a metal-only change. It needs 24 new cells in place of 35 filler and decap cells, so
+  the base layers differ from 1.0 where they stand, and ``[frozen]`` does not keep ``base_layers``.
+* The worst-path report (``make check-paths``) reads the constraints before the parasitics, so its port slacks
+  differ from sign-off's order of reading (E1 -67.2 against -41.6 ps, the flag path +76.6 against +102.0 ps). It
+  was left as it is, since release 1.0's figures came from it, and ``make eco-timing`` gives the ECO's figures.
+* The nets of the two fixes were found by a one-off evaluation of the 1.0 netlist's cones, which is not kept in the
+  repository. The equivalence proof of the ECO netlist against the 1.1 RTL, the register pairing and the testbench
+  judge the result.
+* The flow's own hooks that built 1.0 (``flow/stage_report.tcl`` and ``flow/place_repair.tcl``) still find taps and
+  fill by name, since they are the scripts that rebuild the released database; the own checks now go by master
+  type.
+* The flow's final summary still reads the layout tool's extraction and timer, 16 ps below sign-off on 1.0; it is
+  left as the flow's stage-to-stage figure (``doc/flow.rst``).
+* ``aborted_frames`` is not driven to 255 on an unconfigured report, since the core reset that such a report needs
+  also clears the count.
