@@ -8,15 +8,17 @@ image column the nearest segment whose cell rises above its plane. It is one fla
 
 ![Routed layout](runs/route_small.png)
 
-**Release 1.1** (tag `v1.1`). Run R8 rebuilt the block from a clean checkout of commit 7fed808 and signed it off:
-the whole sign-off run ended `SIGNOFF PASS hosta_gpe: 31 passed`, with the frozen check passing, the run with the release bars
-(`--release`) ended `SIGNOFF PASS hosta_gpe: 32 passed`, and the project's own checks passed. Release 1.1 is an ECO on release 1.0's routed
-database: status beat bit 6 is now the saturation flag, and two faults of 1.0 are fixed (zero disparities beyond
-the image width were counted in `dropped_samples`, and a short configuration packet was also flagged out of range).
-Every 1.0 cell keeps its master and place. The change uses 20 spare gates and 24 new cells in place of fill, and
-routes 142 nets again. The flag could not go on spares alone: seven levels of spare gates missed the result port's
-budget by 41.6 ps (run E1). Release 1.0 (tag `v1.0`, run R7) stays buildable from its commit, and its layout is the
-start of every 1.1 build, checked byte for byte. Later commits change only documents and run records.
+**Release 1.1** (tag `v1.1`). Run R8 rebuilt the block from a clean checkout of commit 7fed808 and signed it
+off: the whole sign-off run ended `SIGNOFF PASS hosta_gpe: 31 passed`, with the frozen check passing, the run with
+the release bars (`--release`) ended `SIGNOFF PASS hosta_gpe: 32 passed`, and the project's own checks passed.
+
+Release 1.1 is an ECO on release 1.0's routed database. Status beat bit 6 is now the saturation flag, and two
+faults of 1.0 are fixed: zero disparities beyond the image width were counted in `dropped_samples`, and a short
+configuration packet was also flagged out of range. Every 1.0 cell keeps its master and place. The change uses 20
+spare gates and 24 new cells in place of fill, and routes 142 nets again. It is an all-layer ECO, not a metal-only
+one, because the flag on spare gates alone missed the result port's budget by 41.6 ps (run E1). Release 1.0 (tag
+`v1.0`, run R7) stays buildable from its commit, and its layout is the start of every 1.1 build, checked byte for
+byte. Later commits change only documents and run records.
 
 ## Targets
 
