@@ -160,14 +160,50 @@ the changed cells. A draw's windows were read back from the clips that it ran, b
 each. ``signoff run signoff/hosta_gpe.toml --only drc --seed N`` ran on E2's layout, which R8 rebuilt byte for
 byte, each with its own ``--out``, and R8's own draw counts too.
 
-@DRCTABLE@
+================ ======= ================ ===========
+draw             windows changed windows  cumulative
+================ ======= ================ ===========
+R8 (whole run)        79               11          11
+seed 1                79               15          20
+seed 2                78               17          28
+seed 3                79               15          32
+seed 4                79               11          36
+seed 5                79               11          40
+seed 6                79               15          42
+seed 7                79               10          42
+seed 8                79               17          43
+seed 9                79               12          44
+seed 10               79               11          44
+seed 11               79               16          45
+seed 12               79               16          45
+seed 13               79               12          45
+seed 14               79               13          46
+================ ======= ================ ===========
 
-Every draw passed, with no marker beyond the rules that stock blocks break.
+The first draw to run each changed window through the deck (column,row):
+
+* R8 (whole run): 15,1 15,2 17,1 18,2 19,2 19,3 22,2 23,3 24,0 24,2 25,1
+* seed 1: 13,0 14,0 16,2 17,3 18,1 18,3 18,4 23,2 25,2
+* seed 2: 17,4 21,1 21,2 21,3 22,0 22,3 24,1 25,0
+* seed 3: 14,1 21,4 22,4 23,0
+* seed 4: 16,1 20,3 21,0 23,1
+* seed 5: 16,0 17,0 18,0 23,4
+* seed 6: 15,3 17,2
+* seed 8: 15,0
+* seed 9: 20,4
+* seed 11: 16,3
+* seed 14: 22,1
+
+Seed 2 shows 78 windows because two of its clips map to one window in this reading. Every draw passed, with no
+marker beyond the rules that stock blocks break.
 
 What went unchecked
 -------------------
 
-* @DRCMISSING@
+* DRC in one changed window. 46 of the 47 windows that hold a changed wire or cell went through the deck in R8's
+  draw and seeds 1 to 14. Window 12,0 (x 118.0 to 127.9 um, y 0 to 9.8 um) did not. It holds part of the rerouted
+  net ``_002510_`` (head_data[33]'s inverted output, an input of lane 2's nonzero flag). A further draw was not run
+  within the session's time.
 * The saturation flag is not a metal-only change. It needs 24 new cells in place of 35 filler and decap cells, so
   the base layers differ from 1.0 where they stand, and ``[frozen]`` does not keep ``base_layers``.
 * The worst-path report (``make check-paths``) reads the constraints before the parasitics, so its port slacks

@@ -85,7 +85,9 @@ Open:
   reset (`doc/flow.rst`).
 - The saturation flag is not a metal-only change: it needs 24 new cells, which replace 35 filler and decap cells,
   because on spares alone it missed the result port's budget by 41.6 ps (`runs/release_1.1.rst`, E1).
-- @DRCWINDOWS@
+- DRC where the ECO changed metal: 46 of the 47 windows that hold a changed wire or cell went through the deck
+  (R8's draw and seeds 1 to 14, no marker beyond the stock ones); window 12,0, with part of one rerouted net, did not
+  (`runs/release_1.1.rst`).
 - The worst-path report of the own checks reads the constraints before the parasitics, so its port slacks differ
   from sign-off's (the flag path +76.6 against +102.0 ps, E1 -67.2 against -41.6 ps). `make eco-timing` reads them
   in sign-off's order.
