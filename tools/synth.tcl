@@ -31,7 +31,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # The SDC finds the crossing registers by fanout, which gatesyn does not trace through array reads such as the FIFO
 # storage. Here every path between the two clocks gets the crossing bound instead, so that none is timed as synchronous.
 foreach {launch capture} {clk_disp clk_core clk_core clk_disp} {
-  set_max_delay 909 -ignore_clock_latency -from [all_registers -clock $launch -cells] -to [all_registers -clock $capture -data_pins]
+  set_max_delay 800 -ignore_clock_latency -from [all_registers -clock $launch -cells] -to [all_registers -clock $capture -data_pins]
 }
 
 # Clock gates are instantiated in the RTL and stay even where always enabled
