@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PARAMETERS ?= LANES=1
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route base-final final views update-views signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route final views update-views signoff check-floorplan clean FORCE
 all: place
 
 # A stage runs again when the hash of its inputs changes, whatever their dates say.
@@ -91,9 +91,9 @@ $(STAMPS)/route: FORCE $(LAYOUT_RESULTS)/5_1_grt.odb
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final of the 1.0 layout: extraction, reports and GDS
+# Final: extraction, reports and GDS, which sign-off and the views read
 FINAL_DIR := $(FLOW_DIR)/final
-base-final: $(FINAL_DIR)/$(TOP).gds
+final: $(FINAL_DIR)/$(TOP).gds
 $(STAMPS)/final: FORCE $(LAYOUT_RESULTS)/5_route.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/final.tcl flow/stage_report.tcl,)
 $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
@@ -105,39 +105,33 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-# Release 1.1: an ECO on the routed 1.0 database
-# The 1.0 layout is rebuilt from the sources above, which stay as they were released, and must come out byte for byte
-# as released. The change list is then put onto spare gates or in as new cells, and the touched nets are routed again.
-# The earlier stages (placement, clock tree, global route and the scan chains) are hard-linked beside the ECO
-# database, so that the project's own checks of the routed design read it as they read the 1.0 one. Copies of the
-# project, as the sign-off's faults make them, keep hard links as files and drop symbolic ones.
+# A functional change on the routed database (doc/flow.rst, ECO on the routed database)
+# The change list that ECO_GATES names goes onto spare gates, or in as new cells, and the touched nets are routed
+# again. The earlier stages are hard-linked beside the ECO database, so that the routed checks read it as they read
+# the base one. Its final database, DEF and GDS go to build/eco, which VIEWS_FROM=build/eco takes for the views.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/eco
 ECO_LAYOUT = $(LAYOUT) FLOW_VARIANT=eco
 ECO_DIR := build/eco
-ECO_GATES ?= eco/gates.txt
-RELEASE_1_0_DEF_SHA256 := c510a5afb60754dfa86b202ee550db0e1eaca44289a53691f63ca01fe416a72e
-.PHONY: eco-start eco eco-sources eco-synth
+ECO_GATES ?=
+.PHONY: eco-start eco eco-final
 eco-start: $(ECO_RESULTS)/6_0_start.odb
 $(STAMPS)/eco_start: FORCE $(FINAL_DIR)/$(TOP).gds
 	$(call content_stamp,$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).def,)
 $(ECO_RESULTS)/6_0_start.odb: $(STAMPS)/eco_start
-	@echo "$(RELEASE_1_0_DEF_SHA256)  $(FINAL_DIR)/$(TOP).def" | sha256sum --check --quiet - \
-	  || { echo "the rebuilt 1.0 layout differs from release 1.0: $(FINAL_DIR)/$(TOP).def"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
 	for stage in 3_place.odb 4_cts.odb 5_1_grt.odb scan_chains.txt; do ln -f $(LAYOUT_RESULTS)/$$stage $(ECO_RESULTS)/$$stage; done
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(LAYOUT_RESULTS)/6_final.odb $@
 
-# Gates onto spares, then incremental global and detailed routing of the touched nets
 eco: $(ECO_RESULTS)/6_1_eco.odb
 $(STAMPS)/eco: FORCE $(ECO_RESULTS)/6_0_start.odb
+	@test -f "$(ECO_GATES)" || { echo "ECO_GATES must name a change list"; exit 1; }
 	$(call content_stamp,$(ECO_RESULTS)/6_0_start.odb $(ECO_GATES) flow/eco.tcl flow/config.mk,)
 $(ECO_RESULTS)/6_1_eco.odb: $(STAMPS)/eco
-	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco ECO_CHANGES=$(CURDIR)/$(ECO_GATES)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco ECO_CHANGES=$(abspath $(ECO_GATES))
 	test -f $@
 
-# ECO database, DEF, netlist and GDS, in the layout that sign-off and the views read
-final: $(ECO_DIR)/final/$(TOP).gds
+eco-final: $(ECO_DIR)/final/$(TOP).gds
 $(STAMPS)/eco_final: FORCE $(ECO_RESULTS)/6_1_eco.odb
 	$(call content_stamp,$(ECO_RESULTS)/6_1_eco.odb flow/eco_final.tcl,)
 $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
@@ -151,35 +145,11 @@ $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/final/$(TOP).sdc
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-# Sources of release 1.1: a copy of the released sources with the patches in eco/, whose design description and
-# testbench are pointed at the copy
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_FILES = design.json $(shell find rtl tb model tests -type f | sort)
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-eco-sources: $(ECO_SRC)/design.json
-$(STAMPS)/eco_sources: FORCE
-	$(call content_stamp,$(ECO_SOURCE_FILES) $(ECO_PATCHES),)
-$(ECO_SRC)/design.json: $(STAMPS)/eco_sources
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i 's#"\(rtl\|tb\|model\|tests/cases\)/#"$(ECO_SRC)/\1/#g; s#"tests/cases"#"$(ECO_SRC)/tests/cases"#' \
-	  $(ECO_SRC)/design.json $(ECO_SRC)/tb/hosta_gpe_tb.sv
-
-# Release 1.1 RTL synthesized, which the ECO netlist is proved equal to
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-$(STAMPS)/eco_synth: FORCE $(ECO_SRC)/design.json $(TECH_DIR)/dont_use.txt
-	$(call content_stamp,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk $(TECH_DIR)/dont_use_synthesis.txt,$(PARAMETERS) $(SYNTH_VT))
-$(ECO_SYNTH_DIR)/$(TOP).v: $(STAMPS)/eco_synth
-	$(call run_synthesis,$(CURDIR)/$(ECO_SYNTH_DIR),$(abspath $(ECO_RTL_FILES)),$(PARAMETERS),$(CURDIR)/constraints/func.sdc)
-
 # Hand-off views of the routed block, built from the layout that VIEWS_FROM names, laid out as results/ (6_final.odb),
-# final/ (DEF and GDS) and constraints/. That is the release 1.1 layout unless the command line names another.
+# final/ (DEF and GDS) and constraints/. That is this build's layout unless the command line names another.
 # The LEF and both timing models are committed in views/ (make update-views copies them there).
 VIEWS_DIR ?= build/views
-VIEWS_FROM ?= $(ECO_DIR)
+VIEWS_FROM ?=
 VIEWS_RESULTS = $(if $(VIEWS_FROM),$(VIEWS_FROM)/results,$(LAYOUT_RESULTS))
 VIEWS_FINAL = $(if $(VIEWS_FROM),$(VIEWS_FROM)/final,$(FINAL_DIR))
 VIEWS_SDC = $(if $(VIEWS_FROM),$(VIEWS_FROM)/constraints,constraints)
@@ -244,21 +214,19 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # The project's own checks follow: the floorplan check, the four-state reset check, and the routed checks (scan
-# shift, SLVT share, stage margins, RC correlation, clock report) on the ECO layout. A failing step does not stop the
-# others.
-signoff: final views eco-synth
+# shift, SLVT share, stage margins, RC correlation, clock report, worst paths) with the routed timing on our own
+# extraction. A failing step does not stop the others.
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory rc-extract checks-routed check-timing || status=1; \
 	exit $$status
 
-# Routed checks on the ECO layout, and its timing on our own extraction, which the ECO is closed on
-.PHONY: checks-eco eco-timing
-checks-eco: final
-	$(MAKE) --no-print-directory rc-extract checks-routed check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
-eco-timing: final
+# Timing of the ECO layout on our own extraction, which an ECO is closed on
+.PHONY: eco-timing
+eco-timing: eco-final
 	$(MAKE) --no-print-directory rc-extract check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
 
 # Floorplan and scan targets on the placed design
@@ -287,7 +255,7 @@ include tools/checks.mk
 ECO_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def ECO_MAP=$(ECO_RESULTS)/eco_map.txt \
   PLATFORM_DIR=$(PLATFORM_DIR)
 .PHONY: eco-picture
-eco-picture: final
+eco-picture: eco-final
 	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_block.png \
 	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_block.log 2>&1
 	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_egress.png ZOOM="150 0 275 90" \

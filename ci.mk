@@ -7,21 +7,20 @@ PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
 
 .PHONY: ci ci-function ci-cases ci-reset-x ci-flow ci-early reset-x
 
-# Four-state reset check on the release 1.1 RTL: no control output unknown after reset
-reset-x ci-reset-x: RTL_FILES = $(ECO_RTL_FILES)
-reset-x ci-reset-x: eco-sources
+# Four-state reset check: no control output unknown after reset
+reset-x ci-reset-x:
 	$(call run_reset_x,$(RESET_X_DIR)/run.log,) || { grep -E "RESET-X|unknown" $(RESET_X_DIR)/run.log | tail -5; exit 1; }
 	tail -1 $(RESET_X_DIR)/run.log
 
 # Lock, design, bench, coverage and mutants by the sign-off command
-ci-function: eco-sources
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# The release 1.1 cases equal what its reference model generates
-ci-cases: eco-sources
+# The cases equal what the reference model generates
+ci-cases:
 	rm -rf build/model && mkdir -p build/model
-	python3 $(ECO_SRC)/model/gen_cases.py --out build/model/cases > build/model/gen_cases.log
-	diff -r build/model/cases $(ECO_SRC)/tests/cases
+	python3 model/gen_cases.py --out build/model/cases > build/model/gen_cases.log
+	diff -r build/model/cases tests/cases
 
 # Flow through placement, its floorplan check and equivalence with the RTL
 ci-flow: place check-floorplan equiv

@@ -72,7 +72,9 @@
       "+test=reset_disp +seed=1",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2 +disp_phase_ns=0.37 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=reset_min +seed=3 +disp_phase_ns=0.81 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset_min +seed=3 +disp_phase_ns=0.81 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=saturation",
+      "+test=config_errors +case=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -798,6 +798,78 @@ def case_unstored():
     return case
 
 
+# 13. dropped_samples at its largest value
+
+def case_saturated_samples():
+    # One-row frames of one beat's width. In beat 0, d = 1/16 px saturates every coordinate and d = 20 px lands in
+    # front of bound[0]. Every later beat lies beyond the image width. No lane is zero, since zeros are not counted.
+    camera = Camera(width=8, height=1, focal=100, cx=4, cy=0, baseline=0.3, stride=1, iterations=1, huber_k=0.1,
+                    bounds=[2.5, 3.0, 3.6, 4.4, 5.5, 7.0, 9.5, 14.0, 25.0], col_scale=8192)
+    largest = model.MASK16
+    extra_beats = largest // 8
+    tiny, near, far = 1, 16 * 20, 16 * 10
+    case = Case('saturated_samples')
+    case.add(camera.packet())
+    for dropped in (largest - 1, largest):
+        saturating = dropped - 8 * extra_beats
+        first = len(case.beats)
+        case.add(row_beats(np.array([tiny] * saturating + [near] * (8 - saturating)), start=True, tlast=False))
+        case.add(row_beats(np.full(8 * extra_beats, far), start=False))
+        case.repeats.append((first + 1, 1, extra_beats - 1))
+    case.run()
+
+    config = model.decode_config([b.tdata for b in camera.packet()])[0]
+    assert model.backproject(config, 0, 0, tiny).saturated
+    assert model.backproject(config, 7, 0, near).segment is None
+    words = [p.beats[0].tdata for p in case.packets if p.kind == KIND_FRAME]
+    assert [f.dropped_samples for f in case.frames] == [largest - 1, largest]
+    assert all(f.row_length_error and not f.early_start and f.unstored_points == 0 for f in case.frames)
+    assert all(sum(f.points) == 0 for f in case.frames)
+    assert [(w >> 6) & 1 for w in words] == [0, 1], [hex(w) for w in words]
+    case.expect = (f'one configuration, 8 x 1 px (width_beats 1), stride 1, then two frames of one row each: in beat '
+                   f'0, 6 and then 7 lanes of d = 1/16 px whose coordinates saturate, the rest d = 20 px in front of '
+                   f'bound[0]; then {extra_beats} beats of d = 10 px beyond the image width; dropped_samples '
+                   f'{largest - 1} (saturated flag clear) and {largest} (saturated flag set), the row-length flag '
+                   f'set, no point, every plane invalid, every column 8; in.hex holds the repeated beat once and '
+                   f'meta.hex says how often the testbench sends it')
+    return case
+
+
+# 14. Corner cases of the count and the length check
+
+def case_corners():
+    camera = Camera(width=64, height=32, focal=64, cx=32, cy=4, baseline=0.3, stride=1, iterations=2,
+                    huber_k=0.1, bounds=[2.9, 3.3, 3.8, 4.4, 5.2, 6.4, 8.2, 11.0, 18.0])
+    image = render(camera, Scene())
+    long_row = 12
+    extra = np.array([160, 0, 0, 160, 0, 160, 0, 0] * 2)
+    case = Case('corners')
+    case.add(camera.packet())
+    # a one-beat packet with focal 0: values are checked only in a packet of the right length
+    case.add(config_beats(model.encode_config(**dict(camera.raw, focal=0))[:1]))
+    clean = frame_beats(image)
+    case.add(clean)
+    row = camera.width // 8
+    beats = list(clean)
+    ending = beats[(long_row + 1) * row - 1]
+    beats[(long_row + 1) * row - 1] = Beat(ending.tdata, ending.tuser, 0)
+    beats[(long_row + 1) * row:(long_row + 1) * row] = row_beats(extra, start=False)
+    case.add(beats)
+    case.run()
+
+    report = case.reports[1]
+    assert report.flags == 2, report.flags
+    first, second = case.frames
+    assert not first.row_length_error and second.row_length_error
+    assert second.dropped_samples == first.dropped_samples + np.count_nonzero(extra) == first.dropped_samples + 6
+    case.expect = (f'a valid configuration, then a one-beat packet with focal 0, reported with the wrong length '
+                   f'alone (values are checked only in a packet of the right length); then two frames of flat road, '
+                   f'{camera.width} x {camera.height} px, the second with row {long_row} two beats long beyond the '
+                   f'width, whose 16 lanes hold {np.count_nonzero(extra)} non-zero disparities: dropped_samples '
+                   f'{first.dropped_samples} and {second.dropped_samples}, as zeros are skipped and not counted')
+    return case
+
+
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
 
@@ -815,6 +887,8 @@ CASES = {
     'strides': case_strides,
     'second_set': case_second_set,
     'unstored': case_unstored,
+    'saturated_samples': case_saturated_samples,
+    'corners': case_corners,
 }
 
 

@@ -596,7 +596,9 @@ class Block:
     # status and packets
 
     def status_word(self, kind, flags, config_id, dropped_samples=0, unstored_points=0):
-        word = (kind | (flags << 2) | (config_id << 8) | (self.aborted_frames << 16)
+        saturated = (self.aborted_frames == 0xFF or self.dropped_packets == 0xFF or dropped_samples == MASK16
+                     or unstored_points == MASK16)
+        word = (kind | (flags << 2) | (int(saturated) << 6) | (config_id << 8) | (self.aborted_frames << 16)
                 | (self.dropped_packets << 24) | (dropped_samples << 32) | (unstored_points << 48))
         self.aborted_frames = 0
         self.dropped_packets = 0

@@ -1,4 +1,5 @@
-# Hosta-GPE sign-off limits, from the block implementation specification
+# Hosta-GPE sign-off limits, from the block implementation specification, for the 1.25 GHz speed grade
+# (release 2.0): clk_core at 800 ps, every other target as at 1.1 GHz
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -10,17 +11,18 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The specification's full-activity estimates (3 mW and 2 mW at 1.1 GHz), scaled with the clock to 1.25 GHz
 [power.macro_mw]
-fakeram_256x128 = 3.0
-fakeregfile_128x64 = 2.0
+fakeram_256x128 = 3.41
+fakeregfile_128x64 = 2.28
 
 [timing]
-max_delay_ns = 0.909
+max_delay_ns = 0.8
 
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

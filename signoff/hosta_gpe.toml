@@ -1,19 +1,12 @@
 # Sign-off configuration of hosta_gpe, the flat block
 include = "signoff/hosta_gpe.limits.toml"
 
-# Release 1.1: the 1.0 sources with the patches in eco/, and the ECO layout on the routed 1.0 database
-design = "build/eco/src/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco/synth/hosta_gpe.v"
-def = "build/eco/final/hosta_gpe.def"
-gds = "build/eco/final/hosta_gpe.gds"
-
-# Every 1.0 cell keeps its master and place, ports, pins and the clock tree are untouched. The base layers differ
-# where the change's new cells replace filler and decap cells, since the spare gates missed the port budget.
-[frozen]
-start = "build/flow/final/hosta_gpe.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+synth = "build/flow/synth/hosta_gpe.v"
+def = "build/flow/final/hosta_gpe.def"
+gds = "build/flow/final/hosta_gpe.gds"
 
 # Macros: the kit's views, our own behavioural models
 [[macro]]
@@ -29,7 +22,7 @@ model = ["rtl/models/fakeram_256x128.v"]
 # The run takes 31 s on the RTL and about 25 minutes on each netlist, so it is an extra bench, not a main one.
 [[extra_bench]]
 top = "hosta_gpe_tb"
-files = ["build/eco/src/tb/hosta_gpe_tb.sv"]
+files = ["tb/hosta_gpe_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=unstored"]
 
@@ -122,24 +115,23 @@ says = "RESET-X FAIL"
 
 [[fault]]
 name = "broken_scan_chain"
-# The routed checks read the ECO layout, with the earlier stages hard-linked from the 1.0 build
-build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
-command = "make check-scan-routed LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
+command = "make check-scan-routed LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
 says = "flops in"
-needs = ["build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
+needs = ["build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
 
 [[fault]]
 name = "slvt_over_share"
-build = "make fault-edit FAULT_SCRIPT=tests/faults/slvt_swap.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
-command = "make check-slvt LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/slvt_swap.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
+command = "make check-slvt LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
 says = "FAIL: 6_final"
-needs = ["build/flow/results/asap7/hosta_gpe/eco/3_place.odb", "build/flow/results/asap7/hosta_gpe/eco/4_cts.odb",
-  "build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
+needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb", "build/flow/results/asap7/hosta_gpe/base/4_cts.odb",
+  "build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
 
 [[fault]]
 name = "wrong_rc_table"
 patch = "tests/faults/rc_table.patch"
-command = "make -o build/flow/results/asap7/hosta_gpe/eco/6_final.odb check-rc LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+command = "make -o build/flow/results/asap7/hosta_gpe/base/6_final.odb check-rc LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
 says = "FAIL:"
-needs = ["build/flow/results/asap7/hosta_gpe/eco/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/eco/6_final.odb",
+needs = ["build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/base/6_final.odb",
   "build/checks/rc/routed.spef", "build/checks/rc/routed.def"]

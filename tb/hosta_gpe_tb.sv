@@ -230,6 +230,46 @@ module hosta_gpe_tb;
              case_packet_count[c], case_frames[c]));
   endtask
 
+  // Beats and reports that the bench makes itself, under a case of its own
+  function automatic int bench_case(string name);
+    int c;
+    if (case_count == MAX_CASES) fatal("too many cases loaded");
+    c = case_count++;
+    case_name[c] = name;
+    case_in_first[c] = in_used;
+    case_in_count[c] = 0;
+    case_packet_first[c] = packet_used;
+    case_packet_count[c] = 0;
+    case_frames[c] = 0;
+    case_accepted_configs[c] = 0;
+    case_has_unconfigured[c] = 0;
+    return c;
+  endfunction
+
+  function automatic int bench_beat(int c, logic [1:0] tuser, logic last, logic [127:0] data);
+    if (in_used == IN_POOL) fatal("no room for the bench's own beats");
+    in_pool[in_used] = {1'b0, tuser, last, data};
+    case_in_count[c]++;
+    return in_used++;
+  endfunction
+
+  function automatic int bench_report(int c, int kind, logic [3:0] flags);
+    int p;
+    if (expect_used == EXPECT_POOL || packet_used == MAX_PACKETS) fatal("no room for the bench's own reports");
+    p = packet_used++;
+    expect_pool[expect_used] = {1'b0, 2'b11, 1'b1, 58'd0, flags, 2'(kind)};
+    packet_start[p] = expect_used++;
+    packet_length[p] = 1;
+    packet_kind[p] = kind;
+    packet_case[p] = c;
+    packet_number[p] = p - case_packet_first[c];
+    packet_dropped[p] = 0;
+    packet_aborted[p] = 0;
+    packet_accepts_config[p] = kind == 1 && flags[0];
+    case_packet_count[c]++;
+    return p;
+  endfunction
+
   // Input packets of a case as the bench sees them: configuration packets, frames and other beats
   int input_first [MAX_INPUTS];
   int input_beats [MAX_INPUTS];
@@ -277,6 +317,9 @@ module hosta_gpe_tb;
     logic [7:0]  id_value;
     logic        bounded;
     logic [31:0] dropped_low;
+    logic        given;
+    logic [15:0] given_counts;
+    logic        given_saturated;
   } expectation_t;
 
   expectation_t frame_expect [$];
@@ -299,6 +342,7 @@ module hosta_gpe_tb;
     for (int n = 0; n < count; n++) begin
       expectation_t entry;
       int p;
+      entry = '0;
       p = case_packet_first[c] + first + n;
       if (n > 0 || !own_counts_only) begin
         expected_dropped += packet_dropped[p];
@@ -312,6 +356,23 @@ module hosta_gpe_tb;
       if (packet_kind[p] == 0) frame_expect.push_back(entry);
       else report_expect.push_back(entry);
     end
+  endfunction
+
+  // Queues packet p with the sticky counts and saturated flag that the test sets up
+  function automatic void expect_given(int p, logic [7:0] id_value, int aborted, int dropped, bit saturated);
+    expectation_t entry;
+    entry = '0;
+    expected_dropped += dropped;
+    expected_aborted += aborted;
+    entry.packet = 16'(p);
+    entry.id_forced = 1'b1;
+    entry.id_value = id_value;
+    entry.dropped_low = 32'(expected_dropped);
+    entry.given = 1'b1;
+    entry.given_counts = {8'(dropped), 8'(aborted)};
+    entry.given_saturated = saturated;
+    if (packet_kind[p] == 0) frame_expect.push_back(entry);
+    else report_expect.push_back(entry);
   endfunction
 
   function automatic void expect_case(int c, bit bounded);
@@ -473,6 +534,11 @@ module hosta_gpe_tb;
   endfunction
 
   int saturated_results = 0;
+  int flagged_results = 0;
+
+  function automatic logic saturated_flag(logic [63:0] status);
+    return (&status[23:16]) | (&status[31:24]) | (&status[47:32]) | (&status[63:48]);
+  endfunction
 
   function automatic void take_beat(logic [66:0] got);
     logic [66:0] want;
@@ -488,6 +554,7 @@ module hosta_gpe_tb;
       if (got[1:0] == 2'd0) begin
         frame_results_got++;
         if (got[63:48] === 16'hffff) saturated_results++;
+        if (got[6] === 1'b1) flagged_results++;
         if (frame_results_seen < MAX_PACKETS) frame_result_time[frame_results_seen] = $realtime;
         frame_results_seen++;
         if (frame_expect.size() == 0) fail($sformatf("unexpected frame result %h", got[63:0]));
@@ -506,8 +573,11 @@ module hosta_gpe_tb;
         fail($sformatf("status beat of unknown kind %h", got[63:0]));
       end
       if (verbose)
-        say($sformatf("BENCH status beat at %0.3f ns: kind %0d flags %b config_id %0d aborted %0d dropped %0d samples %0d unstored %0d",
-                 $realtime, got[1:0], got[5:2], got[15:8], got[23:16], got[31:24], got[47:32], got[63:48]));
+        say($sformatf("BENCH status beat at %0.3f ns: kind %0d flags %b saturated %b config_id %0d aborted %0d dropped %0d samples %0d unstored %0d",
+                 $realtime, got[1:0], got[5:2], got[6], got[15:8], got[23:16], got[31:24], got[47:32], got[63:48]));
+      if (got[6] !== saturated_flag(got[63:0]) || got[7] !== 1'b0)
+        fail($sformatf("status beat %h: saturated %b and reserved bit %b with aborted %0d dropped %0d samples %0d unstored %0d",
+                       got[63:0], got[6], got[7], got[23:16], got[31:24], got[47:32], got[63:48]));
       got_aborted += int'(got[23:16]);
       got_dropped += int'(got[31:24]);
       // A report carries at least the events up to its cause, and at most those up to the
@@ -532,7 +602,15 @@ module hosta_gpe_tb;
         want = expect_pool[packet_start[current.packet] + current_beat][66:0];
         if (current_beat == 0) begin
           want[15:8] = current.id_forced ? current.id_value : want[15:8] + current.id_value;
-          want[31:16] = got[31:16];
+          if (current.given) begin
+            want[31:16] = current.given_counts;
+            want[6] = current.given_saturated;
+          end else if (want[31:16] !== got[31:16]) begin
+            // The model gives the sticky counts as if each status beat left at once. Where this beat
+            // carries others, its flag is formed from the counts that it carries.
+            want[31:16] = got[31:16];
+            want[6] = saturated_flag(want[63:0]);
+          end
         end
         if (got !== want)
           fail($sformatf("%s beat %0d: expected tuser %b tlast %b tdata %h, got tuser %b tlast %b tdata %h",
@@ -1030,6 +1108,7 @@ module hosta_gpe_tb;
       "reset_disp": run_reset_disp();
       "reset_min": run_reset_min();
       "unstored": run_unstored();
+      "saturation": run_saturation();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1123,21 +1202,14 @@ module hosta_gpe_tb;
     wait_results();
   endtask
 
-  // Frames of over four million samples, enough to close a segment's slice and saturate
-  // unstored_points in each buffer set. The case holds each run of equal rows once, and meta
+  // Sends case c from its beat skip on. The case holds each run of equal beats once, and meta
   // lines 4 on give each run's first line in in.hex, its length in beats and how often it is sent.
-  task automatic run_unstored();
-    int c;
+  task automatic send_repeated_case(int c, int skip);
     int index;
     int last;
     int repeats;
-    load_case(case_override != "" ? case_override : "unstored", c);
-    index = case_in_first[c];
+    index = case_in_first[c] + skip;
     last = case_in_first[c] + case_in_count[c];
-    power_up(20, index, 1);
-    expect_case(c, 1'b1);
-    index++;
-
     repeats = 0;
     for (int line = 4; line + 2 < 16 && case_meta[c][line] !== 32'hffff_ffff; line += 3) begin
       int first;
@@ -1147,22 +1219,207 @@ module hosta_gpe_tb;
       beats = int'(case_meta[c][line + 1]);
       count = int'(case_meta[c][line + 2]);
       if (first < index || beats <= 0 || count <= 0 || first + beats > last)
-        fatal($sformatf("unstored: meta.hex line %0d gives no repeated block inside the case", line));
+        fatal($sformatf("case %s: meta.hex line %0d gives no repeated block inside the case", case_name[c], line));
       send_beats(index, first - index);
       repeat (count) send_beats(first, beats);
       index = first + beats;
       repeats++;
     end
-    if (repeats == 0) fatal("unstored: meta.hex gives no repeated block");
+    if (repeats == 0) fatal($sformatf("case %s: meta.hex gives no repeated block", case_name[c]));
     send_beats(index, last - index);
+  endtask
+
+  // Frames of over four million samples, enough to close a segment's slice and saturate
+  // unstored_points in each buffer set
+  task automatic run_unstored();
+    int c;
+    load_case(case_override != "" ? case_override : "unstored", c);
+    power_up(20, case_in_first[c], 1);
+    expect_case(c, 1'b1);
+    send_repeated_case(c, 1);
     wait_sent();
     wait_results();
 
-    say($sformatf("BENCH unstored: %0d beats sent, %0d of %0d frame results carry unstored_points 65535",
-                  accepted_beats, saturated_results, frame_results_got));
-    if (frame_results_got != case_frames[c] || saturated_results != frame_results_got)
-      fail($sformatf("unstored: %0d frame results, %0d of them with unstored_points at 65535, expected %0d",
-                     frame_results_got, saturated_results, case_frames[c]));
+    say($sformatf("BENCH unstored: %0d beats sent, %0d of %0d frame results carry unstored_points 65535, %0d the saturated flag",
+                  accepted_beats, saturated_results, frame_results_got, flagged_results));
+    if (frame_results_got != case_frames[c] || saturated_results != frame_results_got ||
+        flagged_results != frame_results_got)
+      fail($sformatf("unstored: %0d frame results, %0d of them with unstored_points at 65535 and %0d flagged saturated, expected %0d",
+                     frame_results_got, saturated_results, flagged_results, case_frames[c]));
+  endtask
+
+  // Saturated flag of each count at its largest value and one below
+  int saturation_case;
+  int outside_beat;
+  int short_packet_beat;
+  int unconfigured_start_beat;
+  int accepted_report;
+  int rejected_report;
+  int unconfigured_report;
+  int config_first;
+  int frame_first;
+  int frame_beat_count;
+  int frame_packet;
+
+  task automatic send_repeated(int index, int count);
+    repeat (count) send_queue.push_back(index);
+  endtask
+
+  task automatic settle();
+    wait_sent();
+    wait_results();
+  endtask
+
+  task automatic configure(int aborted, int dropped, bit saturated);
+    accepted_configs++;
+    send_beats(config_first, 3);
+    expect_given(accepted_report, 8'(accepted_configs), aborted, dropped, saturated);
+  endtask
+
+  task automatic send_frame(int aborted, int dropped, bit saturated);
+    send_beats(frame_first, frame_beat_count);
+    expect_given(frame_packet, 8'(accepted_configs), aborted, dropped, saturated);
+  endtask
+
+  task automatic reject(int outside_runs, int dropped, bit saturated);
+    send_repeated(outside_beat, outside_runs);
+    send_beats(short_packet_beat, 1);
+    expect_given(rejected_report, 8'(accepted_configs), 0, dropped, saturated);
+  endtask
+
+  // Each frame is aborted by a minimum-length rst_disp_n pulse once its first two beats are in
+  task automatic abort_frames(int count);
+    repeat (count) begin
+      send_beats(frame_first, 2);
+      wait_accepted(frame_first + 1);
+      wait_until(off_disp_edge($realtime + 0.3));
+      assert_disp_reset();
+      wait_until(off_disp_edge($realtime + MIN_RESET_CYCLES * disp_period));
+      release_disp_reset();
+    end
+  endtask
+
+  task automatic wait_held_status();
+    while (!(m_axis_res_tvalid === 1'b1 && m_axis_res_tuser === 2'b11)) @(posedge clk_core);
+  endtask
+
+  // The held status beat keeps its own counts and flag after the events that came while it waited
+  task automatic check_held(int aborted, int dropped, bit saturated);
+    wait_sent();
+    wait_core(300);
+    if (!(m_axis_res_tvalid === 1'b1 && m_axis_res_tuser === 2'b11) || m_axis_res_tdata[23:16] !== 8'(aborted) ||
+        m_axis_res_tdata[31:24] !== 8'(dropped) || m_axis_res_tdata[6] !== saturated)
+      fail($sformatf("saturation: the held status beat reads %h, expected aborted %0d dropped %0d saturated %b",
+                     m_axis_res_tdata, aborted, dropped, saturated));
+    output_hold = 1'b0;
+    settle();
+  endtask
+
+  task automatic run_saturation();
+    int c;
+    int samples;
+    load_case("config_errors", c);
+    load_case("saturated_samples", samples);
+    split_inputs(c);
+
+    // The case's last configuration packet and the frame after it
+    config_first = -1;
+    for (int i = 0; i < input_count; i++)
+      if (input_kind[i] == 1 && input_beats[i] == 3) config_first = input_first[i];
+    frame_first = input_first[input_count - 1];
+    frame_beat_count = input_beats[input_count - 1];
+    frame_packet = -1;
+    for (int p = 0; p < case_packet_count[c]; p++)
+      if (packet_kind[case_packet_first[c] + p] == 0) frame_packet = case_packet_first[c] + p;
+    if (config_first < 0 || frame_packet < 0 || input_kind[input_count - 1] != 0 || !in_pool[config_first + 2][128])
+      fatal("saturation: the case must end in a configuration packet and a frame");
+
+    saturation_case = bench_case("saturation");
+    outside_beat = bench_beat(saturation_case, 2'b00, 1'b1, '0);
+    short_packet_beat = bench_beat(saturation_case, 2'b10, 1'b1, in_pool[config_first][127:0]);
+    unconfigured_start_beat = bench_beat(saturation_case, 2'b01, 1'b1, '0);
+    accepted_report = bench_report(saturation_case, 1, 4'b0001);
+    rejected_report = bench_report(saturation_case, 1, 4'b0010);
+    unconfigured_report = bench_report(saturation_case, 2, 4'b0000);
+    power_up(20, 0, 0);
+
+    // dropped_packets on unconfigured reports, which count their own frame. A configuration
+    // beat ends that frame, so that the runs after it count.
+    send_repeated(outside_beat, 253);
+    send_beats(unconfigured_start_beat, 1);
+    expect_given(unconfigured_report, 8'd0, 0, 254, 1'b0);
+    settle();
+    reject(0, 1, 1'b0);
+    settle();
+    send_repeated(outside_beat, 254);
+    send_beats(unconfigured_start_beat, 1);
+    expect_given(unconfigured_report, 8'd0, 0, 255, 1'b1);
+    settle();
+    reject(0, 1, 1'b0);
+    settle();
+    send_repeated(outside_beat, 300);
+    send_beats(unconfigured_start_beat, 1);
+    expect_given(unconfigured_report, 8'd0, 0, 255, 1'b1);
+    settle();
+    configure(0, 0, 1'b0);
+    settle();
+    say($sformatf("BENCH saturation: unconfigured reports done at %0.3f ns", $realtime));
+
+    // dropped_packets on configuration reports and frame results, with the report held while
+    // the runs for the next status beat arrive
+    output_hold = 1'b1;
+    send_repeated(outside_beat, 254);
+    configure(0, 254, 1'b0);
+    wait_held_status();
+    send_repeated(outside_beat, 255);
+    check_held(0, 254, 1'b0);
+    send_frame(0, 255, 1'b1);
+    settle();
+
+    output_hold = 1'b1;
+    send_repeated(outside_beat, 255);
+    configure(0, 255, 1'b1);
+    wait_held_status();
+    send_repeated(outside_beat, 254);
+    check_held(0, 255, 1'b1);
+    send_frame(0, 254, 1'b0);
+    settle();
+
+    // rejected packets count themselves
+    reject(253, 254, 1'b0);
+    settle();
+    reject(254, 255, 1'b1);
+    settle();
+    send_repeated(outside_beat, 400);
+    configure(0, 255, 1'b1);
+    settle();
+    say($sformatf("BENCH saturation: dropped_packets done at %0.3f ns", $realtime));
+
+    // aborted_frames the same way, by disparity resets inside frames
+    output_hold = 1'b1;
+    abort_frames(254);
+    configure(254, 0, 1'b0);
+    wait_held_status();
+    abort_frames(255);
+    check_held(254, 0, 1'b0);
+    send_frame(255, 0, 1'b1);
+    settle();
+
+    output_hold = 1'b1;
+    abort_frames(255);
+    configure(255, 0, 1'b1);
+    wait_held_status();
+    abort_frames(254);
+    check_held(255, 0, 1'b1);
+    send_frame(254, 0, 1'b0);
+    settle();
+    say($sformatf("BENCH saturation: aborted_frames done at %0.3f ns", $realtime));
+
+    // dropped_samples at 65,534 and 65,535
+    expect_case(samples, 1'b0);
+    send_repeated_case(samples, 0);
+    settle();
+    say($sformatf("BENCH saturation: dropped_samples done at %0.3f ns", $realtime));
   endtask
 
   // Minimum-length resets swept over a beat's crossing between the clocks
