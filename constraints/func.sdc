@@ -1,7 +1,7 @@
 # Functional mode of hosta_gpe, in ps and fF
 
 # Clocks
-create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_core -period 800 [get_ports clk_core]
 create_clock -name clk_disp -period 1250 [get_ports clk_disp]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,9 +54,9 @@ set_output_delay {*}$disp_ref -max 250 [get_ports {scan_out[0]}]
 set_output_delay {*}$disp_ref -min 0 [get_ports {scan_out[0]}]
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_ref -max 182 $core_scan_in
+set_input_delay {*}$core_ref -max 160 $core_scan_in
 set_input_delay {*}$core_ref -min 0 $core_scan_in
-set_output_delay {*}$core_ref -max 182 $core_scan_out
+set_output_delay {*}$core_ref -max 160 $core_scan_out
 set_output_delay {*}$core_ref -min 0 $core_scan_out
 
 # Resets
@@ -66,7 +66,7 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_disp 0 [get_ports rst_disp_n]
 set reset_ports [get_ports {rst_core_n rst_disp_n}]
 # Asynchronous reset, bounded by one clk_core period
-set_max_delay 909 -ignore_clock_latency -from $reset_ports
+set_max_delay 800 -ignore_clock_latency -from $reset_ports
 # Asynchronous reset, no hold relation to either clock
 set_false_path -hold -from $reset_ports
 
@@ -88,7 +88,7 @@ foreach {launch capture} {clk_disp clk_core clk_core clk_disp} {
   }
   if {[llength $crossing_ends]} {
     # Asynchronous crossing, bounded by one clk_core period
-    set_max_delay 909 -ignore_clock_latency -from $sources -to $crossing_ends
+    set_max_delay 800 -ignore_clock_latency -from $sources -to $crossing_ends
     # Asynchronous crossing, no hold relation between the clocks
     set_false_path -hold -from $sources -to $crossing_ends
   }

@@ -54,7 +54,7 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_disp 0 [get_ports rst_disp_n]
 set reset_ports [get_ports {rst_core_n rst_disp_n}]
 # Asynchronous reset, bounded by one clk_core period
-set_max_delay 909 -ignore_clock_latency -from $reset_ports
+set_max_delay 800 -ignore_clock_latency -from $reset_ports
 # Asynchronous reset, no hold relation to either clock
 set_false_path -hold -from $reset_ports
 
@@ -74,7 +74,7 @@ foreach {launch capture} {clk_disp clk_core clk_core clk_disp} {
   }
   if {[llength $crossing_ends]} {
     # Asynchronous crossing, bounded by one clk_core period
-    set_max_delay 909 -ignore_clock_latency -from $sources -to $crossing_ends
+    set_max_delay 800 -ignore_clock_latency -from $sources -to $crossing_ends
     # Asynchronous crossing, no hold relation between the clocks
     set_false_path -hold -from $sources -to $crossing_ends
   }

@@ -40,8 +40,8 @@ sdc = ["constraints/shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.182]
-output_ns = [0.0, 0.182]
+input_ns = [0.0, 0.16]
+output_ns = [0.0, 0.16]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
