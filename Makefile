@@ -63,7 +63,8 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 # Placement: timing-driven global placement, scan stitching, repair, detailed placement and timing repair
 place: $(LAYOUT_RESULTS)/3_place.odb
-PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+  flow/port_buffers.tcl flow/place_repair.tcl \
   flow/write_def.tcl
 $(STAMPS)/place: FORCE $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS),)
