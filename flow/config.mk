@@ -57,10 +57,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 8
-# Setup and hold margins, each the largest slack loss measured for its step over the recorded routed runs (R1, R2),
-# rounded up to a whole ps, and none where every run gained (derivation in the specification, Stage margins).
-# Placement to the built tree lost 24.0 ps (R1) and 27.5 ps (R2).
-export PLACE_SETUP_MARGIN_PS = 28
+# Setup and hold margins, each the largest slack loss measured for its step over the recorded routed runs, rounded up
+# to a whole ps, and none where every run gained (derivation in the specification, Stage margins). At 800 ps the
+# placement to the built tree lost 31.6 ps (R10), against 24.0 to 28.0 ps at 909 ps (R1 to R5).
+export PLACE_SETUP_MARGIN_PS = 32
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -69,10 +69,10 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree to global routing lost 4.5 ps (R1) and gained 0.6 ps (R2).
+# The tree to global routing lost 4.5 ps (R1) and 2.7 ps (R10).
 export SETUP_SLACK_MARGIN = 5
-# Global routing to the extracted design gained 12.6 ps (R1) and 6.6 ps (R2), so repair at global route aims at
-# zero slack (flow/grt_pre.tcl).
+# Global routing to the extracted design gained 12.6 ps (R1), 6.6 ps (R2) and 2.7 ps (R10), so repair at global
+# route aims at zero slack (flow/grt_pre.tcl).
 export GRT_SETUP_MARGIN_PS = 0
 # Hold at the fast corner fell from the global-route estimate to sign-off by 7.7 ps (R1) and 2.3 ps (R2).
 export HOLD_SLACK_MARGIN = 8

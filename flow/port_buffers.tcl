@@ -2,8 +2,9 @@
 
 # Timing-driven global placement may turn a port's input buffer into an inverter, and the repair after it may then
 # wire the port straight into logic (s_axis_disp_tvalid at 800 ps). Sign-off wants a buffer at every switching port,
-# so an input that lost its buffer gets one back here, and the nets between the ports and their buffers are then
-# marked dont_touch, which keeps later repair off them.
+# so an input that lost its buffer gets one back here, and the nets between the stream and reset ports and their
+# buffers are then marked dont_touch, which keeps later repair off them. The scan ports are left to repair, because
+# their buffers stand at the chain ends, far from the pins, and their wires need repeaters.
 
 set block [ord::get_db_block]
 set vt_suffix [regsub {^TAPCELL} $::env(TAP_CELL_NAME) {}]
@@ -30,7 +31,7 @@ set port_nets {}
 foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
-  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || $name in $clock_ports} {
+  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || $name in $clock_ports || [string match scan_* $name]} {
     continue
   }
   if {[$port getIoType] eq "INPUT" && [llength [$net getITerms]] > 0 && ![buffer_only $net]} {
