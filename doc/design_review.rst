@@ -210,3 +210,51 @@ Review of the changed plan
      - low
      - the counts are kept with the configuration number of the frame that made them
      - test=reset_disp
+
+Review of release 2.0
+---------------------
+
+Release 2.0 takes ``clk_core`` from 909 ps to 800 ps in the same outline and with the same pins. One reviewer who
+had no part in the change got the requirements, the changed specification and interface specification, and a
+description of the change. The reviewer recomputed the stage budget (603 ps of logic before the placement margin),
+the port budgets from the mean clock arrival (408 ps on the result stream, 598 ps on the disparity stream), the
+macro read path (443 ps for wire and setup), ``CORE_HOLD`` against both periods (4,550 ps < 4,800 ps at 800 ps, and
+five stages would fail at either period), the three reset chains (8.8, 15.8 and 12.3 ns inside 20 ns), the crossing
+bounds, the saturation flag's values under back-pressure and at saturation, and the throughput and sequencing, and
+found that they hold. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - the Power section still stated 3 mW and 2 mW a macro, 28.0 mW in all against 31.9 mW at 1.25 GHz, with the
+       logic's power up by 1,250/1,100, so a rail at 2.7% at 1.1 GHz would read about 3.07%
+     - medium
+     - the specification's Power section states 3.41 mW and 2.28 mW, the activity comes from the workload at
+       800 ps, and the grid was redesigned for it
+     - sign-off's power and ir checks on the final run
+   * - R4-2
+     - the interface specification still gave ``clk_core`` as 909 ps, so a bench written from it would prove the
+       reset ordering with 795 ps of margin instead of the 250 ps it has at 800 ps
+     - medium
+     - the interface specification gives 800 ps; the bench takes its period from the sign-off command, which runs
+       every bench run at 800 ps
+     - test=reset_min (three seeds and phases) and the other bench runs, at 800 ps
+   * - R4-3
+     - the Timing plan budgeted a 32 ps placement margin while Stage margins still gave 28 ps from the 909 ps runs
+       alone
+     - low
+     - Stage margins adds the 800 ps runs R10 and R11 and re-derives all four margins by its rule
+     - make check-margins on the final run
+   * - R4-4
+     - the short endpoints listed by unit add up to 1,158, not the 1,161 stated, so three are not shown to close
+     - low
+     - the Timing plan names the remaining three, among them the flag's output ``m_axis_res_tdata[6]``, which now
+       comes from a flop
+     - sign-off's slack check on the final run

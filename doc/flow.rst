@@ -9,12 +9,15 @@ commands and versions are in ``tools/README.rst``; the design and its floorplan 
 Running it
 ----------
 
-``make final`` builds the routed layout of release 1.1 and its GDS: the 1.0 layout under ``build/flow`` first, then
-the ECO on it (below) into ``build/eco``. ``make views`` writes the hand-off views of the 1.1 layout into
-``build/views``, and ``make signoff`` runs the sign-off command and the project's own checks on the result. A
+``make final`` builds the routed layout and its GDS under ``build/flow``. ``make views`` writes the hand-off views
+into ``build/views``, and ``make signoff`` runs the sign-off command and the project's own checks on the result. A
 stage runs again only when the content of its inputs changes (the stamps under ``build/flow/stamps`` hold their
 hashes), so a fresh checkout with an old build folder redoes just what changed. The layout repeats exactly at a
 fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the default).
+
+This is release 2.0, at 800 ps. Releases 1.0 and 1.1, at 909 ps, are built from their own commits (``d45dc35`` and
+``7fed808``) with the same commands. Release 1.1 was an ECO on the routed 1.0 database,
+and that build is described in the flow description of its commit.
 
 Technology set-up
 -----------------
@@ -74,6 +77,8 @@ floorplan           ``flow/floorplan.tcl``       sizes the core from the frozen 
                                                  supply pins on M9, and macro grids over the SRAMs
 placement           ``flow/scan_stitch.tcl``     after the first global placement: eight chains by location
                                                  and the ``scan_en`` buffer tree
+                    ``flow/port_buffers.tcl``    puts back an input buffer that timing-driven placement took
+                                                 away, and keeps repair off the stream and reset port nets
                     ``flow/place_repair.tcl``    setup repair with the placement margin, and the placement
                                                  reports (slack, thresholds, density by region)
 clock tree          ``flow/cts_pre.tcl``         takes the SRAM clock pins off the clock nets
@@ -143,50 +148,33 @@ The final summary therefore compares stages of the flow with each other, and its
 ECO on the routed database
 --------------------------
 
-Release 1.1 is the routed 1.0 database with a change made after hand-off: every 1.0 cell keeps its master and its
-place, and only the nets that the change touches are routed again. The 1.0 sources (``rtl/``, ``tb/``, ``model/``,
-``tests/`` and the flow's scripts) stay as they were released, so that make rebuilds the 1.0 layout. The change
-lives in ``eco/``:
+A change after hand-off is made on the routed database, so that every other cell keeps its master and its place and
+only the nets that the change touches are routed again. The change list is a text file of gates, each with its kind,
+output net and input nets, and ``drive`` and ``connect`` lines that move an existing pin onto a new net.
+``make eco ECO_GATES=FILE`` runs it on this build's routed database:
 
-======================== ======================================================================================
-file                     contents
-======================== ======================================================================================
-``gates.txt``            the change list at gate level: each gate's kind, output net and input nets, and the
-                         ``drive`` and ``connect`` lines that move an existing pin onto a new net
-``*.patch``              the RTL, testbench, model and case changes of the release, as patches to the 1.0 sources
-``gates_metal_only.txt`` the saturation flag on spare gates alone (run E1), kept to show why it went in as new cells
-======================== ======================================================================================
+1. ``make eco-start`` copies the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and links the
+   earlier stages beside it, so that the routed checks read the ECO layout as they read the base one.
+2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind goes onto the nearest unused spare of that
+   kind, found by query (every input on a tie-low net and the output open), and the inputs are moved off the tie
+   net. A gate whose kind is a cell name is a new cell, put in the nearest run of filler and decap cells that fits
+   it, and the filler step fills what is left. Each gate goes to the mean of the pins that it connects. The edits
+   are made inside an incremental global-route session, so that only the touched nets get new guides, and detailed
+   routing then wires those nets and leaves the others as they are. The stage writes ``eco_map.txt``: each gate's
+   spare or new instance and place, each touched net's wire length, and the spares left.
+3. ``make eco-final`` runs ``flow/eco_final.tcl``, which writes the database, DEF and netlist, and the flow's merge
+   step streams the GDS into ``build/eco/final``. ``make views VIEWS_FROM=build/eco`` takes the views from there.
+4. ``make eco-timing`` extracts the ECO layout with our own extraction and times it at SS and FF (the section
+   above). This is the figure that an ECO is closed on. A hold or slew miss that the change causes is fixed by more
+   lines in the change list, with spare buffers first.
 
-The stages, in the order that ``make final`` runs them:
-
-1. ``make eco-start`` rebuilds the 1.0 layout and stops unless its routed DEF has the sha256 of release 1.0. It copies
-   the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and links the earlier stages beside it.
-2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is ``nand2``, ``nor2``, ``inv`` or ``buf`` goes onto the
-   nearest unused spare of that kind, found by query (every input on a tie-low net and the output open), and the
-   inputs are moved off the tie net. A gate whose kind is a cell name is a new cell, put in the nearest run of filler
-   and decap cells that fits it, and the filler step fills what is left. Each gate goes to the mean of the pins that
-   it connects. The edits are made inside an incremental global-route session, so that only the touched nets get
-   new guides, and detailed routing then wires those nets and leaves the others as they are. The stage writes
-   ``eco_map.txt``: each gate's spare or new instance and place, each touched net's wire length, and the spares
-   left.
-3. ``flow/eco_final.tcl`` writes the database, DEF and netlist, the flow's merge step streams the GDS, and the
-   results are copied to ``build/eco/final``, which sign-off reads.
-4. ``make eco-timing`` extracts the ECO layout with our own extraction and times it at SS and FF (the section above).
-   This is the figure that an ECO is closed on. A hold or slew miss that the change causes is fixed by more lines in
-   the change list, with spare buffers first.
-5. ``make eco-sources`` applies the patches to a copy of the sources in ``build/eco/src``, whose design description
-   sign-off reads, and ``make eco-synth`` synthesizes that RTL for the equivalence proof.
-
-In sign-off, ``[frozen]`` compares the layout with the 1.0 DEF and keeps ports, pins, pin order, outline, placement
-and the clock tree. equiv proves the ECO netlist equal to the 1.1 RTL synthesized, and rtl pairs it with the 1.1
-RTL. A metal-only change would also keep ``base_layers``. Release 1.1 cannot, since its saturation flag needs new
-cells: on spares alone it took seven levels of NAND2 and NOR2 gates and missed the result port's output budget by
-42 ps.
-
-The nets of a change are named as the 1.0 netlist names them. A port name in the change list stands for the
-register bit that drives it, and ``~`` for that register's inverted output. Nets inside the logic have no names of
-their own, so the two fixes of release 1.1 were placed by evaluating the candidate cones of the 1.0 netlist with
-the cells' Liberty functions against the RTL's signals, over every value of their registers.
+The ECO's sign-off configuration points at ``build/eco/final`` and adds a ``[frozen]`` table that compares the
+layout with the routed DEF it started from (ports, pins, pin order, outline, placement, clock tree, and for a
+metal-only change the base layers). The nets of a change are named as the routed netlist names them. A port name
+in the change list stands for the register bit that drives it, and ``~`` for that register's inverted output.
+Release 1.1 used this stage for its saturation flag and two fixes, and its run records keep what it found: the flag
+on x1 two-input spares alone missed the result port's budget by 42 ps, which set the spare mix of release 2.0
+(block specification, Spare gates).
 
 Own checks
 ----------

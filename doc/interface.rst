@@ -11,7 +11,7 @@ Ports
 =================== === ===== ========== ===========================================================================
 port                dir width clock      use
 =================== === ===== ========== ===========================================================================
-clk_core            in  1                909 ps (1.1 GHz)
+clk_core            in  1                800 ps (1.25 GHz)
 clk_disp            in  1                1,250 ps (800 MHz), asynchronous to clk_core
 rst_core_n          in  1     async      resets the clk_core domain, low active
 rst_disp_n          in  1     async      resets the clk_disp domain, low active

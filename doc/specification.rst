@@ -8,7 +8,7 @@ an asynchronous FIFO. The block back-projects one sampled disparity per ``clk_co
 by iteratively reweighted least squares (IRLS) with a Huber weight. A free-space classifier then compares each grid
 cell with its segment's plane. Results, plane coefficients and status leave on a 64-bit stream.
 
-The block is flat, with one sign-off level (``hosta_gpe``), and is implemented on ASAP7 at 1.1 GHz with the stock
+The block is flat, with one sign-off level (``hosta_gpe``), and is implemented on ASAP7 at 1.25 GHz (release 2.0, a faster grade of releases 1.0 and 1.1 at 1.1 GHz) with the stock
 ASAP7 cells and the platform's fakeram macros. The ports, packets and ordering rules are in the interface
 specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
 the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
@@ -19,7 +19,7 @@ Clocks and resets
 ========== ========= =============================================================
 clock      period    domain
 ========== ========= =============================================================
-clk_core   909 ps    everything behind the FIFO's read side, both RAM sets, output
+clk_core   800 ps    everything behind the FIFO's read side, both RAM sets, output
 clk_disp   1,250 ps  the FIFO's write side and ``s_axis_disp_tready``
 ========== ========= =============================================================
 
@@ -43,7 +43,7 @@ rst_core_n alone
     FIFO enters reset through a delay of ``CORE_HOLD`` = 6 stages and its own register, seven cycles after the
     synchronized reset rises and six after ``core_ready`` falls, and leaves it one cycle after the synchronized reset
     falls. The six cycles cover the crossing's bound of one ``clk_core`` period and three ``clk_disp`` edges to the
-    ``tready`` register (909 + 3 x 1,250 = 4,659 ps < 6 x 909 = 5,454 ps), so ``s_axis_disp_tready`` is low before
+    ``tready`` register (800 + 3 x 1,250 = 4,550 ps < 6 x 800 = 4,800 ps), so ``s_axis_disp_tready`` is low before
     any logic behind it is in reset. The reset clears all ``clk_core`` logic and the configuration, frees both buffer
     sets and resets the FIFO's write pointer through its copy in ``clk_disp``. After release the sequencer clears all
     eight grid banks (128 cycles, all banks in parallel), then raises ``core_ready``. A result packet in progress is
@@ -69,15 +69,16 @@ fit inside it, each counted from the reset port's falling edge.
 ======================================= =========================================================== =======
 chain                                   steps                                                       length
 ======================================= =========================================================== =======
-core logic in reset                     3 clk_core edges, 7 cycles to the reset, 1 cycle of reset   10.0 ns
-write pointer reset, seen by read side  3 clk_core edges, 7 cycles, bound, 3 clk_disp edges, bound, 17.4 ns
+core logic in reset                     3 clk_core edges, 7 cycles to the reset, 1 cycle of reset    8.8 ns
+write pointer reset, seen by read side  3 clk_core edges, 7 cycles, bound, 3 clk_disp edges, bound, 15.8 ns
                                         3 clk_core edges
-disparity reset round trip              3 clk_disp edges, bound, 3 clk_core edges, 1 cycle, bound,  13.0 ns
+disparity reset round trip              3 clk_disp edges, bound, 3 clk_core edges, 1 cycle, bound,  12.3 ns
                                         3 clk_disp edges
 ======================================= =========================================================== =======
 
-Each crossing bound is one ``clk_core`` period (909 ps). Every pipeline is cleared by a single cycle of synchronous
-reset, so 20 ns leaves 2.6 ns of margin over the longest chain. A shorter pulse is outside this specification.
+Each crossing bound is one ``clk_core`` period (800 ps). Every pipeline is cleared by a single cycle of synchronous
+reset, so 20 ns leaves 4.2 ns of margin over the longest chain (2.6 ns at the 909 ps of releases 1.0 and 1.1). A
+shorter pulse is outside this specification.
 
 Data flow and units
 -------------------
@@ -373,14 +374,63 @@ one iteration over a full buffer then takes 1,024 cycles (bench figure ``iterati
 Timing plan
 -----------
 
-At the slow corner the scan flop takes about 100 ps from clock to output and 33 ps of setup. After 27 ps of
-uncertainty and the 5% derate a stage holds about 690 ps of logic, less the stage margins that the flow measures.
-Multipliers keep their partial products in carry-save form (radix-4 Booth) and leave the final add to the next
-stage. A lane forms ``w X``, ``w Z`` and ``w Y`` first and multiplies those by X, Z and Y, which gives the same exact
-products as the plan's order with five fewer 16 x 16 multipliers. Dividers take one radix-4 step (two quotient bits)
-a stage. The accumulate, the grid update and the FIFO's full and empty flags are the one-cycle loops.
-``m_axis_res_tready`` drives only the skid buffer's registers, and every output port comes straight from a flop
-(``m_axis_res_tdata[6]`` since release 1.1 through the saturation flag's logic, see RTL freeze).
+Release 2.0 runs ``clk_core`` at 800 ps, 109 ps less than releases 1.0 and 1.1. Every other target stays: 27 ps of
+setup and 8 ps of hold uncertainty, 5% OCV, the port delays, the SLVT cap and the throughput. The budget of one
+register-to-register stage at the slow corner is
+
+=========================================== =========== ===========
+item                                        909 ps      800 ps
+=========================================== =========== ===========
+setup uncertainty                           27 ps       27 ps
+scan flop clock to output and setup, +5%    140 ps      140 ps
+logic and wire, after the 5% derate         about 705   about 600
+placement margin (Stage margins)            28 ps       32 ps
+=========================================== =========== ===========
+
+so a stage holds about 570 ps of logic at placement, against about 675 ps before. Multipliers keep their partial
+products in carry-save form (radix-4 Booth) and leave the final add to the next stage. A lane forms ``w X``, ``w Z``
+and ``w Y`` first and multiplies those by X, Z and Y, which gives the same exact products as the plan's order with
+five fewer 16 x 16 multipliers. Dividers take one radix-4 step (two quotient bits) a stage. The accumulate, the grid
+update and the FIFO's full and empty flags are the one-cycle loops.
+
+The macros give read data 218 ps after the clock edge in their typical view, 240 ps with the 10% derate, and it is
+registered at the macro, which leaves more than 450 ps for the wire and the register's setup. The tree clocks the
+SRAMs up to 90 ps after the flops (Clock tree in the implementation flow), which that slack absorbs.
+
+Port budgets count from the mean clock arrival at the registers, so the clock's insertion delay (about 200 ps at the
+flops at the slow corner) does not eat into them. A result output leaves 800 - 365 - 27 = 408 ps for the port
+register's clock to output and the wire to the pin, and ``m_axis_res_tready`` has the same 408 ps to the skid
+buffer's registers, which are the only ones it reaches. Every output port comes straight from a flop, since release
+2.0 registers the saturation flag with the rest of the status beat (RTL freeze). The disparity stream keeps its
+1,250 ps clock and 598 ps on each side.
+
+Read at 800 ps, the routed 1.1 layout had 1,161 endpoints short of the period, worst -81.7 ps: the lane's divisor
+and weight products and accumulator inputs (458), back-projection's radix-4 quotient stages (370), the solver's
+multiplier and reciprocal (211), the classifier's box-bound products (115), four parse endpoints behind 1.1's
+configuration fix, and three more, among them the flag's output ``m_axis_res_tdata[6]`` (+102 ps at 909 ps, so about
+-7 ps at 800 ps). That netlist was synthesized and repaired for 909 ps, so these paths had been given small RVT cells
+wherever 909 ps allowed. We first tried the plan's cheaper remedy for each unit, synthesis at 800 ps and repair by
+cell size and threshold, before any new pipeline stage. It closed every unit, as the table shows (run R11, worst
+setup slack at the slow corner, placed with ideal clocks and routed on our own extraction).
+
+=============== =========================================== ============= ============= ===============
+unit            paths short at 800 ps on the 1.1 layout     placed        routed        closed by
+=============== =========================================== ============= ============= ===============
+u_backproj      radix-4 quotient stages                     +50.1 ps      +21.6 ps      cell choice
+u_parse         configuration fix of release 1.1            +58.7 ps      +25.8 ps      cell choice
+u_solver        multiplier high sum, reciprocal remainder   +51.5 ps      +29.5 ps      cell choice
+u_lane[0]       weight products, carry-save sums            +51.6 ps      +29.8 ps      cell choice
+u_classify      box-bound products                          +52.6 ps      +31.8 ps      cell choice
+u_egress        saturation flag at the output port          +104.5 ps     +87.7 ps      one register
+=============== =========================================== ============= ============= ===============
+
+No unit needs another pipeline stage, so every latency stays as in release 1.1. The grid update is still one cycle
+and its read-modify-write loop five cycles, back-projection takes one sample a cycle, an iteration over a full buffer
+takes 1,024 cycles with one lane, and the solver still finishes a segment while the lanes stream the next one. The
+SLVT share is 14.2% of instances on the routed design (28% allowed), set by repair on the paths that need it and
+measured at placement, clock tree and route. Were a unit to miss again, the next remedy is a stage in the units
+that have slack in their latency, such as a fourth stage for a lane's weight product, which leaves the accumulate
+loop as it is. Its effect on the sequencing would need the same review as any other change of latency.
 
 Floorplan
 ---------
@@ -420,22 +470,25 @@ global-route estimate to sign-off. Sign-off applies only the specification's unc
 
 One rule gives every margin: it is the largest loss measured for its step over the recorded routed runs, rounded up
 to a whole picosecond, and zero where every run gained slack. The repair at global route takes its own margin
-(``flow/grt_pre.tcl``), since the flow would otherwise reuse the clock tree's. The margins were set from R1 and R2,
-and R4 and R5, built with them, leave every one unchanged.
+(``flow/grt_pre.tcl``), since the flow would otherwise reuse the clock tree's. The margins were set from R1 and R2
+at 909 ps, and measured again at 800 ps on R10 and R11. At 800 ps the placement loss grew to 31.6 ps (R10), so the
+placement margin rose from 28 to 32 ps for R11. The other three stand.
 
-=================== ======== ========== ========== ========== ========== =====================
-margin              value    R1         R2         R4         R5         flow setting
-=================== ======== ========== ========== ========== ========== =====================
-placement           28 ps    24.0 ps    27.5 ps    27.2 ps    28.0 ps    PLACE_SETUP_MARGIN_PS
-clock tree          5 ps     4.5 ps     -0.6 ps    -1.5 ps    2.5 ps     SETUP_SLACK_MARGIN
-global route        0 ps     -12.6 ps   -6.6 ps    -5.6 ps    -12.7 ps   GRT_SETUP_MARGIN_PS
-hold (all stages)   8 ps     7.7 ps     2.3 ps     3.6 ps     0.6 ps     HOLD_SLACK_MARGIN
-=================== ======== ========== ========== ========== ========== =====================
+=================== ======== ======== ======== ======== ======== ======== ======== =====================
+margin              value    R1       R2       R4       R5       R10      R11      flow setting
+=================== ======== ======== ======== ======== ======== ======== ======== =====================
+placement           32 ps    24.0     27.5     27.2     28.0     31.6     27.0     PLACE_SETUP_MARGIN_PS
+clock tree          5 ps     4.5      -0.6     -1.5     2.5      2.7      2.8      SETUP_SLACK_MARGIN
+global route        0 ps     -12.6    -6.6     -5.6     -12.7    -2.7     -1.2     GRT_SETUP_MARGIN_PS
+hold (all stages)   8 ps     7.7      2.3      3.6      0.6      0.8      HOLD_R11 HOLD_SLACK_MARGIN
+=================== ======== ======== ======== ======== ======== ======== ======== =====================
 
-A negative loss is a gain. R1 measured the placement loss from the placed slack (+4.1 ps) to the tree before its
-repair (-20.0 ps), and the later runs by the script above. The hold loss is the fast corner's worst hold slack at
-global route less sign-off's (R1 +10.0 to +2.3 ps, R2 +10.0 to +7.7 ps, R4 +8.0 to +4.4 ps, R5 +8.1 to +7.5 ps).
-R1 used the platform's RC values, R2 and R4 the table fitted on R1, and R5 the table refitted on R4 (next section).
+Losses are in ps, and a negative loss is a gain. R1 to R5 ran at 909 ps and R10 and R11 at 800 ps. R1 measured the
+placement loss from the placed slack (+4.1 ps) to the tree before its repair (-20.0 ps), and the later runs by the
+script above. The hold loss is the fast corner's worst hold slack at global route less sign-off's (R1 +10.0 to
++2.3 ps, R2 +10.0 to +7.7 ps, R4 +8.0 to +4.4 ps, R5 +8.1 to +7.5 ps, R10 +8.0 to +7.2 ps, R11 +8.0 to HOLD_SO ps).
+R1 used the platform's RC values, R2 and R4 the table fitted on R1, and R5 to R11 the table refitted on R4 (next
+section).
 
 Parasitics before extraction
 ----------------------------
@@ -484,6 +537,10 @@ On the routed design of run R5, which the fit was not made on, 98.9% of the 1,00
 values only 58.6% agreed (mean -14.9 ps, run R1). The remaining offset comes from the capacitance, whose per-net
 fit error is 12% at the median and 39% at the 95th percentile.
 
+The table still holds at 800 ps, on layouts it was not fitted on, so it was not refitted for release 2.0. Run R10
+agrees at 100% of the 1,000 worst endpoints (mean -3.12 ps, largest offset 12.2 ps), and run R11 at 99.6% (mean
+-3.52 ps, largest 15.7 ps). The final run's figures are in the README.
+
 RTL freeze
 ----------
 
@@ -516,6 +573,15 @@ The testbench of release 1.1 found two faults of the 1.0 RTL against the corner 
 both in the same ECO. A zero disparity in a beat beyond the image width was counted in ``dropped_samples``, because
 the beat's count summed the sampled lanes without their nonzero flags. A configuration packet of the wrong length was
 also flagged out of range when a beat that it carried held a value out of range. Neither fix adds a register.
+
+Release 2.0 (2026-12-23) is the same function at 800 ps, built as a new layout in the same outline, with the same
+pins in the same places and order. The saturation flag, the two fixes and the bench of release 1.1 are now the
+mainline sources, with no patches. One RTL change was made, in the egress. The flag is set as a status beat enters
+the skid buffer, from the counts that the beat carries, and is registered with the rest of the beat. The port shows
+the same values in every cycle as in release 1.1, so the bench and its cases stand unchanged. It moves no other
+register and adds no latency, and every output port comes straight from a flop again. The four-input AND terms of
+the flag now sit ahead of the port register, whose bit 6 has +87.7 ps of setup slack at 800 ps on the routed design
+(run R11), where release 1.1 had only the port budget after the register for them. No other unit changed (Timing plan).
 
 Scan
 ----
