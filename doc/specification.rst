@@ -480,13 +480,13 @@ margin              value    R1       R2       R4       R5       R10      R11   
 placement           32 ps    24.0     27.5     27.2     28.0     31.6     27.0     PLACE_SETUP_MARGIN_PS
 clock tree          5 ps     4.5      -0.6     -1.5     2.5      2.7      2.8      SETUP_SLACK_MARGIN
 global route        0 ps     -12.6    -6.6     -5.6     -12.7    -2.7     -1.2     GRT_SETUP_MARGIN_PS
-hold (all stages)   8 ps     7.7      2.3      3.6      0.6      0.8      HOLD_R11 HOLD_SLACK_MARGIN
+hold (all stages)   8 ps     7.7      2.3      3.6      0.6      0.8      2.2      HOLD_SLACK_MARGIN
 =================== ======== ======== ======== ======== ======== ======== ======== =====================
 
 Losses are in ps, and a negative loss is a gain. R1 to R5 ran at 909 ps and R10 and R11 at 800 ps. R1 measured the
 placement loss from the placed slack (+4.1 ps) to the tree before its repair (-20.0 ps), and the later runs by the
 script above. The hold loss is the fast corner's worst hold slack at global route less sign-off's (R1 +10.0 to
-+2.3 ps, R2 +10.0 to +7.7 ps, R4 +8.0 to +4.4 ps, R5 +8.1 to +7.5 ps, R10 +8.0 to +7.2 ps, R11 +8.0 to HOLD_SO ps).
++2.3 ps, R2 +10.0 to +7.7 ps, R4 +8.0 to +4.4 ps, R5 +8.1 to +7.5 ps, R10 +8.0 to +7.2 ps, R11 +8.0 to +5.8 ps).
 R1 used the platform's RC values, R2 and R4 the table fitted on R1, and R5 to R11 the table refitted on R4 (next
 section).
 
