@@ -261,3 +261,10 @@ eco-picture: eco-final
 	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_block.log 2>&1
 	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_egress.png ZOOM="150 0 275 90" \
 	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_egress.log 2>&1
+
+# Picture of the routed layout for runs/ and the README
+.PHONY: picture
+picture: $(FINAL_DIR)/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(CURDIR)/$(FINAL_DIR)/route.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	ls -la $(FINAL_DIR)/route.png
