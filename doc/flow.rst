@@ -161,14 +161,15 @@ The stages, in the order that ``make final`` runs them:
 
 1. ``make eco-start`` rebuilds the 1.0 layout and stops unless its routed DEF has the sha256 of release 1.0. It copies
    the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and links the earlier stages beside it.
-2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is ``nand2``, ``nor2``, ``inv`` or ``buf`` goes onto the
-   nearest unused spare of that kind, found by query (every input on a tie-low net and the output open), and the
-   inputs are moved off the tie net. A gate whose kind is a cell name is a new cell, put in the nearest run of filler
-   and decap cells that fits it, and the filler step fills what is left. Each gate goes to the mean of the pins that
-   it connects. The edits are made inside an incremental global-route session, so that only the touched nets get
-   new guides, and detailed routing then wires those nets and leaves the others as they are. The stage writes
-   ``eco_map.txt``: each gate's spare or new instance and place, each touched net's wire length, and the spares
-   left.
+2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
+   ``or4``, ``ao21`` or ``buf``) goes onto the nearest unused spare of that kind, found by query (every input on a
+   tie-low net and the output open), and the inputs are moved off the tie net. A four-input spare that needs fewer
+   inputs gets one of its nets again on the others. A gate whose kind is a cell name is a new cell, put in the
+   nearest run of filler and decap cells that fits it, and the filler step fills what is left. Each gate goes to
+   the mean of the pins that it connects. The edits are made inside an incremental global-route session, so that
+   only the touched nets get new guides, and detailed routing then wires those nets and leaves the others as they
+   are. The stage writes ``eco_map.txt``: each gate's spare or new instance and place, each touched net's wire
+   length, and the spares left.
 3. ``flow/eco_final.tcl`` writes the database, DEF and netlist, the flow's merge step streams the GDS, and the
    results are copied to ``build/eco/final``, which sign-off reads.
 4. ``make eco-timing`` extracts the ECO layout with our own extraction and times it at SS and FF (the section above).

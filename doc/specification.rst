@@ -529,16 +529,77 @@ Spare gates
 -----------
 
 Spare gates are left in the layout for metal-only ECOs. At the floorplan, right after the taps, the flow fixes
-groups of one NAND2, one NOR2, an inverter and a buffer (LVT, the smallest drives that the don't-use list allows)
-in the rows, each group beside a tie-low cell that holds all its inputs low. The groups stand on a regular grid,
-each at the free spot nearest its grid point, and grid points over a macro or a channel blockage are skipped. The
-grid is sized for 1% of the cells at that point, which gives 174 groups (696 gates and 174 ties) at a pitch of
-12.0 um across and 11.9 um up, in rows from y = 8.1 um to y = 126.9 um (run R4). Being fixed before
-global placement, they displace nothing. They are marked dont_touch, so repair keeps them, and their outputs are
-left open. The stage reports count the cells with and without them. We add no spare flops, since each would need a
-clock and a scan connection and would be one more register for the sign-off's register pairing to accept.
+groups of seven gates in the rows, each group beside a tie-low cell that holds all its inputs low. Every group has
+the same cells, all LVT:
 
-Release 1.1 uses 20 of them: 13 NAND2, 5 NOR2 and 2 inverters, for the two fixes. That leaves 161 NAND2, 169 NOR2,
-172 inverters and all 174 buffers. The saturation flag itself went in as 18 new cells, because its change list
-mapped onto spares (50 NAND2 and NOR2 gates in seven levels) missed the result port's budget by 42 ps, and six more
-new cells carry the sampled lanes, where two spare levels left 4 ps of slack (run records E1 and E2).
+=================== ================ ===========================================================================
+kind                cell             use
+=================== ================ ===========================================================================
+``nand2``, ``nor2`` NAND2x1, NOR2x1  small fixes of one or two levels
+``inv``             INVx2            polarity and short wires
+``and4``, ``or4``   AND4x2, OR4x2    wide detects, and AND or OR of two or three inputs with an input named again
+``ao21``            AO21x2           a term gated and joined in one level
+``buf``             BUFx4f           long wires and large fanout
+=================== ================ ===========================================================================
+
+The groups stand on a regular grid, each at the free spot nearest its grid point, and grid points over a macro or a
+channel blockage are skipped. The grid is sized for 1% of the cells at that point, which gives 97 groups (679 gates
+and 97 ties) at a pitch of 15.6 um across and 15.7 um up, in rows from y = 10.0 um to y = 135.3 um. Being fixed
+before global placement, they displace nothing. They are marked dont_touch, so repair keeps them, and their outputs
+are left open. The stage reports count the cells with and without them, and each kind.
+
+The mix comes from release 1.1. Its saturation flag, the AND of 48 count bits of the result port register (four
+all-ones detects, ORed, gated with ``tuser[1]`` and joined with bit 6), took 50 NAND2 and NOR2 gates in seven levels
+on the earlier groups of x1 NAND2, NOR2, inverter and BUFx2, and missed the result port's output budget by 41.6 ps
+at 909 ps (run record E1). With four-input gates the same flag takes 18 gates in four levels: 16 AND4 on the port
+bits after the port inverters, an OR4 and an AO21. NAND4 and NOR4 exist only in drives below x1, which the don't-use
+list bars, so the groups carry AND4 and OR4.
+
+We estimated the flag's port path at SS from the Liberty tables, with the 5% late derate and the wire load of each
+net fitted so that the estimate of E1 gives its measured 554 ps from the register's clock pin to the port. The new
+groups' wires were taken a third longer for the wider pitch. On those loads the four levels give 470 ps, which would
+have met 1.1's 517 ps (909 ps less 365 ps of output delay and 27 ps of uncertainty) by 47 ps.
+
+A trial ECO then put the same 18 gates on the spares of this layout at 800 ps, where the port leaves 406 ps after
+the register's clock edge. The 16 AND4 came from groups in the south-east corner (x = 198 to 260 um, y = 10 to
+57 um), the new nets took 12 to 62 um of wire, and detailed routing ended with no violation. On our own extraction
+at SS the path misses by 17.5 ps. Delays below are from the register's clock pin to the port.
+
+===================================== ======= ======== ========= ===========
+path                                  gates   levels   delay     slack
+===================================== ======= ======== ========= ===========
+earlier groups at 909 ps (run E1)     50      7        554 ps    -41.6 ps
+new groups at 909 ps (estimate)       18      4        470 ps    +47 ps
+new groups at 800 ps (trial ECO)      18      4        424 ps    -17.5 ps
+===================================== ======= ======== ========= ===========
+
+In the trial the four spare levels take 194 ps. The register's inverted output, the port's inverter (whose net grew
+to 71 um with the branch to the first spare) and the output buffer take the other 230 ps. The new groups would
+therefore have carried the 1.1 flag as a metal-only change, but at 1.25 GHz a change like it has to go ahead of a
+register, as the flag of release 2.0 does in the RTL.
+
+The spares stay at 1% of the cells by count. Because the new cells are wider, their area grows from 56.0 um2 to
+70.7 um2, which is 0.57% of the standard-cell area, and the 14.7 um2 more is 0.04% of the core. Both layouts below
+are built from the same netlist, and the figures are the flow's final reports (run record G1).
+
+============================== ===================== =====================
+figure                         earlier groups        new groups
+============================== ===================== =====================
+groups, gates                  167, 668              97, 679
+area                           56.0 um2              70.7 um2
+grid pitch                     11.7 x 11.9 um        15.6 x 15.7 um
+setup at SS                    +14.0 ps              +19.2 ps
+hold at FF                     +7.6 ps               +7.1 ps
+global-route overflow          1 track               none
+detailed-route violations      0                     0
+============================== ===================== =====================
+
+We add no spare flops. The ASAP7 scan flop (SDFHx1) has only an inverted output, and the sign-off's register pairing
+accepts a register that the RTL lacks only as scan, test or isolation logic under ``[[inserted]]``, which a spare is
+not. With its clock tied low a spare flop is an unclocked register that the timer reports, and on the clock tree it
+could not be dont_touch, because the tree builder stops on a dont_touch flop. A scan flop outside the chains would
+also fail the floorplan check. A change that needs a register therefore takes new cells.
+
+Release 1.1 used 20 of the earlier spares (13 NAND2, 5 NOR2 and 2 inverters) for its two fixes, and put the flag and
+the sampled lanes in as 24 new cells (run records E1 and E2). In release 2.0 the fixes and the flag are in the RTL,
+so every spare is free.

@@ -9,11 +9,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Change list
-# A gate line is: name, kind, output net, input nets. The kind is a spare kind (nand2, nor2, inv, buf) or the name
-# of a library cell. An input may be written PIN=NET, and is otherwise taken in the cell's pin order. A drive line
-# (drive, port, net) gives a port's output buffer a new input net, and a connect line (connect, instance, pin, net)
-# moves an input pin of a cell onto another net.
-set spare_kinds {nand2 NAND2 nor2 NOR2 inv INV buf BUF}
+# A gate line is: name, kind, output net, input nets. The kind is a spare kind (nand2, nor2, inv, and4, or4, ao21,
+# buf) or the name of a library cell. An input may be written PIN=NET, and is otherwise taken in the cell's pin order.
+# A four-input spare that needs fewer inputs names one of its nets again on the others. A drive line (drive, port,
+# net) gives a port's output buffer a new input net, and a connect line (connect, instance, pin, net) moves an input
+# pin of a cell onto another net.
+set spare_kinds {nand2 NAND2 nor2 NOR2 inv INV and4 AND4 or4 OR4 ao21 AO21 buf BUF}
+set spare_inputs {nand2 2 nor2 2 inv 1 and4 4 or4 4 ao21 3 buf 1}
 set gates {}
 set drives {}
 set changes [open $::env(ECO_CHANGES)]
@@ -182,7 +184,7 @@ foreach inst [$block getInsts] {
   }
   if {!$tied} continue
   dict for {kind prefix} $spare_kinds {
-    if {[regexp "^${prefix}x" [[$inst getMaster] getName]] && [llength $inputs] == ($kind in {nand2 nor2} ? 2 : 1)} {
+    if {[regexp "^${prefix}x" [[$inst getMaster] getName]] && [llength $inputs] == [dict get $spare_inputs $kind]} {
       dict lappend free $kind $inst
     }
   }

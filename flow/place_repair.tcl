@@ -32,6 +32,7 @@ foreach clock {clk_core clk_disp} {
 # Threshold mix and utilization
 set counts {L 0 R 0 SL 0}
 set spares {gates 0 ties 0}
+set spare_kinds {}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,8 +46,9 @@ foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] && ![string match TAPCELL* [$master getName]]} {
     dict incr counts $vt
   }
-  if {[regexp {^spare_\d+_\d+_(tie)?} [$inst getName] -> tie]} {
-    dict incr spares [expr {$tie eq "" ? "gates" : "ties"}]
+  if {[regexp {^spare_\d+_\d+_(\w+)$} [$inst getName] -> kind]} {
+    dict incr spares [expr {$kind eq "tie" ? "ties" : "gates"}]
+    dict incr spare_kinds $kind
   }
 }
 set cells [tcl::mathop::+ {*}[dict values $counts]]
@@ -55,6 +57,7 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 puts $report [format "cells %d lvt %d rvt %d slvt %d slvt_pct %.1f" $cells [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
 puts $report [format "spares gates %d ties %d cells_without_spares %d" [dict get $spares gates] [dict get $spares ties] \
   [expr {$cells - [dict get $spares gates] - [dict get $spares ties]}]]
+puts $report "spare_kinds [lsort -stride 2 $spare_kinds]"
 puts $report [format "area_um2 cells %.0f macros %.0f core %.0f utilization_pct %.1f" $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # Density by region: west of the point store, under it, the central region, and under the grid

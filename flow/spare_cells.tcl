@@ -3,8 +3,9 @@
 # The groups are fixed before global placement, so the placer spreads the logic around them. Added after it, they
 # displaced about 850 placed cells in legalization.
 
-# There are no spare flops. A flop would need a clock and a scan connection, and every spare register would have
-# to be accepted by the sign-off's register pairing against the RTL.
+# There are no spare flops. The sign-off's register pairing has no entry for a register that is neither in the RTL
+# nor test logic, a flop with its clock tied low is an unclocked endpoint, and the tree builder stops on a dont_touch
+# flop. An SDFH outside the chains would also fail the floorplan check.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,7 +13,10 @@ set core [$block getCoreArea]
 set vt_suffix [regsub {^TAPCELL} $::env(TAP_CELL_NAME) {}]
 
 # Group: a tie-low cell first, then the gates whose inputs it holds
-set gates [list nand2 NAND2x1$vt_suffix nor2 NOR2x1$vt_suffix inv INVx1$vt_suffix buf BUFx2$vt_suffix]
+# The four-input gates and the AO21 let a wide detect close in four levels, where two-input gates took seven.
+# NAND4 and NOR4 come only in drives below x1, which the don't-use list bars, so the group has AND4 and OR4.
+set gates [list nand2 NAND2x1$vt_suffix nor2 NOR2x1$vt_suffix inv INVx2$vt_suffix and4 AND4x2$vt_suffix \
+  or4 OR4x2$vt_suffix ao21 AO21x2$vt_suffix buf BUFx4f$vt_suffix]
 set tie_master {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -169,7 +173,9 @@ if {!$placed_groups} {
 set used_ys [lsort -integer [dict keys $used_rows]]
 set first_y [lindex $used_ys 0]
 set last_y [lindex $used_ys end]
-utl::info FLW 947 "[expr {$placed_groups * $gates_per_group}] spare gates in $placed_groups groups for $placed placed cells"
+set spare_area [expr {$placed_groups * $group_width * double($row_height) / ($dbu * $dbu)}]
+utl::info FLW 947 [format "%d spare gates in %d groups (%.1f um2) for %d placed cells" \
+  [expr {$placed_groups * $gates_per_group}] $placed_groups $spare_area $placed]
 utl::info FLW 948 [format "Spare grid pitch %.3f um in x and %.3f um in y, rows %s (y %.3f um) to %s (y %.3f um)" \
   [expr {$pitch_x / double($dbu)}] [expr {$pitch_y / double($dbu)}] [dict get $used_rows $first_y] \
   [expr {$first_y / double($dbu)}] [dict get $used_rows $last_y] [expr {$last_y / double($dbu)}]]

@@ -34,6 +34,7 @@ proc write_stage_summary {stage} {
   set macro_area 0.0
   set hold_buffers 0
   set spares {gates 0 ties 0}
+  set spare_kinds {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -49,8 +50,9 @@ proc write_stage_summary {stage} {
     if {[string match hold* [$inst getName]]} {
       incr hold_buffers
     }
-    if {[regexp {^spare_\d+_\d+_(tie)?} [$inst getName] -> tie]} {
-      dict incr spares [expr {$tie eq "" ? "gates" : "ties"}]
+    if {[regexp {^spare_\d+_\d+_(\w+)$} [$inst getName] -> kind]} {
+      dict incr spares [expr {$kind eq "tie" ? "ties" : "gates"}]
+      dict incr spare_kinds $kind
     }
   }
   set cells [tcl::mathop::+ {*}[dict values $counts]]
@@ -60,6 +62,7 @@ proc write_stage_summary {stage} {
     [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}] $hold_buffers]
   puts $report [format "spares gates %d ties %d cells_without_spares %d" [dict get $spares gates] [dict get $spares ties] \
     [expr {$cells - [dict get $spares gates] - [dict get $spares ties]}]]
+  puts $report "spare_kinds [lsort -stride 2 $spare_kinds]"
   puts $report [format "area_um2 cells %.0f macros %.0f core %.0f utilization_pct %.1f" $cell_area $macro_area $core_area \
     [expr {100 * ($cell_area + $macro_area) / $core_area}]]
   close $report
