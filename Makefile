@@ -210,16 +210,23 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 	mkdir -p views
 	cp $^ views/
 
+# Drop-in check of the built LEF against release 1.1's abstract
+# It reads the LEF as it stands and never builds it, so that a copy of the project without the layout can run it.
+.PHONY: check-lef
+check-lef:
+	python3 scripts/check_lef_dropin.py $(VIEW).lef views/release_1.1/hosta_gpe.lef
+
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-# The project's own checks follow: the floorplan check, the four-state reset check, and the routed checks (scan
-# shift, SLVT share, stage margins, RC correlation, clock report, worst paths) with the routed timing on our own
-# extraction. A failing step does not stop the others.
+# The project's own checks follow: the floorplan check, the four-state reset check, the drop-in check of the LEF,
+# and the routed checks (scan shift, SLVT share, stage margins, RC correlation, clock report, worst paths) with the
+# routed timing on our own extraction. A failing step does not stop the others.
 signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-lef || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory rc-extract checks-routed check-timing || status=1; \
 	exit $$status

@@ -194,9 +194,16 @@ Own checks
 
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
-design), ``make reset-x`` (no control output unknown after reset, four-state), and ``make checks-routed`` (scan
-shift through every chain of the routed netlist, the SLVT share at each stage, the stage margins, the RC
-correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every landing.
+design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
+against release 1.1's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist, the
+SLVT share at each stage, the stage margins, the RC correlation, the clock report and the worst-path report). ``make
+ci`` runs what CI runs on every landing.
+
+A later release must drop in where release 1.1 sits, so ``make check-lef`` compares ``build/views/hosta_gpe.lef``
+with release 1.1's abstract, kept in ``views/release_1.1``. The macro's size, class, foreign and origin, and every
+pin's name, direction, use and port shapes (layer and rectangle) must be exactly equal. The supply pins' straps and
+the obstructions are held to the same rule, since a change there also changes what the top can route. It prints
+``ok:`` with the counts, or ``FAIL:`` and the first ten differences.
 
 Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
 a copy of the project and its build, and the check must then fail and say why:
@@ -214,6 +221,8 @@ slvt_over_share                 every RVT cell of the routed database     SLVT s
                                 swapped to SLVT
 wrong_rc_table                  four times the fitted resistance and 1.5  RC correlation
                                 times the capacitance on M2 to M7
+moved_lef_pin                   m_axis_res_tdata[6] moved 48 nm east in   drop-in LEF check
+                                release 1.1's abstract
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they

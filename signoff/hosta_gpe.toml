@@ -135,3 +135,10 @@ command = "make -o build/flow/results/asap7/hosta_gpe/base/6_final.odb check-rc 
 says = "FAIL:"
 needs = ["build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/base/6_final.odb",
   "build/checks/rc/routed.spef", "build/checks/rc/routed.def"]
+
+[[fault]]
+name = "moved_lef_pin"
+patch = "tests/faults/moved_pin.patch"
+command = "make check-lef"
+says = "FAIL: pin m_axis_res_tdata[6]: shapes differ"
+needs = ["build/views/hosta_gpe.lef"]
