@@ -26,6 +26,10 @@ E2  ECO, logic and     447190f  +27.3             0          +7.5 (FF)   n/a    
     layout checks
 R8  SIGNOFF PASS,      7fed808  +27.3             0          +7.5 (FF)   7 tracks   0        73152 11,946 cells
     release bars
+G1  route, sign-off    a2d0ab1  +22.3             0          +5.9 (FF)   none       not run  76194 12,314 cells
+    slack at 800 ps
+E3  ECO trial, spares  a2d0ab1  -17.5             -17.5      +5.9 (FF)   n/a        not run  76194 12,314 cells
+    only, at 800 ps
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -36,5 +40,7 @@ layout byte for byte. R7 is release 1.0 (``release_1.0.rst``). E1, E2 and R8 are
 (``release_1.1.rst``): E1 put the saturation flag on spares alone and missed the result port's budget, E2 is the
 change list of release 1.1, and R8 is release 1.1, from a clean checkout. Their figures are timed on our own
 extraction (E1, E2) and by the sign-off command (R8), which agree. Global-route overflow is the 1.0 build's, since
-an ECO routes only its own nets. Function runs of the sign-off command are in
-``function.rst``, and the hand-off views in ``views.rst``.
+an ECO routes only its own nets. G1 is the 800 ps layout with release 2.0's spare groups, timed by the sign-off
+command's slack check alone, and E3 a trial on it that put the 1.1 flag on those spares, timed on our own extraction
+(``g1_spare_groups.rst``). Function runs of the sign-off command are in ``function.rst``, and the hand-off views in
+``views.rst``.
