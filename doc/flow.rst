@@ -155,13 +155,14 @@ output net and input nets, and ``drive`` and ``connect`` lines that move an exis
 
 1. ``make eco-start`` copies the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and links the
    earlier stages beside it, so that the routed checks read the ECO layout as they read the base one.
-2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind goes onto the nearest unused spare of that
-   kind, found by query (every input on a tie-low net and the output open), and the inputs are moved off the tie
-   net. A gate whose kind is a cell name is a new cell, put in the nearest run of filler and decap cells that fits
-   it, and the filler step fills what is left. Each gate goes to the mean of the pins that it connects. The edits
-   are made inside an incremental global-route session, so that only the touched nets get new guides, and detailed
-   routing then wires those nets and leaves the others as they are. The stage writes ``eco_map.txt``: each gate's
-   spare or new instance and place, each touched net's wire length, and the spares left.
+2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
+   ``or4``, ``ao21`` or ``buf``) goes onto the nearest unused spare of that kind, found by query (every input on a
+   tie-low net and the output open), and the inputs are moved off the tie net. A four-input spare that needs fewer
+   inputs gets one of its nets again on the others. A gate whose kind is a cell name is a new cell, put in the nearest
+   run of filler and decap cells that fits it, and the filler step fills what is left. Each gate goes to the mean of the
+   pins that it connects. The edits are made inside an incremental global-route session, so that only the touched nets
+   get new guides, and detailed routing then wires those nets and leaves the others as they are. The stage writes
+   ``eco_map.txt``: each gate's spare or new instance and place, each touched net's wire length, and the spares left.
 3. ``make eco-final`` runs ``flow/eco_final.tcl``, which writes the database, DEF and netlist, and the flow's merge
    step streams the GDS into ``build/eco/final``. ``make views VIEWS_FROM=build/eco`` takes the views from there.
 4. ``make eco-timing`` extracts the ECO layout with our own extraction and times it at SS and FF (the section
@@ -181,9 +182,16 @@ Own checks
 
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
-design), ``make reset-x`` (no control output unknown after reset, four-state), and ``make checks-routed`` (scan
-shift through every chain of the routed netlist, the SLVT share at each stage, the stage margins, the RC
-correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every landing.
+design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
+against release 1.1's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist, the
+SLVT share at each stage, the stage margins, the RC correlation, the clock report and the worst-path report). ``make
+ci`` runs what CI runs on every landing.
+
+A later release must drop in where release 1.1 sits, so ``make check-lef`` compares ``build/views/hosta_gpe.lef``
+with release 1.1's abstract, kept in ``views/release_1.1``. The macro's size, class, foreign and origin, and every
+pin's name, direction, use and port shapes (layer and rectangle) must be exactly equal. The supply pins' straps and
+the obstructions are held to the same rule, since a change there also changes what the top can route. It prints
+``ok:`` with the counts, or ``FAIL:`` and the first ten differences.
 
 Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
 a copy of the project and its build, and the check must then fail and say why:
@@ -201,6 +209,8 @@ slvt_over_share                 every RVT cell of the routed database     SLVT s
                                 swapped to SLVT
 wrong_rc_table                  four times the fitted resistance and 1.5  RC correlation
                                 times the capacitance on M2 to M7
+moved_lef_pin                   m_axis_res_tdata[6] moved 48 nm east in   drop-in LEF check
+                                release 1.1's abstract
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
