@@ -26,6 +26,12 @@ E2  ECO, logic and     447190f  +27.3             0          +7.5 (FF)   n/a    
     layout checks
 R8  SIGNOFF PASS,      7fed808  +27.3             0          +7.5 (FF)   7 tracks   0        73152 11,946 cells
     release bars
+R9  route, sign-off    17e4bbd  +20.6             0          +6.5 (FF)   1 track    not run  76908 12,364 cells
+    slack at 800 ps
+R10 route, sign-off    cf7eebd  +15.1             0          +7.2 (FF)   not kept   not run  76895 12,344 cells
+    slack at 800 ps
+R11 route, sign-off    8b9fa8b  +22.0             0          +5.8 (FF)   not kept   not run  76783 12,358 cells
+    slack at 800 ps
 G1  route, sign-off    a2d0ab1  +22.3             0          +5.9 (FF)   none       not run  76194 12,314 cells
     slack at 800 ps
 E3  ECO trial, spares  a2d0ab1  -17.5             -17.5      +5.9 (FF)   n/a        not run  76194 12,314 cells
@@ -40,7 +46,9 @@ layout byte for byte. R7 is release 1.0 (``release_1.0.rst``). E1, E2 and R8 are
 (``release_1.1.rst``): E1 put the saturation flag on spares alone and missed the result port's budget, E2 is the
 change list of release 1.1, and R8 is release 1.1, from a clean checkout. Their figures are timed on our own
 extraction (E1, E2) and by the sign-off command (R8), which agree. Global-route overflow is the 1.0 build's, since
-an ECO routes only its own nets. G1 is the 800 ps layout with release 2.0's spare groups, timed by the sign-off
+an ECO routes only its own nets. R9 to R11 are the first layouts at 800 ps, each timed by the sign-off command's
+slack, electrical and clock checks alone (``release_2.0.rst``); their global-route overflow was not kept for R10 and
+R11. G1 is the 800 ps layout with release 2.0's spare groups, timed by the sign-off
 command's slack check alone, and E3 a trial on it that put the 1.1 flag on those spares, timed on our own extraction
 (``g1_spare_groups.rst``). Function runs of the sign-off command are in ``function.rst``, and the hand-off views in
 ``views.rst``.
