@@ -47,7 +47,7 @@ Clocks
 clock      period    uncertainty (setup,   source
                      hold)
 ========== ========= ===================== ==========================================
-clk_core   909 ps    27 ps, 8 ps           SoC core PLL
+clk_core   800 ps    27 ps, 8 ps           SoC core PLL
 clk_disp   1,250 ps  27 ps, 8 ps (assumed) the stereo matcher's clock
 ========== ========= ===================== ==========================================
 
@@ -112,8 +112,9 @@ block's clock pins balanced to its own port registers.
      - a fifth of the 10 ns shift period
 
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load. Every output comes straight from a
-register, apart from ``m_axis_res_tdata[6]``, which since release 1.1 passes through the saturation flag's logic after
-its register, and ``m_axis_res_tready`` drives only the skid buffer's control registers.
+register through its output buffer, ``m_axis_res_tdata[6]`` included (in release 1.1 it passed through the
+saturation flag's logic after its register), and ``m_axis_res_tready`` drives only the skid buffer's control
+registers. Against 800 ps the result stream's budgets leave 408 ps on each side, where 1.1 had 517 ps.
 
 The block meets every budget. Its worst slack inside the budget on each stream is:
 
