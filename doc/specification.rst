@@ -455,10 +455,33 @@ macros, the core is 271.1 x 133.4 um and the die 275.4 x 137.7 um.
 Power
 -----
 
-Rails run on M1 and M2, straps on M5 and M6 cover the core, M7 straps join the macros' M4 supply pins, and M8 and M9
-carry a mesh that only power uses, with the block's supply pins on M9. Signals route on M2 to M7. The IR analysis
-adds 3 mW for each point-store macro and 2 mW for each grid bank, and the static drop on each rail must stay within
-3%.
+Rails run on M1 and M2. Straps on M5 (0.12 um wide at a 5.4 um pitch) and M6 (0.288 um at 5.4 um) cover the core,
+M7 straps (0.544 um at 20 um) join them to an M8 and M9 mesh (1.6 um at 20 um) that only power uses, and the
+block's supply pins are the M9 straps. Over every SRAM a macro grid of M5, M6 and M7 straps reaches the macro's M4
+supply pins and the M8 mesh. Signals route on M2 to M7. The IR analysis adds the specification's full-activity
+macro power scaled with the clock to 1.25 GHz, 3.41 mW for each point-store macro and 2.28 mW for each grid bank,
+and the static drop on each rail must stay within 3%.
+
+Release 1.1's grid dropped 2.17% on VDD and 2.85% on VSS at 1.1 GHz. At 1.25 GHz, with the scaled macro power and
+132 mW on the workload, the same grid dropped 2.46% on VDD and 3.23% on VSS (run G2), both worst at the grid banks
+of set 1 in the north-east corner (``u_grid_ram_g1_b1`` and ``u_grid_ram_g1_b2``). The drop map put the loss inside
+the banks' macro grid, not in the mesh. A bank is 8.36 um wide and draws 2.28 mW, over six times the point store's
+current per unit area, but it shared the point store's macro grid (M5 and M6 at 5.4 um, M7 at 4 um), and the tool
+drops a strap that reaches into the halo of the bank that abuts it. Each bank was fed through one or two straps a
+net.
+
+The grid banks now have a macro grid of their own, with M5 at a 2.0 um pitch, M6 at 2.7 um and M7 at 2.8 um, so
+that every layer puts at least two straps of each net across every bank. Counting each strap with its spacing, over
+the banks they take 19% of the M5 tracks, 28% of M6 and 71% of M7, where the core grid takes 7%, 14% and 10%. The
+banks sit in the north-east corner, away from the pin channels' mouths, and global routing found no overflow there.
+
+The core grid and the M8 and M9 mesh stay as in release 1.1, because the M8 straps are part of the supply pins in
+the block's LEF, which must stay as 1.1's for the block to drop in. Two trials showed how easily those pins move. A
+trial that halved the M8 pitch brought the drop to 1.34% but added M8 pin shapes (run G2), and with the dense M7
+over every bank the M8 straps of the upper rows reached 1.9 um further east to the last bank's new M7 strap (run
+R14, 1.67% on VDD and 1.46% on VSS). The east column of banks (``u_grid_ram_g0_b3`` and ``u_grid_ram_g1_b3``)
+therefore keeps the point store's M7 pitch and takes the denser M5 and M6 straps alone, and the flow finds that
+column by its position. On the final layout the drop is DROP_VDD on VDD and DROP_VSS on VSS (run RUN_FINAL).
 
 Stage margins
 -------------
