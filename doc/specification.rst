@@ -481,7 +481,8 @@ trial that halved the M8 pitch brought the drop to 1.34% but added M8 pin shapes
 over every bank the M8 straps of the upper rows reached 1.9 um further east to the last bank's new M7 strap (run
 R14, 1.67% on VDD and 1.46% on VSS). The east column of banks (``u_grid_ram_g0_b3`` and ``u_grid_ram_g1_b3``)
 therefore keeps the point store's M7 pitch and takes the denser M5 and M6 straps alone, and the flow finds that
-column by its position. On the final layout the drop is DROP_VDD on VDD and DROP_VSS on VSS (run RUN_FINAL).
+column by its position. The final layout R15 has not yet been through the IR check. R14, whose grid differs only over the east banks, drops
+1.67% on VDD and 1.46% on VSS.
 
 Stage margins
 -------------

@@ -36,6 +36,12 @@ G1  route, sign-off    a2d0ab1  +22.3             0          +5.9 (FF)   none   
     slack at 800 ps
 E3  ECO trial, spares  a2d0ab1  -17.5             -17.5      +5.9 (FF)   n/a        not run  76194 12,314 cells
     only, at 800 ps
+R13 route              trial    not timed         n/a        n/a         not read      not run  n/a   n/a
+    (M8 at 10 um)
+R14 route, sign-off    trial    +27.95            0          +5.2 (FF)   not read      not run  76543 n/a
+    slack and IR
+R15 route, views       7584df4  +18.8 (flow)      0          +7.8 (FF,   none       not run  77029 n/a
+                                                             flow)
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -50,5 +56,7 @@ an ECO routes only its own nets. R9 to R11 are the first layouts at 800 ps, each
 slack, electrical and clock checks alone (``release_2.0.rst``); their global-route overflow was not kept for R10 and
 R11. G1 is the 800 ps layout with release 2.0's spare groups, timed by the sign-off
 command's slack check alone, and E3 a trial on it that put the 1.1 flag on those spares, timed on our own extraction
-(``g1_spare_groups.rst``). Function runs of the sign-off command are in ``function.rst``, and the hand-off views in
+(``g1_spare_groups.rst``). R13 to R15 tried the power grid for 1.25 GHz (``release_2.0.rst``): R13's denser M8 and R14's
+dense M7 over the east banks changed the LEF's supply pins, and R15, the layout of the views, keeps them. R15 was
+not timed by the sign-off command. Function runs of the sign-off command are in ``function.rst``, and the hand-off views in
 ``views.rst``.

@@ -92,3 +92,33 @@ more than 20 ps. The worst hold path is a point-store write into its SRAM, where
 the derate) needs one buffer. The per-unit figures that close the timing plan are in the block specification.
 
 None of these runs checked the power, the IR drop, DRC, LVS or the function on the netlists.
+
+R12 to R15: spares, power grid and the drop-in LEF
+--------------------------------------------------
+
+R12 merged the new spare groups (``g1_spare_groups.rst``) with the port-buffer fix and the 32 ps margin. The
+flow's final report read +11.5 ps setup at SS and +7.7 ps hold at FF, and it was not timed by the sign-off command.
+
+The power grid was then redesigned for the macro power scaled to 1.25 GHz. On the 800 ps layout with release 1.1's
+grid, the sign-off command's IR check read 2.46% on VDD and 3.23% on VSS, over the limit, at the grid banks of set
+1. The drop map put the loss in the banks' macro grid, where a bank drew from one or two straps a net. A dense bank
+grid with the M8 pitch halved read 1.34% on both rails, but its LEF gained M8 supply-pin shapes (R13), so
+``make check-lef`` failed. R14 kept the M8 pitch:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed      132.1 mW on the run test=workload, mode func, corner TT
+   PASS  ir           2 of 2 items passed      1.6664 % VDD, 1.4584 % VSS at u_grid_ram_g1_b1
+   figures: power_mw=132.06 period_ns=0.8 setup_slack_ns=0.027952 hold_slack_ns=0.005194
+
+Its LEF still failed the drop-in check, because the dense M7 over the east banks carried the upper M8 straps
+1.9 um further east (VDD to 273.044 um against 271.144 um). R15 keeps the point store's M7 pitch over the east
+column of banks, and its M8 straps end exactly where release 1.1's do. Its LEF equals release 1.1's (225 pins,
+265 port shapes, 7 obstruction shapes), and the flow's final report reads +18.8 ps setup at SS, +7.8 ps hold at
+FF and 13.7% SLVT, with no router violation. R15's views are committed.
+
+R15 has not been through the sign-off command. Its whole run from a clean checkout, the nine DRC draws and its own
+IR check were started and did not finish in this session, so release 2.0 is not signed off.
