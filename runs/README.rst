@@ -36,11 +36,11 @@ G1  route, sign-off    a2d0ab1  +22.3             0          +5.9 (FF)   none   
     slack at 800 ps
 E3  ECO trial, spares  a2d0ab1  -17.5             -17.5      +5.9 (FF)   n/a        not run  76194 12,314 cells
     only, at 800 ps
-R13 route              trial    not timed         n/a        n/a         not read      not run  n/a   n/a
+R13 route              trial    not timed         n/a        n/a         not read   not run  n/a   n/a
     (M8 at 10 um)
-R14 route, sign-off    trial    +27.95            0          +5.2 (FF)   not read      not run  76543 n/a
+R14 route, sign-off    trial    +27.95            0          +5.2 (FF)   not read   not run  76543 n/a
     slack and IR
-R15 route, views       7584df4  +18.8 (flow)      0          +7.8 (FF,   none       not run  77029 n/a
+R15 route, views       7584df4  +18.8 (flow)      0          +7.8 (FF,   not read   not run  77029 n/a
                                                              flow)
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
