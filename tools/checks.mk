@@ -110,16 +110,17 @@ check-clocks: $(ROUTED_SPEF)
 	  CLOCK_OUT=$(CHECKS_DIR)/clocks_routed.txt)
 	cat $(CHECKS_DIR)/clocks_4_cts.txt $(CHECKS_DIR)/clocks_routed.txt
 
-# Five worst setup paths at the slow corner and hold paths at the fast one, on the sign-off run's parasitics
+# Five worst setup paths at the slow corner and hold paths at the fast one, on the sign-off run's parasitics.
+# OpenROAD's own timer, as for check-timing: the layout tool's timer reads a few ps low against sign-off.
 SIGNOFF_PARASITICS ?= build/signoff/hosta_gpe/parasitics
-check-paths:
+check-paths: $(ROUTED_SPEF)
 	@mkdir -p $(CHECKS_DIR)/paths
-	$(call run_check_script,scripts/worst_paths.tcl,$(CHECKS_DIR)/paths/setup_SS.log,\
-	  CORNER=SS CHECK=setup STAGE=$(ROUTED_STAGE) SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/SS.spef \
-	  PATHS_OUT=$(CURDIR)/$(CHECKS_DIR)/paths/setup_SS.txt)
-	$(call run_check_script,scripts/worst_paths.tcl,$(CHECKS_DIR)/paths/hold_FF.log,\
-	  CORNER=FF CHECK=hold STAGE=$(ROUTED_STAGE) SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/FF.spef \
-	  PATHS_OUT=$(CURDIR)/$(CHECKS_DIR)/paths/hold_FF.txt)
+	$(call run_openroad_script,scripts/worst_paths.tcl,$(CHECKS_DIR)/paths/setup_SS.log,\
+	  CORNER=SS CHECK=setup ROUTED_DEF=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def \
+	  SPEF=$(abspath $(SIGNOFF_PARASITICS))/SS.spef PATHS_OUT=$(CURDIR)/$(CHECKS_DIR)/paths/setup_SS.txt)
+	$(call run_openroad_script,scripts/worst_paths.tcl,$(CHECKS_DIR)/paths/hold_FF.log,\
+	  CORNER=FF CHECK=hold ROUTED_DEF=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def \
+	  SPEF=$(abspath $(SIGNOFF_PARASITICS))/FF.spef PATHS_OUT=$(CURDIR)/$(CHECKS_DIR)/paths/hold_FF.txt)
 	cat $(CHECKS_DIR)/paths/setup_SS.txt $(CHECKS_DIR)/paths/hold_FF.txt
 
 # Setup and hold of the routed design on our own extraction, in one openroad session a corner. SDC names the mode.
