@@ -4,21 +4,37 @@
 set corner $::env(CORNER)
 set check $::env(CHECK)
 set count 5
-foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${corner}_nldm_*.lib*] {
-  read_liberty $lib
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    # The FF corner has two names for one RVT library file: read it once.
+    read_liberty [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
 }
 foreach view {fakeram_256x128 fakeregfile_128x64} {
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$view.lib
 }
-read_db $::env(LAYOUT_RESULTS)/$::env(STAGE).odb
+
+# Routed layout, as DEF
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach view {fakeram_256x128 fakeregfile_128x64} {
+  read_lef $::env(PLATFORM_DIR)/lef/$view.lef
+}
+read_def $::env(ROUTED_DEF)
+
+# Parasitics before the constraints, in sign-off's order: the SDC measures the port budgets from the mean clock
+# arrival, which the wires change.
+read_spef $::env(SPEF)
 set clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
-read_spef $::env(SPEF)
+set_operating_conditions -analysis_type on_chip_variation
 
 # Logic depth counts the cells from the launching register or port to the endpoint. The path's pins run from the
 # endpoint back through the launch clock's tree.
 proc logic_depth {path_end} {
-  set start [$path_end startpoint]
+  set start [get_property $path_end startpoint]
   set depth 0
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port] || [$pin instance] eq [$start instance]} {
@@ -33,13 +49,13 @@ proc logic_depth {path_end} {
 
 set delay_type [dict get {setup max hold min} $check]
 set out [open $::env(PATHS_OUT) w]
-puts $out "# $::env(STAGE), $check at $corner, extracted parasitics, ps"
+puts $out "# [file tail $::env(ROUTED_DEF)], $check at $corner, [file tail $::env(SPEF)], ps"
 puts $out [format "%-3s %8s %5s  %-44s %s" rank slack depth startpoint endpoint]
 set rank 0
 foreach path_end [sta::find_timing_paths -path_delay $delay_type -group_path_count $count -endpoint_path_count 1 \
     -sort_by_slack] {
   if {[incr rank] > $count} break
-  set start [$path_end startpoint]
+  set start [get_property $path_end startpoint]
   if {![$start is_top_level_port]} {
     set start [$start instance]
   }
