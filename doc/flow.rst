@@ -144,6 +144,10 @@ The flow's own final summary (``6_final_summary.txt``) read +17.2 ps at SS on th
   reaches two inputs of one AO32 gate, which adds 13.2 ps (13.9 ps derated). That path has +45.9 ps in sign-off.
 
 The final summary therefore compares stages of the flow with each other, and its slack is not a sign-off figure.
+``make check-paths`` lists the five worst setup paths at SS and hold paths at FF, with their logic depth and the
+worst slack of each stream's ports, in the same way: OpenROAD, the routed DEF, the sign-off run's SPEF read before
+the SDC, and OCV analysis. On release 2.0's layout (R16) it read the sign-off command's slack to 0.1 ps, where the
+layout tool's timer had read +26.1 ps against +28.47 ps.
 
 ECO on the routed database
 --------------------------

@@ -2,11 +2,11 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification. Figures are from run R5,
-unless a line says otherwise. Release 1.0 (run R7) rebuilt that layout byte for byte and signed it off again.
-Release 1.1 (run R8) is an ECO on it. It changes only status beat bit 6 and two counts' corner cases, and the path of
-``m_axis_res_tdata[6]`` now runs through the flag's logic (+102.0 ps setup at SS, on our own extraction in sign-off's
-order). Its worst internal setup slack is +27.3 ps, and the views in ``views/`` are those of release 1.1.
+packets are in the interface specification, and the function in the block specification. They describe release 2.0,
+which runs clk_core at 1.25 GHz (800 ps), and its figures are from run R16, the sign-off of that release from a clean
+checkout. Release 2.0 drops in where release 1.1 stands: the die, the pins and their order, the LEF and the function
+are the same, and only the timing models, the power and the IR drop change. Releases 1.0 and 1.1 (1.1 GHz) have
+their own views in their own commits.
 
 Views
 -----
@@ -60,13 +60,14 @@ the clock pin with the sign-off's extracted parasitics, and it is what the port 
 ========== ============== ============== ==============
 clock      SS             TT             FF
 ========== ============== ============== ==============
-clk_core   221 ps         169 ps         139 ps
-clk_disp   164 ps         124 ps         102 ps
+clk_core   228 ps         174 ps         144 ps
+clk_disp   153 ps         115 ps         94 ps
 ========== ============== ============== ==============
 
-No port register's clock arrival lies more than 11.4 ps from its clock's mean (the limit is 30 ps). The sign-off's
-clock skew between launching and capturing registers is 22.2 ps at worst, and the insertion at the SRAM clock pins
-reaches 265 ps on clk_core at SS, since they hang on the register tree at its leaf depth.
+No port register's clock arrival lies more than 11.6 ps from its clock's mean (the limits are 40 ps on clk_core and
+62.5 ps on clk_disp). The sign-off's clock skew between launching and capturing registers is 20.2 ps at worst. On
+clk_core the 14,685 clock pins are reached between 228.5 and 297.8 ps at SS (the clock report on our own
+extraction, ``make check-clocks``).
 
 The SoC's tree must deliver each clock pin early by the block's mean insertion, so that the block's port registers
 are clocked together with the SoC's own registers on the other side of each stream.
@@ -116,18 +117,19 @@ register through its output buffer, ``m_axis_res_tdata[6]`` included (in release
 saturation flag's logic after its register), and ``m_axis_res_tready`` drives only the skid buffer's control
 registers. Against 800 ps the result stream's budgets leave 408 ps on each side, where 1.1 had 517 ps.
 
-The block meets every budget. Its worst slack inside the budget on each stream is:
+The block meets every budget. Its worst slack inside the budget on each stream, from the worst-path report on the
+sign-off's parasitics, is:
 
 =========================================== ================ ===============
 ports                                       setup, SS        hold, FF
 =========================================== ================ ===============
-s_axis_disp_tdata, tuser, tlast, tvalid     +235.6 ps        +13.9 ps
-s_axis_disp_tready                          +381.6 ps        +63.1 ps
-m_axis_res_tdata, tuser, tlast, tvalid      +102.0 ps        +37.0 ps
-m_axis_res_tready                           +181.8 ps        +43.5 ps
+s_axis_disp_tdata, tuser, tlast, tvalid     +276.4 ps        +9.5 ps
+s_axis_disp_tready                          +366.0 ps        +79.0 ps
+m_axis_res_tdata, tuser, tlast, tvalid      +212.9 ps        +53.7 ps
+m_axis_res_tready                           +103.8 ps        +29.0 ps
 =========================================== ================ ===============
 
-Inside the block the worst hold slack at the fast corner is +7.5 ps (setup +33.3 ps at the slow corner). The SoC
+Inside the block the worst hold slack at the fast corner is +7.4 ps (setup +28.5 ps at the slow corner). The SoC
 must not eat into it: the block's clocks must arrive with the skew and slew that the block was signed off with,
 so the SoC's tree should end at the clock pins with a slew no worse than a BUFx2 driver gives.
 
@@ -171,14 +173,16 @@ Power and IR drop
 -----------------
 
 VDD and VSS enter the block on M9, each as 14 straps 1.6 um wide at a 20 um pitch across the whole height, with
-M8 straps below them. The SoC's mesh connects to the M9 straps. On the signed-off workload the block draws about
-116 mW at the typical corner, of which 88.8 mW is the SRAM estimate, so the top must deliver about 165 mA at
-0.7 V.
+M8 straps below them, exactly as in release 1.1. The SoC's mesh connects to the M9 straps. On the signed-off
+workload at 1.25 GHz the block draws about 131 mW at the typical corner, of which 100.7 mW is the SRAM estimate, so
+the top must deliver about 188 mA at 0.7 V.
 
-The static drop inside the block, fed at its M9 pins, is 2.85% (19.9 mV) on each rail, with the SRAMs at the
-specification's estimates of 3 mW for each point-store macro and 2 mW for each grid bank. The drops of the levels
-add, and the block already uses 2.85% of the 3% limit, so only 0.15% (about 1 mV) is left for the SoC's grid up to
-the block's pins. The SoC must either hold its own drop to that or share the limit out differently with the block.
+The static drop inside the block, fed at its M9 pins, is 1.67% (11.7 mV) on VDD and 1.46% (10.2 mV) on VSS, with
+the SRAMs at the specification's estimates scaled to 1.25 GHz (3.41 mW for each point-store macro and 2.28 mW for
+each grid bank). The worst point on both rails is grid bank 1 of set 1. The drops of the levels add, so the SoC's
+grid up to the block's pins may drop at most 1.33% (about 9 mV) on VDD and 1.54% on VSS. Release 1.1's block
+dropped 2.85% at 1.1 GHz and left the SoC only 0.15%. Release 2.0 has a denser grid over the SRAMs inside the
+block, below M8, so the pins and the LEF did not change.
 
 SRAM views
 ----------

@@ -463,7 +463,7 @@ macro power scaled with the clock to 1.25 GHz, 3.41 mW for each point-store macr
 and the static drop on each rail must stay within 3%.
 
 Release 1.1's grid dropped 2.17% on VDD and 2.85% on VSS at 1.1 GHz. At 1.25 GHz, with the scaled macro power and
-132 mW on the workload, the same grid dropped 2.46% on VDD and 3.23% on VSS (run G2), both worst at the grid banks
+132 mW on the workload, the same grid dropped 2.46% on VDD and 3.23% on VSS (run R12), both worst at the grid banks
 of set 1 in the north-east corner (``u_grid_ram_g1_b1`` and ``u_grid_ram_g1_b2``). The drop map put the loss inside
 the banks' macro grid, not in the mesh. A bank is 8.36 um wide and draws 2.28 mW, over six times the point store's
 current per unit area, but it shared the point store's macro grid (M5 and M6 at 5.4 um, M7 at 4 um), and the tool
@@ -477,12 +477,12 @@ banks sit in the north-east corner, away from the pin channels' mouths, and glob
 
 The core grid and the M8 and M9 mesh stay as in release 1.1, because the M8 straps are part of the supply pins in
 the block's LEF, which must stay as 1.1's for the block to drop in. Two trials showed how easily those pins move. A
-trial that halved the M8 pitch brought the drop to 1.34% but added M8 pin shapes (run G2), and with the dense M7
+trial that halved the M8 pitch brought the drop to 1.34% but added M8 pin shapes (run R13), and with the dense M7
 over every bank the M8 straps of the upper rows reached 1.9 um further east to the last bank's new M7 strap (run
 R14, 1.67% on VDD and 1.46% on VSS). The east column of banks (``u_grid_ram_g0_b3`` and ``u_grid_ram_g1_b3``)
 therefore keeps the point store's M7 pitch and takes the denser M5 and M6 straps alone, and the flow finds that
-column by its position. The final layout R15 has not yet been through the IR check. R14, whose grid differs only over the east banks, drops
-1.67% on VDD and 1.46% on VSS.
+column by its position. The released layout (R15, signed off as R16) drops 1.67% on VDD and 1.46% on VSS, both
+worst at bank 1 of set 1, the same figures as R14, whose grid differed only over the east banks.
 
 Stage margins
 -------------
@@ -563,7 +563,7 @@ fit error is 12% at the median and 39% at the 95th percentile.
 
 The table still holds at 800 ps, on layouts it was not fitted on, so it was not refitted for release 2.0. Run R10
 agrees at 100% of the 1,000 worst endpoints (mean -3.12 ps, largest offset 12.2 ps), and run R11 at 99.6% (mean
--3.52 ps, largest 15.7 ps). The final run's figures are in the README.
+-3.52 ps, largest 15.7 ps), and release 2.0's sign-off run R16 at 100% (mean -3.39 ps, largest 13.8 ps).
 
 RTL freeze
 ----------

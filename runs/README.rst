@@ -42,6 +42,8 @@ R14 route, sign-off    trial    +27.95            0          +5.2 (FF)   not rea
     slack and IR
 R15 route, views       7584df4  +18.8 (flow)      0          +7.8 (FF,   not read   not run  77029 n/a
                                                              flow)
+R16 SIGNOFF PASS,      7d93740  +28.5             0          +7.4 (FF)   none       0        77029 12,351 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -58,5 +60,6 @@ R11. G1 is the 800 ps layout with release 2.0's spare groups, timed by the sign-
 command's slack check alone, and E3 a trial on it that put the 1.1 flag on those spares, timed on our own extraction
 (``g1_spare_groups.rst``). R13 to R15 tried the power grid for 1.25 GHz (``release_2.0.rst``): R13's denser M8 and R14's
 dense M7 over the east banks changed the LEF's supply pins, and R15, the layout of the views, keeps them. R15 was
-not timed by the sign-off command. Function runs of the sign-off command are in ``function.rst``, and the hand-off views in
+not timed by the sign-off command. R16 is release 2.0 from a clean checkout, which rebuilt R15's layout byte for byte
+and signed it off. Function runs of the sign-off command are in ``function.rst``, and the hand-off views in
 ``views.rst``.

@@ -1,19 +1,19 @@
 name,figure,value
 hosta_gpe,bench_backproject_cycles,1024
-hosta_gpe,bench_cycles,82698
+hosta_gpe,bench_cycles,82706
 hosta_gpe,bench_iteration_cycles,1024
 hosta_gpe,bench_lanes,1
-hosta_gpe,cell_area_um2,11945.6
+hosta_gpe,cell_area_um2,12350.9
 hosta_gpe,core_area_um2,36156.7
 hosta_gpe,die_area_um2,37922.6
 hosta_gpe,excepted_endpoints,576
 hosta_gpe,exceptions,10
-hosta_gpe,hold_slack_ns,0.007481
+hosta_gpe,hold_slack_ns,0.007445
 hosta_gpe,iteration_lane_cycles,1024
-hosta_gpe,max_delays_ns,0.909
-hosta_gpe,period_ns,0.909
-hosta_gpe,power_mw,115.989
-hosta_gpe,setup_slack_ns,0.027302
-hosta_gpe,synth_cells,67638
+hosta_gpe,max_delays_ns,0.8
+hosta_gpe,period_ns,0.8
+hosta_gpe,power_mw,131.279
+hosta_gpe,setup_slack_ns,0.028472
+hosta_gpe,synth_cells,67102
 hosta_gpe,timed_endpoints,65326
-hosta_gpe,wire_length_um,428092
+hosta_gpe,wire_length_um,430349
