@@ -160,6 +160,11 @@ The release run took 24 minutes and ended:
 Survivors 19, 22, 97 and 105 are those of release 1.1 (``release_1.1.rst``, ``function.rst``). The record check
 compared the figures with ``runs/signoff.csv`` as R16's first run wrote it.
 
+A clean checkout of commit 9fb5542, which carries these records and the new worst-path report, then ran
+``make signoff THREADS=8`` once more, beside a CI run of the same commit (5 passed, 0 failed, 18 minutes). It took
+43 minutes, rebuilt the same DEF, and ended ``SIGNOFF PASS hosta_gpe: 31 passed``, its record check comparing every
+figure with R16's, with every own check passing.
+
 The own checks all passed: the floorplan check, the drop-in check of the LEF (225 pins and 265 port shapes, equal
 to release 1.1's), the four-state reset check (26 result beats, no unknown control output), scan shift through all
 eight chains of the routed netlist, the SLVT share, the stage margins, the RC correlation, the clock report, the

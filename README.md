@@ -8,14 +8,15 @@ and 12 SRAM macros on ASAP7.
 
 ![Routed layout](runs/route_small.png)
 
-**Release 2.0, 1.25 GHz (clk_core at 800 ps), signed off.** Release 2.0 is a faster grade of release 1.1, a
-drop-in replacement in the same die (275.4 x 137.7 um) with the same pins in the same places and order, and release
-1.1's function. Its figures come from run R16, a clean checkout of commit 7d93740 with an empty build folder:
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS hosta_gpe: 30 passed` with every own check
-passing, and `signoff run signoff/hosta_gpe.toml --release` ended `SIGNOFF PASS hosta_gpe: 31 passed`. The routed DEF is byte-identical to that
-of R15, whose views are committed. Later commits change only the worst-path report, which now reads sign-off's
-slack, and the documents. Releases 1.0 (1.1 GHz, commit d45dc35, run R7) and 1.1 (commit 7fed808, run R8) are built
-from their own commits with the same `make` commands.
+**Release 2.0, 1.25 GHz (clk_core at 800 ps), signed off.** Release 2.0 is a faster grade of release 1.1, a drop-in
+replacement in the same die (275.4 x 137.7 um) with the same pins in the same places and order, and release 1.1's
+function. Its figures come from run R16, a clean checkout of commit 7d93740 with an empty build folder: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS hosta_gpe: 30 passed` with every own check passing, and `signoff
+run signoff/hosta_gpe.toml --release` ended `SIGNOFF PASS hosta_gpe: 31 passed`. The routed DEF is byte-identical to
+that of R15, whose views are committed. Later commits change only the worst-path report, which now reads sign-off's
+slack, and the documents; a clean checkout of 9fb5542 repeated `make signoff` with the same figures. Releases 1.0 (1.1
+GHz, commit d45dc35, run R7) and 1.1 (commit 7fed808, run R8) are built from their own commits with the same `make`
+commands.
 
 What changed since 1.1:
 - clk_core at 800 ps in the constraints and the design description; every other target as before.
