@@ -1,5 +1,5 @@
-# Hosta-GPE sign-off limits, from the block implementation specification, for the 1.25 GHz speed grade
-# (release 2.0): clk_core at 800 ps, every other target as at 1.1 GHz
+# Hosta-GPE sign-off limits, from the block implementation specification, for the compact derivative of the
+# 1.25 GHz grade (release 3.0): clk_core at 800 ps in a die at least 15% smaller, every other target as at 1.1 GHz
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -76,7 +76,8 @@ figure = "iteration_lane_cycles"
 value = "bench_iteration_cycles * bench_lanes"
 max = 1024
 
-# Outline fixed at RTL freeze: a 2:1 die of 275.40 x 137.70 um from the starting utilization of 53%
+# Outline of the compact derivative: a 2:1 die of at most 32,000 um2 (about 253 x 126.5 um), against
+# 37,923 um2 for releases 1.0 to 2.0
 [[goal]]
 figure = "die_area_um2"
-max = 37923
+max = 32000
