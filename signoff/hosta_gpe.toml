@@ -137,8 +137,8 @@ needs = ["build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb", "build/flow/resu
   "build/checks/rc/routed.spef", "build/checks/rc/routed.def"]
 
 [[fault]]
-name = "moved_lef_pin"
-patch = "tests/faults/moved_pin.patch"
+name = "swapped_lef_pins"
+patch = "tests/faults/swapped_pins.patch"
 command = "make check-lef"
-says = "FAIL: pin m_axis_res_tdata[6]: shapes differ"
+says = "FAIL: south edge order differs at position 144: built m_axis_res_tdata[5], reference m_axis_res_tdata[6]"
 needs = ["build/views/hosta_gpe.lef"]
