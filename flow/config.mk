@@ -22,10 +22,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The core holds cells and macros at 53% utilization, the die is a 2:1 rectangle with the same margin on every side.
-# CELL_AREA_UM2 is the standard-cell area with scan flops, measured from the synthesized netlist at RTL freeze
-# (11,282 um2, run R2), so the outline stays fixed: core 271.08 x 133.38 um, die 275.40 x 137.70 um.
-export CORE_UTILIZATION_TARGET = 53
+# The die is a 2:1 rectangle of at most 32,000 um2, with the same margin on every side. The flow sizes the core from
+# the cell area and a utilization target, so the target is the one that gives the largest die under that area
+# (specification, Floorplan). CELL_AREA_UM2 is the standard-cell area with scan flops, measured from the synthesized
+# netlist at RTL freeze (11,282 um2, run R2). With 7,865 um2 of macros, 63.2% gives a core of 248.40 x 122.04 um and
+# a die of 252.72 x 126.36 um (31,934 um2).
+export CORE_UTILIZATION_TARGET = 63.2
 export CELL_AREA_UM2 = 11282
 export CORE_MARGIN_UM = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -51,7 +53,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl

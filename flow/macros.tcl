@@ -62,14 +62,57 @@ proc place_on_track {name x y orientation top} {
 set points [macros_of fakeram_256x128]
 set channels [place_pairs $points [expr {$core_left + $store_offset}] $core_top $channel]
 
+# Smallest distance from a signal pin of the given macros to an M5 track, zero where a track crosses a pin
+proc m5_clearance {names} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set clearance $step
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      set before [expr {([$box xMin] - $origin) % $step}]
+      set after [expr {$step - $before - [$box dx]}]
+      set clearance [expr {min($clearance, max(0, min($before, $after)))}]
+    }
+  }
+  return $clearance
+}
+
 # Grid: banks 0 to 3 (set 0) in the top row and banks 4 to 7 (set 1) under it, flush north and east
 set banks [macros_of fakeregfile_128x64]
 lassign [master_size fakeregfile_128x64] bank_width bank_height
 set grid_width [expr {4 * $bank_width + 2 * $channel}]
-set grid_left [expr {$core_right - $grid_width}]
-lappend channels {*}[place_pairs [lrange $banks 0 3] $grid_left $core_top $channel]
 set second_top [expr {$core_top - $bank_height - $row_gap}]
-lappend channels {*}[place_pairs [lrange $banks 4 7] $grid_left $second_top $channel]
+
+# A bank's signal pins are 24 nm long on M4, and the bank's M4 supply stripes start 24 nm behind them. Where an M5
+# track crosses the pins, the router drops its vias onto them, and in run R17 every pin of three bank columns then
+# broke the spacing to the stripes. The grid steps west by the amount, less than one M5 pitch, that keeps the M5
+# tracks farthest from every bank pin.
+set m5_step [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] 2]
+set best_shift 0
+set best_clearance -1
+for {set shift 0} {$shift < $m5_step} {incr shift} {
+  set grid_left [expr {$core_right - $grid_width - $shift / double($dbu)}]
+  place_pairs [lrange $banks 0 3] $grid_left $core_top $channel
+  place_pairs [lrange $banks 4 7] $grid_left $second_top $channel
+  set clearance [m5_clearance $banks]
+  if {$clearance > $best_clearance} {
+    set best_shift $shift
+    set best_clearance $clearance
+  }
+  foreach name $banks {
+    [$block findInst $name] setPlacementStatus UNPLACED
+  }
+}
+set grid_left [expr {$core_right - $grid_width - $best_shift / double($dbu)}]
+set grid_channels [place_pairs [lrange $banks 0 3] $grid_left $core_top $channel]
+lappend grid_channels {*}[place_pairs [lrange $banks 4 7] $grid_left $second_top $channel]
+if {$best_clearance <= 0} {
+  utl::error FLW 922 "Every grid position within one M5 pitch of the east edge puts bank pins on M5 tracks"
+}
+lappend channels {*}$grid_channels
 
 if {[llength $points] != 4 || [llength $banks] != 8} {
   utl::error FLW 920 "Expected 4 point store and 8 grid macros, found [llength $points] and [llength $banks]"
@@ -85,4 +128,4 @@ foreach box $channels {
   $blockage setSoft
 }
 
-utl::info FLW 921 "Macros placed: point store at x [format %.2f [expr {$core_left + $store_offset}]], grid at x [format %.2f $grid_left]"
+utl::info FLW 921 "Macros placed: point store at x [format %.3f [expr {$core_left + $store_offset}]], grid at x [format %.3f $grid_left], bank pins [format %.3f [expr {$best_clearance / double($dbu)}]] um from M5 tracks"

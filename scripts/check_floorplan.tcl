@@ -34,7 +34,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 CORE_UTILIZATION_TARGET 53 SCAN_CHAINS 8} {
+foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 CORE_UTILIZATION_TARGET 63.2 SCAN_CHAINS 8} {
   if {[dict get $settings $name] ne $expected} {
     fail "$name is [dict get $settings $name], not $expected"
   }
@@ -99,15 +99,18 @@ if {[$die dx] != 2 * [$die dy]} {
   pass "die [expr {[$die dx] / double($dbu)}] x [expr {[$die dy] / double($dbu)}] um, margin [expr {[lindex $margins 0] / double($dbu)}] um"
 }
 
-# Utilization: cells, taps and macros over the core, 53% at the floorplan plus what repair adds
+# Utilization: cells, taps and macros over the core, the target at the floorplan plus what repair adds
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
-if {$utilization < 51 || $utilization > 60} {
-  fail [format "utilization %.1f%% is outside 51 to 60%%" $utilization]
+set target [dict get $settings CORE_UTILIZATION_TARGET]
+set lowest [expr {$target - 2}]
+set highest [expr {$target + 7}]
+if {$utilization < $lowest || $utilization > $highest} {
+  fail [format "utilization %.1f%% is outside %.1f to %.1f%%" $utilization $lowest $highest]
 } else {
   pass [format "utilization %.1f%%" $utilization]
 }
