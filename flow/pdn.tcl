@@ -30,8 +30,6 @@ set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set macro_halo [list $halo_x $halo_y $halo_x $halo_y]
 set point_masters {}
-set inner_banks {}
-set edge_banks {}
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -39,24 +37,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   if {[string match fakeregfile* [$master getName]]} {
-    lappend banks $inst
+    lappend banks [$master getName]
   } else {
     lappend point_masters [$master getName]
   }
 }
-set east_edge [tcl::mathfunc::max {*}[lmap inst $banks { [$inst getBBox] xMax }]]
-foreach inst $banks {
-  set pattern "^[string map {. \\. [ \\[ ] \\]} [$inst getName]]\$"
-  if {[[$inst getBBox] xMax] == $east_edge} {
-    lappend edge_banks $pattern
-  } else {
-    lappend inner_banks $pattern
-  }
-}
 
 # Point store
+# Its halo is only 0.1 um deep in y, so that the core straps reach the top rail of the rows under the store and
+# drop their vias on it. With the rows' own 1 um halo that rail had no via along the whole store.
 define_pdn_grid -name point_store -voltage_domains CORE -macro -cells [lsort -unique $point_masters] \
-  -halo $macro_halo
+  -halo [list $halo_x 0.1]
 add_pdn_stripe -grid point_store -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid point_store -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid point_store -layer M7 -width 0.544 -spacing 0.448 -pitch 4.0 -offset 1.0
@@ -69,7 +60,7 @@ add_pdn_connect -grid point_store -layers {M7 M8}
 # A grid bank draws over six times the point store's current per area. Its straps are spread over the whole
 # 8.36 um width, two or more a net on each layer, because pdngen drops a strap that reaches into the halo of the
 # bank it abuts.
-define_pdn_grid -name grid_bank -voltage_domains CORE -macro -instances $inner_banks -halo $macro_halo
+define_pdn_grid -name grid_bank -voltage_domains CORE -macro -cells [lsort -unique $banks] -halo $macro_halo
 add_pdn_stripe -grid grid_bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.5
 add_pdn_stripe -grid grid_bank -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid grid_bank -layer M7 -width 0.544 -spacing 0.448 -pitch 2.8 -offset 1.3
@@ -77,16 +68,3 @@ add_pdn_connect -grid grid_bank -layers {M4 M5}
 add_pdn_connect -grid grid_bank -layers {M5 M6}
 add_pdn_connect -grid grid_bank -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid grid_bank -layers {M7 M8}
-
-# East column of grid banks
-# The last M7 straps of these banks set where the M8 straps end, and the M8 straps are part of the supply pins in
-# the block's LEF, which must stay as release 1.1's. They keep the point store's M7 straps and take the denser M5
-# and M6 straps alone.
-define_pdn_grid -name grid_bank_edge -voltage_domains CORE -macro -instances $edge_banks -halo $macro_halo
-add_pdn_stripe -grid grid_bank_edge -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.5
-add_pdn_stripe -grid grid_bank_edge -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid grid_bank_edge -layer M7 -width 0.544 -spacing 0.448 -pitch 4.0 -offset 1.0
-add_pdn_connect -grid grid_bank_edge -layers {M4 M5}
-add_pdn_connect -grid grid_bank_edge -layers {M5 M6}
-add_pdn_connect -grid grid_bank_edge -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid grid_bank_edge -layers {M7 M8}
