@@ -275,3 +275,19 @@ picture: $(FINAL_DIR)/$(TOP).gds
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(CURDIR)/$(FINAL_DIR)/route.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	ls -la $(FINAL_DIR)/route.png
+
+# Routing congestion map of a saved layout stage for runs/
+# The stage is not a prerequisite, so that drawing the map never rebuilds the layout.
+CONGESTION_DIR := $(CHECKS_DIR)/congestion
+CONGESTION_STAGE ?= 5_1_grt
+.PHONY: congestion-picture
+congestion-picture:
+	test -f $(LAYOUT_RESULTS)/$(CONGESTION_STAGE).odb || { echo "no layout stage $(CONGESTION_STAGE)"; exit 1; }
+	rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	$(call run_check_script,scripts/stage_def.tcl,$(CONGESTION_DIR)/def.log,\
+	  STAGE=$(CONGESTION_STAGE) DEF_OUT=$(CURDIR)/$(CONGESTION_DIR)/$(CONGESTION_STAGE).def)
+	$(call run_openroad_script,scripts/congestion_picture.tcl,$(CONGESTION_DIR)/congestion.log,\
+	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(CONGESTION_DIR)/$(CONGESTION_STAGE).def \
+	  OUT_DIR=$(CURDIR)/$(CONGESTION_DIR))
+	test -s $(CONGESTION_DIR)/congestion.png || { echo "no picture in $(CONGESTION_DIR)"; exit 1; }
+	cat $(CONGESTION_DIR)/congestion.txt
