@@ -258,3 +258,66 @@ found that they hold. The findings:
      - the Timing plan names the remaining three, among them the flag's output ``m_axis_res_tdata[6]``, which now
        comes from a flop
      - sign-off's slack check on the final run
+
+Review of release 3.0
+---------------------
+
+Release 3.0 puts release 2.0 into a die of at most 32,000 um2. One reviewer who had no part in the change got the
+requirements, the changed specification and interface specification, and a description of the change. The reviewer
+recomputed the outline (452 rows for any target from 63.17% to 63.44%, a die of 31,934 um2), the heights of the
+regions, the free area against the cells (67.1% placed, 70.2% at release 2.0's routed area, under the 72% target),
+the south-edge pins (about 0.93 um apart on the disparity stream) and the wiring under the store, each channel's nets
+against its 901 vertical tracks (61% and 67%), the 8 nm between bank pins and M5 tracks after the grid's 20 nm step,
+a bank's 13.06 mA and 4.35 mA per M7 strap, the feed of the rows under the store, the port and stage budgets, the
+reset chains and the scan chains, and found that they hold. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - the only measured drop was R18's 20.7 mV against 21.0 mV (3% of 0.7 V), which leaves the SoC 0.04%, and the
+       plan gave no share of the 3% to either level
+     - medium
+     - M8 at 10 um (R19: 7.6 mV on VDD, 8.1 mV on VSS), the block keeps 1.5% and the SoC at least 1.5%, in the
+       specification's Power section and the integration notes
+     - sign-off's ir check on the final run
+   * - R5-2
+     - the M7 runs were given as 17 um at a 20 um M8 pitch and about 5 um at 10 um, but the rows of banks put the
+       straps 18.4 um and 9.6 um from a bank's edge, so the estimates were 16 mV and 4.5 mV
+     - low
+     - the specification gives the straps' positions and the corrected runs and drops; 9.6 um is accepted, since
+       R19 measures 7.6 mV at the worst bank
+     - sign-off's ir check on the final run
+   * - R5-3
+     - the cells' current per unit of area rises by about a third, not 19%, since the macros keep their area and the
+       cells' area falls from 23,903 to 18,061 um2
+     - low
+     - corrected in the Power section; the worst cell drops 5.8 mV on VDD and 8.1 mV on VSS in R19
+     - sign-off's ir check on the final run
+   * - R5-4
+     - the Spare gates section still gave release 2.0's grid (97 groups at 15.6 x 15.7 um, rows up to y = 135.3 um,
+       above the new core), which on the smaller core would hold about 70 groups, 0.73% of the cells
+     - medium
+     - the grid is sized from the core by the flow; the section now gives release 3.0's 102 groups (714 gates,
+       1.05%) at 13.55 x 13.5 um from y = 8.9 to 116.9 um, and marks the trial ECO as release 2.0's. Its 406 ps
+       is measured from that register's own clock edge, where the Timing plan's 408 ps counts from the mean arrival
+     - the floorplan step's spare count on the final run
+   * - R5-5
+     - the stage margins and the unit slacks rest on runs at release 2.0's outline, while R18's first routes
+       overflowed 2.3 times as many tracks, so the 0 ps margin at global route was not shown to hold
+     - medium
+     - the losses are measured again on release 3.0's final run and added to Stage margins, and the margins are
+       set again by their rule; the routed WNS, hold and SLVT share of release 3.0 are stated
+     - make check-margins and sign-off's slack check on the final run
+   * - R5-6
+     - the regions added up to 248.6 um across a 248.4 um core (the store is 95.0 um wide, not 95.2 um), and the rows
+       under the store are 37.0 um high, not 38.0 um, so R16's cells would stand at 69% and 75% there and centrally
+     - low
+     - the table and its densities are corrected
+     - the placement summary's region densities on the final run

@@ -8,8 +8,10 @@ an asynchronous FIFO. The block back-projects one sampled disparity per ``clk_co
 by iteratively reweighted least squares (IRLS) with a Huber weight. A free-space classifier then compares each grid
 cell with its segment's plane. Results, plane coefficients and status leave on a 64-bit stream.
 
-The block is flat, with one sign-off level (``hosta_gpe``), and is implemented on ASAP7 at 1.25 GHz (release 2.0, a faster grade of releases 1.0 and 1.1 at 1.1 GHz) with the stock
-ASAP7 cells and the platform's fakeram macros. The ports, packets and ordering rules are in the interface
+The block is flat, with one sign-off level (``hosta_gpe``), and is implemented on ASAP7 at 1.25 GHz with the stock
+ASAP7 cells and the platform's fakeram macros. Release 3.0 is the compact derivative of release 2.0, with the same
+function and clock in a die of at most 32,000 um2. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz
+in a die of 37,923 um2. The ports, packets and ordering rules are in the interface
 specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
 the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
 
@@ -435,54 +437,150 @@ loop as it is. Its effect on the sequencing would need the same review as any ot
 Floorplan
 ---------
 
-The die is a 2:1 rectangle with south as the long edge, and the core sits inside it with the same margin on every
-side. The core holds cells and macros at 53% utilization. With 11,873 um2 of placed cells (run P1) and 7,865 um2 of
-macros, the core is 271.1 x 133.4 um and the die 275.4 x 137.7 um.
+Release 3.0 is a compact derivative of release 2.0 for an SoC that gives the block at most 32,000 um2 of die,
+against 37,923 um2 before. The RTL, the pins and their order, the macro arrangement and every timing target stay,
+and the die shrinks by 15.8%.
+
+Outline
+~~~~~~~
+
+The die is a 2:1 rectangle with south as the long edge, and the core sits inside it with a margin of 2.16 um on
+every side. The flow sizes the core from a cell area and a utilization target. It takes the cell area from its
+settings, the 11,282 um2 of synthesized cells with their scan twins measured at RTL freeze (run R2), adds the
+7,865 um2 of macros and divides by the target. It then solves (2H - 2m)(H - 2m) = core area for the die height H
+with the margin m, rounds the core height up to whole rows of 0.27 um, and makes the die twice as wide as high.
+
+So the target follows from the area goal. A die of 32,000 um2 is at most 126.49 um high, so the core may be at most
+122.17 um high, which is 452 rows or 122.04 um. Targets from 63.2% to 63.4% round to 452 rows, and the flow takes
+63.2%. The core is then 248.40 x 122.04 um (30,315 um2) and the die 252.72 x 126.36 um (31,934 um2), 66 um2 under
+the goal. Releases 1.0 to 2.0 took 53% on the same cell area, which gave a core of 271.08 x 133.38 um and a die of
+275.40 x 137.70 um. An earlier version of this section derived that outline from the placed cell area of run P1
+(11,873 um2), but only the synthesized area gives 53%.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+Every macro has its pins on its left edge (M4), so macros stand in face-to-face pairs (one mirrored) around a shared
+pin channel, and pairs stand back to back. Release 2.0's arrangement still fits along the north edge of the smaller
+core, and it keeps the data flow short, so it stays:
 
 * The 202 stream pins stand on the south edge on M5 in the interface specification's order, the disparity stream
   under the west half and the result stream in the south-east. Clock, reset and scan pins stand on the west edge on
   M4.
-* Every macro has its pins on its left edge (M4), so macros stand in face-to-face pairs (one mirrored) around a
-  shared pin channel 14 um wide, and pairs stand back to back. The channels carry soft blockages, so they take
-  buffers but little logic.
-* The point store is two pairs (set 0 and set 1, 95 x 84 um), flush with the north edge and 20 um in from the west
-  edge. The FIFO and parser take the rows west of it and back-projection and point packing the rows under it.
-* The grid stands in the north-east corner, flush with the north and east edges, set 0 in the top row and set 1
-  under it, each row two pairs (61 x 71 um). Binning, the classifier and the egress take the rows under it.
-* Between the two clusters the central region takes the lanes and the solver. Each region is placed at a density of
-  at most 65%. Run P1 measured 45% to 50%.
+* The point store is two pairs (set 0 and set 1, 95.0 x 84.0 um), flush with the north edge and 19.98 um in from
+  the west edge. The FIFO and parser take the rows west of it, and back-projection and point packing the rows under
+  it.
+* The grid stands in the north-east corner, set 0 in the top row and set 1 under it, each row two pairs, 61.5 x
+  69.2 um in all. Binning, the classifier and the egress take the rows under it.
+* Between the two clusters the central region takes the lanes and the solver.
+
+Only the rows shrink. The table gives each region's size from the core's edges to the macros' outlines, and the
+density that release 2.0's placed cells in that region (run R16) would have in the new one. The rows stop 1 um short
+of a macro, so under the store 37.0 um of the 38.0 um hold rows, and R16's cells there would stand at 69%.
+
+================ ==================== ==================== ============================
+region           release 2.0          release 3.0          R16's cells in 3.0's region
+================ ==================== ==================== ============================
+west of store    20.0 x 133.4 um      20.0 x 122.0 um      54%
+under the store  95.0 x 49.3 um       95.0 x 38.0 um       67%
+central          94.6 x 133.4 um      71.9 x 122.0 um      75%
+under the grid   61.5 x 64.2 um       61.5 x 52.8 um       59%
+================ ==================== ==================== ============================
+
+The four regions join under the macros, so placement spreads the central region's cells into its neighbours. Global
+placement finds 17,585 um2 of free area once the macros, their halos and the channels are taken out, against
+11,794 um2 of cells after its own timing repair (run R18), so no region can be placed below 67%. The cap of 65% per
+region that releases 1.0 to 2.0 kept therefore cannot hold. The target density is 72%, which leaves five points for
+the growth of timing repair (2.4% in R18's global placement) and for legalization. Run R18 placed the regions at
+65.9%, 67.3%, 67.3% and 66.0%, and the core at 66.2% with the spares and taps.
+
+Pin channels
+~~~~~~~~~~~~
+
+Each channel must take the nets of two macros to its mouth. A point-store macro has 267 signal pins, and a grid bank
+145 signal nets and 64 mask pins that tie cells hold at the macro's edge. The point store stands flush with the
+north edge, so each of its channels takes 534 nets out of its south end. An upper grid channel has no exit of its own
+north or sideways, so its 290 nets run down through the 2 um gap into the channel below, which then carries 580.
+Macros block M1 to M4, so these nets run along the channel on the vertical layers M3, M5 and M7, with 27.8, 20.8 and
+15.6 tracks a micron, or 64.2 in all. A channel of 14.04 um has 901 vertical tracks, of which the core's M5 and M7
+straps take about 30. The lower grid channel then uses 67% of its vertical tracks and a point-store channel 62%,
+before the hold buffers that sit in them (about 50 ps at every macro input, DR-10). At 10.8 um the lower grid channel
+would use 87%. The channels therefore stay 14.04 um wide, and their soft blockages keep logic out but let buffers in.
+
+A grid bank's signal pins are 24 nm long on M4, and the bank's M4 supply stripes start 24 nm behind them. Where an M5
+track crosses such a pin, the router lands its via on the pin, and the via's M4 enclosure breaks the spacing to the
+stripes. Release 2.0's grid happened to sit where no M5 track crossed a bank pin. In run R17 the grid stood flush
+with the east edge at x = 189.040 um, M5 tracks crossed the pins of three bank columns, and detailed routing ended
+with 2,253 violations on those pins. The flow now moves the grid west by the amount under one M5 pitch (48 nm) that
+keeps the tracks farthest from every bank pin. That is 20 nm, which leaves 8 nm between each bank pin and the
+nearest M5 track, and R18 routed with no violation. The point store's pins are sparser and need no such step.
+
+Congestion is read at global route. The first routes of R18 overflowed by 10,547 tracks on 2,923 gcell edges,
+against 4,663 tracks on 2,546 edges in release 2.0 (R16). The router cleared every one, and its tightest gcell
+(225.7, 46.7 um, under the grid at the mouth of the east channel) holds 97% of what detailed routing can fill, against
+95% in R16.
 
 Power
 -----
 
 Rails run on M1 and M2. Straps on M5 (0.12 um wide at a 5.4 um pitch) and M6 (0.288 um at 5.4 um) cover the core,
-M7 straps (0.544 um at 20 um) join them to an M8 and M9 mesh (1.6 um at 20 um) that only power uses, and the
-block's supply pins are the M9 straps. Over every SRAM a macro grid of M5, M6 and M7 straps reaches the macro's M4
-supply pins and the M8 mesh. Signals route on M2 to M7. The IR analysis adds the specification's full-activity
-macro power scaled with the clock to 1.25 GHz, 3.41 mW for each point-store macro and 2.28 mW for each grid bank,
-and the static drop on each rail must stay within 3%.
+M7 straps (0.544 um at 20 um) join them to an M8 and M9 mesh that only power uses, and the block's supply pins are
+the M9 straps (1.6 um wide at 20 um). The M8 straps are 1.6 um wide at a 10 um pitch. Over every SRAM a macro grid of
+M5, M6 and M7 straps reaches the macro's M4 supply pins and the M8 mesh. Signals route on M2 to M7. The IR analysis
+takes the workload's power for the cells, and for each macro its Liberty power on the workload plus the
+specification's full-activity figure scaled with the clock to 1.25 GHz (3.41 mW for each point-store macro and
+2.28 mW for each grid bank). The static drop on each rail must stay within 3%.
 
-Release 1.1's grid dropped 2.17% on VDD and 2.85% on VSS at 1.1 GHz. At 1.25 GHz, with the scaled macro power and
-132 mW on the workload, the same grid dropped 2.46% on VDD and 3.23% on VSS (run R12), both worst at the grid banks
-of set 1 in the north-east corner (``u_grid_ram_g1_b1`` and ``u_grid_ram_g1_b2``). The drop map put the loss inside
-the banks' macro grid, not in the mesh. A bank is 8.36 um wide and draws 2.28 mW, over six times the point store's
-current per unit area, but it shared the point store's macro grid (M5 and M6 at 5.4 um, M7 at 4 um), and the tool
-drops a strap that reaches into the halo of the bank that abuts it. Each bank was fed through one or two straps a
-net.
+Release 3.0 draws the same power as release 2.0 (131.9 mW on the workload in run R18, against 131.3 mW in R16), so
+its cells draw 19% more current per unit of core area. The macros keep their size, so the area left for cells
+falls from 23,903 to 18,061 um2, and the cells' current per unit of that area rises by about a third. The macros'
+currents do not change, and they dominate the drop. In the analysis each grid bank draws 9.14 mW, or 13.1 mA at 0.7 V, through an area of 8.36 x 33.6 um, and each
+point-store macro 6.90 mW through 16.72 x 84.0 um, so a bank draws 6.6 times the current per area of a point-store
+macro. The point-store macros dropped at most 3.7 mV in R18, and their grid stays as it was.
 
-The grid banks now have a macro grid of their own, with M5 at a 2.0 um pitch, M6 at 2.7 um and M7 at 2.8 um, so
-that every layer puts at least two straps of each net across every bank. Counting each strap with its spacing, over
-the banks they take 19% of the M5 tracks, 28% of M6 and 71% of M7, where the core grid takes 7%, 14% and 10%. The
-banks sit in the north-east corner, away from the pin channels' mouths, and global routing found no overflow there.
+Grid banks
+~~~~~~~~~~
 
-The core grid and the M8 and M9 mesh stay as in release 1.1, because the M8 straps are part of the supply pins in
-the block's LEF, which must stay as 1.1's for the block to drop in. Two trials showed how easily those pins move. A
-trial that halved the M8 pitch brought the drop to 1.34% but added M8 pin shapes (run R13), and with the dense M7
-over every bank the M8 straps of the upper rows reached 1.9 um further east to the last bank's new M7 strap (run
-R14, 1.67% on VDD and 1.46% on VSS). The east column of banks (``u_grid_ram_g0_b3`` and ``u_grid_ram_g1_b3``)
-therefore keeps the point store's M7 pitch and takes the denser M5 and M6 straps alone, and the flow finds that
-column by its position. The released layout (R15, signed off as R16) drops 1.67% on VDD and 1.46% on VSS, both
-worst at bank 1 of set 1, the same figures as R14, whose grid differed only over the east banks.
+Each bank has a macro grid of its own, with M5 at a 2.0 um pitch, M6 at 2.7 um and M7 at 2.8 um, so that every layer
+puts at least two straps of each net across every bank. Release 2.0 kept the point store's M7 pitch over the east
+column of banks, because the M8 straps that the east banks' M7 reach were part of the supply pins in its LEF, which
+had to stay as release 1.1's. Release 3.0 is not a drop-in, so all eight banks now take the same grid.
+
+A bank's current reaches its M7 straps only where an M8 strap crosses them. In release 2.0 (a 20 um pitch on a core
+133.4 um high) two M8 straps of each net crossed every bank. On the lower core of release 3.0 the same pitch puts the
+straps at y = 108.96 um and 68.96 um, so each row of banks is crossed by only one of each net, near its middle.
+Each bank's three M7 straps of a net then carry 4.4 mA each, half of it up to 17 um along the strap (0.74 ohm a um),
+and such a strap drops about 2.2 mA x 12.5 ohm / 2 = 14 mV on its own. Run R18 measured 20.7 mV on VDD (2.96%) and
+18.8 mV on VSS (2.69%), both at ``u_grid_ram_g0_b1``, against 11.7 mV and 10.2 mV in R16. That met the limit with
+no room for the SoC's own drop.
+
+The M8 pitch is therefore halved to 10 um. Each net's straps then cross the upper row of banks at y = 98.96, 108.96
+and 118.96 um and the lower row at 58.96, 68.96 and 78.96 um, so the longest M7 run is the 9.6 um from the lower row's
+top edge to its last strap, where it was 18.4 um. By the same estimate as above, each strap's end run drops about
+4.5 mV instead of 16 mV. M8 carries no signals, so the only cost is metal that power alone uses. Release 2.0 could
+not do this, because the extra M8 straps changed its LEF's supply pins (run R13).
+
+=================== =============== =============== ===============
+figure              R16 (2.0)       R18             R19
+=================== =============== =============== ===============
+M8 pitch            20 um           20 um           10 um
+worst VDD drop      11.7 mV, 1.67%  20.7 mV, 2.96%  7.6 mV, 1.08%
+worst VSS drop      10.2 mV, 1.46%  18.8 mV, 2.69%  8.1 mV, 1.16%
+worst place         bank g1_b1      bank g0_b1      bank g0_b1 (VDD), a cell (VSS)
+=================== =============== =============== ===============
+
+The requirements share the 3% between the levels, because their drops add. The block keeps 1.5% (10.5 mV) for
+itself, which R19 meets with 0.34% to spare, and leaves the SoC at least 1.5% between its bumps and the block's M9
+pins (integration notes, Power). The figures rest on the macros' abstract power and are estimates.
+
+Rows under the macros
+~~~~~~~~~~~~~~~~~~~~~
+
+The rows stop 1 um short of each macro, and the point store's macro grid took a 1 um halo too, so the core's M5
+straps ended 1 um below the store. The top rail of the rows under the store (y = 39.15 um) then had M2-to-M5 vias
+only in the channels and west of the store, 21 along 95 um, and the grid step warned of it (PDN-0257). The point
+store's grid now has a halo of only 0.1 um in y, so the core's straps run up past that rail and drop their vias on
+it, 60 along the store like every other rail under it. The warning named no grid bank.
 
 Stage margins
 -------------
@@ -633,8 +731,11 @@ kind                cell             use
 =================== ================ ===========================================================================
 
 The groups stand on a regular grid, each at the free spot nearest its grid point, and grid points over a macro or a
-channel blockage are skipped. The grid is sized for 1% of the cells at that point, which gives 97 groups (679 gates
-and 97 ties) at a pitch of 15.6 um across and 15.7 um up, in rows from y = 10.0 um to y = 135.3 um. Being fixed
+channel blockage are skipped. The grid is sized for 1% of the cells at that point. In release 3.0 the 67,772 cells
+at the floorplan ask for 97 groups, and the pitch that spreads 97 groups over the free area, 13.55 um across and
+13.5 um up, finds room at 102 grid points in rows from y = 8.9 um to y = 116.9 um (run R19). That is 714 gates and
+102 ties, 1.05% of the cells, since each grid point with room takes a group. Release 2.0's larger core gave exactly 97
+groups at 15.6 x 15.7 um. Being fixed
 before global placement, they displace nothing. They are marked dont_touch, so repair keeps them, and their outputs
 are left open. The stage reports count the cells with and without them, and each kind.
 
@@ -650,8 +751,8 @@ net fitted so that the estimate of E1 gives its measured 554 ps from the registe
 groups' wires were taken a third longer for the wider pitch. On those loads the four levels give 470 ps, which would
 have met 1.1's 517 ps (909 ps less 365 ps of output delay and 27 ps of uncertainty) by 47 ps.
 
-A trial ECO then put the same 18 gates on the spares of this layout at 800 ps, where the port leaves 406 ps after
-the register's clock edge. The 16 AND4 came from groups in the south-east corner (x = 198 to 260 um, y = 10 to
+A trial ECO then put the same 18 gates on the spares of release 2.0's layout at 800 ps, where the port leaves
+406 ps after the register's clock edge. The 16 AND4 came from groups in the south-east corner (x = 198 to 260 um, y = 10 to
 57 um), the new nets took 12 to 62 um of wire, and detailed routing ended with no violation. On our own extraction
 at SS the path misses by 17.5 ps. Delays below are from the register's clock pin to the port.
 
