@@ -15,9 +15,10 @@ stage runs again only when the content of its inputs changes (the stamps under `
 hashes), so a fresh checkout with an old build folder redoes just what changed. The layout repeats exactly at a
 fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the default).
 
-This is release 2.0, at 800 ps. Releases 1.0 and 1.1, at 909 ps, are built from their own commits (``d45dc35`` and
-``7fed808``) with the same commands. Release 1.1 was an ECO on the routed 1.0 database,
-and that build is described in the flow description of its commit.
+This is release 3.0, the compact derivative at 800 ps. Releases 1.0 and 1.1, at 909 ps, and release 2.0, at
+800 ps in the larger die, are built from their own commits (``d45dc35``, ``7fed808`` and ``f27e473``) with the same
+commands. Release 1.1 was an ECO on the routed 1.0 database, and that build is described in the flow description of
+its commit.
 
 Technology set-up
 -----------------
@@ -64,17 +65,18 @@ stage               hook                         what it does
 =================== ============================ ==============================================================
 synthesis           ``tools/synth.tcl``          maps the RTL at the slow corner on all three thresholds, keeps
                                                  register names and polarity, and keeps the clock gates
-floorplan           ``flow/floorplan.tcl``       sizes the core from the frozen cell area at 53% and the 2:1
-                                                 die around it
+floorplan           ``flow/floorplan.tcl``       sizes the core from the frozen cell area at 63.2%, the target
+                                                 that the 32,000 um2 goal gives, and the 2:1 die around it
                     ``flow/pins.tcl``            places the stream pins on M5 south in ``flow/pin_order.txt``
                                                  order, and the clock, reset and scan pins on M4 west
                     ``flow/scan_swap.tcl``       swaps every DFFHQN for its SDFH twin, with SE on ``scan_en``
                     ``flow/macros.tcl``          places the point store in the north-west and the grid in the
-                                                 north-east, in face-to-face pairs around 14 um pin channels
+                                                 north-east, in face-to-face pairs around 14 um pin channels,
+                                                 the grid stepped west so that no M5 track crosses a bank pin
                     ``flow/tapcell.tcl``         taps and end caps every 25 um, then the spare gates
                                                  (``flow/spare_cells.tcl``), fixed in the rows
-                    ``flow/pdn.tcl``             M1 and M2 rails, M5 and M6 straps, M7 to an M8 and M9 mesh,
-                                                 supply pins on M9, and macro grids over the SRAMs
+                    ``flow/pdn.tcl``             M1 and M2 rails, M5 and M6 straps, M7 to an M8 (10 um) and M9
+                                                 (20 um) mesh, supply pins on M9, and macro grids over the SRAMs
 placement           ``flow/scan_stitch.tcl``     after the first global placement: eight chains by location
                                                  and the ``scan_en`` buffer tree
                     ``flow/port_buffers.tcl``    puts back an input buffer that timing-driven placement took
