@@ -429,8 +429,11 @@ u_egress        saturation flag at the output port          +104.5 ps     +87.7 
 No unit needs another pipeline stage, so every latency stays as in release 1.1. The grid update is still one cycle
 and its read-modify-write loop five cycles, back-projection takes one sample a cycle, an iteration over a full buffer
 takes 1,024 cycles with one lane, and the solver still finishes a segment while the lanes stream the next one. The
-SLVT share is 14.2% of instances on the routed design (28% allowed), set by repair on the paths that need it and
-measured at placement, clock tree and route. Were a unit to miss again, the next remedy is a stage in the units
+SLVT share is 14.2% of instances on release 2.0's routed design (28% allowed), set by repair on the paths that
+need it and measured at placement, clock tree and route. On release 3.0's compact layout the same netlist takes
+18.6%, 18.0% and 17.8% at those stages (run R19). Its cause was not traced, but the denser placement leaves repair
+less room to buffer and upsize, so it takes the faster threshold more often. The routed worst setup slack is
++21.2 ps (R19), against +28.5 ps in release 2.0. Were a unit to miss again, the next remedy is a stage in the units
 that have slack in their latency, such as a fourth stage for a lane's weight product, which leaves the accumulate
 loop as it is. Its effect on the sequencing would need the same review as any other change of latency.
 
@@ -596,21 +599,32 @@ to a whole picosecond, and zero where every run gained slack. The repair at glob
 at 909 ps, and measured again at 800 ps on R10 and R11. At 800 ps the placement loss grew to 31.6 ps (R10), so the
 placement margin rose from 28 to 32 ps for R11. The other three stand.
 
-=================== ======== ======== ======== ======== ======== ======== ======== =====================
-margin              value    R1       R2       R4       R5       R10      R11      flow setting
-=================== ======== ======== ======== ======== ======== ======== ======== =====================
-placement           32 ps    24.0     27.5     27.2     28.0     31.6     27.0     PLACE_SETUP_MARGIN_PS
-clock tree          5 ps     4.5      -0.6     -1.5     2.5      2.7      2.8      SETUP_SLACK_MARGIN
-global route        0 ps     -12.6    -6.6     -5.6     -12.7    -2.7     -1.2     GRT_SETUP_MARGIN_PS
-hold (all stages)   8 ps     7.7      2.3      3.6      0.6      0.8      2.2      HOLD_SLACK_MARGIN
-=================== ======== ======== ======== ======== ======== ======== ======== =====================
+=================== ======== ======== ======== ======== ======== ======== ======== ======== ======== =====================
+margin              value    R1       R2       R4       R5       R10      R11      R18      R19      flow setting
+=================== ======== ======== ======== ======== ======== ======== ======== ======== ======== =====================
+placement           32 ps    24.0     27.5     27.2     28.0     31.6     27.0              31.8     PLACE_SETUP_MARGIN_PS
+clock tree          5 ps     4.5      -0.6     -1.5     2.5      2.7      2.8               0.5      SETUP_SLACK_MARGIN
+global route        0 ps     -12.6    -6.6     -5.6     -12.7    -2.7     -1.2              -4.2     GRT_SETUP_MARGIN_PS
+hold (all stages)   8 ps     7.7      2.3      3.6      0.6      0.8      2.2      4.8      0.7      HOLD_SLACK_MARGIN
+=================== ======== ======== ======== ======== ======== ======== ======== ======== ======== =====================
 
 Losses are in ps, and a negative loss is a gain. R1 to R5 ran at 909 ps and R10 and R11 at 800 ps. R1 measured the
 placement loss from the placed slack (+4.1 ps) to the tree before its repair (-20.0 ps), and the later runs by the
 script above. The hold loss is the fast corner's worst hold slack at global route less sign-off's (R1 +10.0 to
 +2.3 ps, R2 +10.0 to +7.7 ps, R4 +8.0 to +4.4 ps, R5 +8.1 to +7.5 ps, R10 +8.0 to +7.2 ps, R11 +8.0 to +5.8 ps).
-R1 used the platform's RC values, R2 and R4 the table fitted on R1, and R5 to R11 the table refitted on R4 (next
+R1 used the platform's RC values, R2 and R4 the table fitted on R1, and R5 to R19 the table refitted on R4 (next
 section).
+
+Release 3.0's outline was measured again on R19, its released layout. Placement to the tree lost 31.8 ps, the tree to
+global route 0.5 ps, and global route to extraction gained 4.2 ps, although R19's first routes overflowed more than
+twice as many tracks as release 2.0's. Each loss lies within its margin, so the four margins stand. R18's setup
+losses were not measured, since its grid was replaced before the routed checks ran, but its hold at the fast corner
+fell from +8.1 ps at global route to +3.3 ps at sign-off, on the disparity inputs into the FIFO. On
+``s_axis_disp_tdata[101]`` the global-route estimate of the input buffer's net, which fans out to all eight FIFO
+entries, was 6.9 ps slower at the fast corner than the extracted wire (19.3 ps against 12.4 ps), so the repair saw
++14.3 ps on a path that sign-off reads at +3.3 ps. That loss also lies within the 8 ps hold margin, and R19, with
+the same netlist and margin, reads +11.8 ps on the same inputs and +7.3 ps at worst on a scan hop in the multiplier
+of the solver, against +7.4 ps in release 2.0. The margin is therefore kept rather than raised.
 
 Parasitics before extraction
 ----------------------------
@@ -661,7 +675,9 @@ fit error is 12% at the median and 39% at the 95th percentile.
 
 The table still holds at 800 ps, on layouts it was not fitted on, so it was not refitted for release 2.0. Run R10
 agrees at 100% of the 1,000 worst endpoints (mean -3.12 ps, largest offset 12.2 ps), and run R11 at 99.6% (mean
--3.52 ps, largest 15.7 ps), and release 2.0's sign-off run R16 at 100% (mean -3.39 ps, largest 13.8 ps).
+-3.52 ps, largest 15.7 ps), and release 2.0's sign-off run R16 at 100% (mean -3.39 ps, largest 13.8 ps). On the
+compact outline of release 3.0, run R19 agrees at 98.4% (mean -2.32 ps,
+95th percentile 7.7 ps, largest 19.8 ps), so the table still holds and was not refitted.
 
 RTL freeze
 ----------
@@ -670,6 +686,8 @@ The RTL is frozen at the commit that the README names. The standard-cell area wi
 floorplan is 11,282 um2, which with 7,865 um2 of macros at 53% utilization gives a core of 271.1 x 133.4 um and a
 die of 275.4 x 137.7 um, a 2:1 rectangle with south as the long edge. The flow takes the area from its settings from
 now on, so the outline stays fixed. Later RTL changes need a reason from a report, a review or a failing test.
+Release 3.0 keeps that cell area and changes only the target, to 63.2%, which gives the compact die of 252.72 x
+126.36 um (Floorplan). Its RTL, model, bench and cases are release 2.0's, unchanged.
 
 One declaration changed after the freeze. The sign-off's register pairing read the one-bit Huber flag pipeline of
 the moment lane (``heavy``, an unpacked array whose element 0 is a wire) with its indices reversed, so 201 lane
