@@ -36,6 +36,8 @@ G1  route, sign-off    a2d0ab1  +22.3             0          +5.9 (FF)   none   
     slack at 800 ps
 E3  ECO trial, spares  a2d0ab1  -17.5             -17.5      +5.9 (FF)   n/a        not run  76194 12,314 cells
     only, at 800 ps
+R12 route, flow        trial    +11.5 (flow)      0          +7.7 (FF,   not read   not run  n/a   n/a
+    report and IR                                            flow)
 R13 route              trial    not timed         n/a        n/a         not read   not run  n/a   n/a
     (M8 at 10 um)
 R14 route, sign-off    trial    +27.95            0          +5.2 (FF)   not read   not run  76543 n/a
@@ -44,6 +46,13 @@ R15 route, views       7584df4  +18.8 (flow)      0          +7.8 (FF,   not rea
                                                              flow)
 R16 SIGNOFF PASS,      7d93740  +28.5             0          +7.4 (FF)   none       0        77029 12,351 cells
     release bars
+R17 route failed,      trial    +20.3 (global     0          +8.1 (FF,   none       2,253    77076 12,407 cells
+    3.0 outline                 route)                       global
+                                                             route)
+R18 route, sign-off    trial    +22.5             0          +3.3 (FF)   none       0        76211 12,309 cells
+    slack and IR
+R19 route, sign-off    a0071d9  +21.2             0          +7.3 (FF)   none       0        76553 12,341 cells
+    slack and IR
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -61,5 +70,10 @@ command's slack check alone, and E3 a trial on it that put the 1.1 flag on those
 (``g1_spare_groups.rst``). R13 to R15 tried the power grid for 1.25 GHz (``release_2.0.rst``): R13's denser M8 and R14's
 dense M7 over the east banks changed the LEF's supply pins, and R15, the layout of the views, keeps them. R15 was
 not timed by the sign-off command. R16 is release 2.0 from a clean checkout, which rebuilt R15's layout byte for byte
-and signed it off. Function runs of the sign-off command are in ``function.rst``, and the hand-off views in
-``views.rst``.
+and signed it off. R12's figures are the flow's final report and the IR check of release 1.1's grid at 800 ps
+(2.46% on VDD, 3.23% on VSS, ``release_2.0.rst``); its commit was not kept. R17 to R20 are release 3.0 in the
+compact die (``release_3.0.rst``): R17 failed detailed routing at the grid banks' pins and was timed only by the
+flow at global route, R18 and R19 were timed by the sign-off command's slack, electrical, clock, power, IR and
+grid checks, and for these three the DRC column counts the router's violations. R18 and R17 were built from the
+working tree between commits. Function runs of the sign-off command are in ``function.rst``, and the hand-off views
+in ``views.rst``.
