@@ -2,11 +2,27 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification. They describe release 2.0,
-which runs clk_core at 1.25 GHz (800 ps), and its figures are from run R16, the sign-off of that release from a clean
-checkout. Release 2.0 drops in where release 1.1 stands: the die, the pins and their order, the LEF and the function
-are the same, and only the timing models, the power and the IR drop change. Releases 1.0 and 1.1 (1.1 GHz) have
-their own views in their own commits.
+packets are in the interface specification, and the function in the block specification. They describe release 3.0,
+the compact derivative of release 2.0: the same function, the same RTL and clk_core at 1.25 GHz (800 ps), in a die
+of 252.72 x 126.36 um (31,934 um2) instead of 275.4 x 137.7 um. Its figures are from run R20, the sign-off of the
+release from a clean checkout. Releases 1.0 and 1.1 (1.1 GHz) and 2.0 have their own views in their own commits.
+
+Moving from release 2.0
+-----------------------
+
+Release 3.0 is not a drop-in for release 2.0. An SoC that used release 2.0 must change the following.
+
+* The outline shrinks from 275.4 x 137.7 um to 252.72 x 126.36 um, still a 2:1 rectangle with south as the long
+  edge. The block's placement and the SoC's routing around it must be redone from the new LEF.
+* Every pin keeps its name, direction, layer and edge, and the pins keep their order along each edge
+  (``make check-lef`` holds the LEF to release 2.0's). Their positions move: the disparity stream spans 7.6 to
+  118.8 um and the result stream 176.9 to 245.1 um along the south edge, and the west pins 12.6 to 75.8 um up
+  the west edge. The south pins are spaced about 0.84 um on the disparity stream and 1.0 um on the result stream.
+* VDD and VSS enter on M9 straps at the same 20 um pitch, 13 of each net instead of 14, and the M8 straps below them
+  now stand at a 10 um pitch. The SoC's mesh over the block must meet the new M9 positions.
+* The timing models, insertion delays and port slacks below replace release 2.0's. The port budgets are unchanged.
+* The block's own IR drop falls from 1.67% to 1.16%, so the SoC may drop up to 1.84% of the 3% limit up to the
+  block's pins, where release 2.0 left it 1.33%.
 
 Views
 -----
@@ -18,9 +34,9 @@ are also committed in ``views/``, and sign-off checks that they equal a fresh bu
 view            file                           contents
 =============== ============================== =============================================================
 layout          ``hosta_gpe.gds``              the merged GDS that sign-off reads
-abstract        ``hosta_gpe.lef``              275.4 x 137.7 um; stream pins on M5 (south), clock, reset and
-                                               scan pins on M4 (west), VDD and VSS on M9 (14 straps each,
-                                               with the 7 M8 straps of each net in the same pin);
+abstract        ``hosta_gpe.lef``              252.72 x 126.36 um; stream pins on M5 (south), clock, reset
+                                               and scan pins on M4 (west), VDD and VSS on M9 (13 straps
+                                               each, with the 12 M8 straps of each net in the same pin);
                                                obstructions on M1 to M7 over the whole block
 timing, slow    ``hosta_gpe_slow.lib``         SS, 0.63 V, 100 C, maximum RC, mode func
 timing, fast    ``hosta_gpe_fast.lib``         FF, 0.77 V, 0 C, minimum RC, mode func
@@ -172,17 +188,17 @@ in front of it, and columns whose points have no usable plane report unknown.
 Power and IR drop
 -----------------
 
-VDD and VSS enter the block on M9, each as 14 straps 1.6 um wide at a 20 um pitch across the whole height, with
-M8 straps below them, exactly as in release 1.1. The SoC's mesh connects to the M9 straps. On the signed-off
-workload at 1.25 GHz the block draws about 131 mW at the typical corner, of which 100.7 mW is the SRAM estimate, so
-the top must deliver about 188 mA at 0.7 V.
+VDD and VSS enter the block on M9, each as 13 straps 1.6 um wide at a 20 um pitch across the whole height, with
+12 M8 straps of each net at a 10 um pitch below them. The SoC's mesh connects to the M9 straps. On the signed-off
+workload at 1.25 GHz the block draws about 132 mW at the typical corner, of which 100.7 mW is the SRAM estimate, so
+the top must deliver about 189 mA at 0.7 V.
 
-The static drop inside the block, fed at its M9 pins, is 1.67% (11.7 mV) on VDD and 1.46% (10.2 mV) on VSS, with
-the SRAMs at the specification's estimates scaled to 1.25 GHz (3.41 mW for each point-store macro and 2.28 mW for
-each grid bank). The worst point on both rails is grid bank 1 of set 1. The drops of the levels add, so the SoC's
-grid up to the block's pins may drop at most 1.33% (about 9 mV) on VDD and 1.54% on VSS. Release 1.1's block
-dropped 2.85% at 1.1 GHz and left the SoC only 0.15%. Release 2.0 has a denser grid over the SRAMs inside the
-block, below M8, so the pins and the LEF did not change.
+The static drop inside the block, fed at its M9 pins, is 1.08% (7.6 mV) on VDD and 1.16% (8.1 mV) on VSS, with the
+SRAMs at the specification's estimates scaled to 1.25 GHz (3.41 mW for each point-store macro and 2.28 mW for each
+grid bank). The worst point on VDD is grid bank 1 of set 0, and on VSS a cell beside the grid. The drops of the
+levels add, so the SoC's grid up to the block's pins may drop at most 1.92% (13.4 mV) on VDD and 1.84% (12.9 mV) on
+VSS. The block is designed to keep its own drop within 1.5% (block specification, Power), so an SoC grid planned to
+1.5% stays within the limit with any later layout of the block. Release 2.0 dropped 1.67% and left the SoC 1.33%.
 
 SRAM views
 ----------
