@@ -52,8 +52,8 @@ Each timing model was written in a session with only its own corner loaded, from
 without the input driver, and it holds the clock insertion of both clocks. Time the models with propagated clocks
 and one corner in each session. With ideal clocks the timer drops the model's clock tree path from its arcs, and
 with both models loaded at once it took the slow model's clock tree path at the fast corner too. A model's arcs
-agree with the routed block within 0.4 ps, except the setup of ``m_axis_res_tready`` at the slow corner, which the
-model states 6.8 ps more pessimistic (``runs/views.rst``). The models cover mode func only; shift is given by its
+agree with the routed block within 0.8 ps, except ``m_axis_res_tready`` at the fast corner, whose setup and hold
+the model states 5.8 ps and 3.7 ps more pessimistic (the views' read-back of run R19, equal in R20). The models cover mode func only; shift is given by its
 SDC.
 
 Clocks
@@ -76,13 +76,13 @@ the clock pin with the sign-off's extracted parasitics, and it is what the port 
 ========== ============== ============== ==============
 clock      SS             TT             FF
 ========== ============== ============== ==============
-clk_core   228 ps         174 ps         144 ps
-clk_disp   153 ps         115 ps         94 ps
+clk_core   219 ps         167 ps         138 ps
+clk_disp   160 ps         122 ps         102 ps
 ========== ============== ============== ==============
 
-No port register's clock arrival lies more than 11.6 ps from its clock's mean (the limits are 40 ps on clk_core and
-62.5 ps on clk_disp). The sign-off's clock skew between launching and capturing registers is 20.2 ps at worst. On
-clk_core the 14,685 clock pins are reached between 228.5 and 297.8 ps at SS (the clock report on our own
+No port register's clock arrival lies more than 15.9 ps from its clock's mean (the limits are 40 ps on clk_core and
+62.5 ps on clk_disp). The sign-off's clock skew between launching and capturing registers is 21.6 ps at worst. On
+clk_core the 14,685 clock pins are reached between 221.8 and 296.3 ps at SS (the clock report on our own
 extraction, ``make check-clocks``).
 
 The SoC's tree must deliver each clock pin early by the block's mean insertion, so that the block's port registers
@@ -139,13 +139,13 @@ sign-off's parasitics, is:
 =========================================== ================ ===============
 ports                                       setup, SS        hold, FF
 =========================================== ================ ===============
-s_axis_disp_tdata, tuser, tlast, tvalid     +276.4 ps        +9.5 ps
-s_axis_disp_tready                          +366.0 ps        +79.0 ps
-m_axis_res_tdata, tuser, tlast, tvalid      +212.9 ps        +53.7 ps
-m_axis_res_tready                           +103.8 ps        +29.0 ps
+s_axis_disp_tdata, tuser, tlast, tvalid     +254.5 ps        +11.8 ps
+s_axis_disp_tready                          +342.9 ps        +95.3 ps
+m_axis_res_tdata, tuser, tlast, tvalid      +225.3 ps        +56.9 ps
+m_axis_res_tready                           +50.4 ps         +35.2 ps
 =========================================== ================ ===============
 
-Inside the block the worst hold slack at the fast corner is +7.4 ps (setup +28.5 ps at the slow corner). The SoC
+Inside the block the worst hold slack at the fast corner is +7.3 ps (setup +21.2 ps at the slow corner). The SoC
 must not eat into it: the block's clocks must arrive with the skew and slew that the block was signed off with,
 so the SoC's tree should end at the clock pins with a slew no worse than a BUFx2 driver gives.
 
