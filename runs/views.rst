@@ -147,6 +147,15 @@ timer needs, which is on the safe side for the top. On R3's layout (V1) the same
 difference over 2 ps, in the hold constraint of the same port (7.3 ps at SS, 4.3 ps at FF, through the AO332x1
 ``_108585_``).
 
+Release 3.0 (R19)
+-----------------
+
+The views of release 3.0 were built from R19 and rebuilt equal in R20, whose ``rebuilt`` check passed 10 of 10
+items. The LEF is 252.72 x 126.36 um with the same 225 pins on the same layers, edges and order as release 2.0's
+(``make check-lef``). Every read-back arc agrees within 0.8 ps but two, both of ``m_axis_res_tready`` at the fast
+corner: the model asks 5.8 ps more setup (57.37 against 51.59 ps) and 3.7 ps more hold (82.93 against 79.28 ps)
+than the routed block gives, which is again on the safe side for the top. The cell on that path was not looked at.
+
 Not checked
 -----------
 
