@@ -53,6 +53,8 @@ R18 route, sign-off    trial    +22.5             0          +3.3 (FF)   none   
     slack and IR
 R19 route, sign-off    a0071d9  +21.2             0          +7.3 (FF)   none       0        76553 12,341 cells
     slack and IR
+R20 SIGNOFF PASS,      a0071d9  +21.2             0          +7.3 (FF)   none       0        76553 12,341 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -74,6 +76,7 @@ and signed it off. R12's figures are the flow's final report and the IR check of
 (2.46% on VDD, 3.23% on VSS, ``release_2.0.rst``); its commit was not kept. R17 to R20 are release 3.0 in the
 compact die (``release_3.0.rst``): R17 failed detailed routing at the grid banks' pins and was timed only by the
 flow at global route, R18 and R19 were timed by the sign-off command's slack, electrical, clock, power, IR and
-grid checks, and for these three the DRC column counts the router's violations. R18 and R17 were built from the
-working tree between commits. Function runs of the sign-off command are in ``function.rst``, and the hand-off views
+grid checks, and for these three the DRC column counts the router's violations. R17 and R18 were built from the
+working tree between commits. R20 is release 3.0 from a clean checkout, which rebuilt R19's layout byte for byte
+and signed it off, and whose DRC passed in ten draws. Function runs of the sign-off command are in ``function.rst``, and the hand-off views
 in ``views.rst``.

@@ -123,3 +123,135 @@ global and detailed route   76,553              17.8%               66.7%
 
 Region densities after placement were 66.9% west of the store, 67.8% under it, 67.4% in the central region and
 66.3% under the grid, against 49.3%, 51.4%, 51.5% and 48.2% in release 2.0.
+
+R20: release 3.0 from a clean checkout
+--------------------------------------
+
+R20 is a clean checkout of commit a0071d9 with an empty build folder, on 8 threads:
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (synthesis, the layout, the views, the whole sign-off run with
+the figures recorded, and the own checks), then ``signoff run signoff/hosta_gpe.toml --release``. The routed DEF
+came out byte-identical to R19's (sha256 91efa1ad...), and its GDS has R19's length and differs from it in 1,152
+bytes, all in the date fields of the library and cell headers, so R20 signs off the layout whose views are
+committed. The whole ``make signoff`` took 31 minutes, beside four DRC draws and a CI run.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  faults       6 of 6 items passed
+   SIGNOFF PASS hosta_gpe: 30 passed; not applicable: frozen, antenna, levels, record
+
+   signoff run signoff/hosta_gpe.toml --release
+   PASS  mutants      2 of 2 items passed   (93.3% overall, 90.0% control; survivors 19, 22, 97, 105)
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS hosta_gpe: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed: the floorplan check (die 252.72 x 126.36 um, utilization 66.5%, 202 south and 21 west pins
+in order, pairs and channels, chains of 1,071 and 2,096 or 2,097 flops), the LEF pin check against release 2.0, the
+four-state reset check (``RESET-X PASS: 26 result beats, no unknown control output``), scan shift through all eight
+chains of the routed netlist, the SLVT share at each stage, the stage margins, the RC correlation and the routed
+timing on our own extraction (+21.17 ps setup at SS, +7.32 ps hold at FF, equal to sign-off's).
+
+The five worst paths, from the worst-path report on the sign-off run's parasitics (ps):
+
+.. code-block:: text
+
+   setup at SS                                         slack  depth
+   u_backproj.off_quotient[19] -> u_product_y.part_q[2][25]   21.2    25
+   u_backproj.off_quotient[19] -> u_product_y.part_q[2][24]   21.3    25
+   u_backproj.div_divisor[6][0] -> div_remainder[7][0]        21.8    25
+   u_backproj.div_remainder[10][0] -> div_remainder[11][10]   23.0    25
+   u_backproj.div_remainder[10][0] -> div_remainder[11][2]    23.5    24
+
+   hold at FF (each a scan hop, QN to SI)
+   u_solver.u_multiplier.high_sum_q[9] -> low_sum_q[26]       7.3
+   u_classify.prod_ax[3][3] -> prod_ax[3][2]                  7.4
+   u_lane[0].ax_sum_q[6] -> bz_carry_q[7]                     7.5
+   u_solver.u_multiplier.low_sum_q[41] -> low_carry_q[42]     7.5
+   u_backproj.off_dx[16] -> div_bits[12][18]                  7.6
+
+   ports, worst slack          setup SS   hold FF
+   disparity inputs            254.5      11.8
+   disparity tready            342.9      95.3
+   result outputs              225.3      56.9
+   result tready               50.4       35.2
+
+Back-projection's quotient and product stages now set the worst setup path, where release 2.0's was in the solver.
+``m_axis_res_tready`` has 50.4 ps of setup against 103.8 ps in release 2.0, which still leaves it in budget. The
+cause was not traced.
+
+Before and after
+----------------
+
+===================================== ====================== ======================
+figure                                R16 (release 2.0)      R20 (release 3.0)
+===================================== ====================== ======================
+die                                   275.40 x 137.70 um     252.72 x 126.36 um
+die area                              37,923 um2             31,934 um2
+core utilization, sign-off            56.3%                  67.1%
+placed cells                          77,029                 76,553
+standard-cell area                    12,351 um2             12,341 um2
+spare gates                           679 in 97 groups       714 in 102 groups
+hold buffers                          2,062                  1,660
+wire length                           430,349 um             410,685 um
+setup at SS                           +28.47 ps              +21.17 ps
+hold at FF                            +7.45 ps               +7.32 ps
+SLVT share, placed, tree, routed      14.2, 14.0, 13.7%      18.6, 18.0, 17.8%
+IR drop VDD, VSS                      1.67%, 1.46%           1.08%, 1.16%
+power on the workload                 131.3 mW               132.0 mW
+clk_core insertion SS                 228 ps                 219 ps
+port skew, clk_core                   11.6 ps                15.9 ps
+RC correlation, mean                  100%, -3.39 ps         98.4%, -2.32 ps
+first global-route overflow           4,663 tracks           10,113 tracks
+===================================== ====================== ======================
+
+DRC draws
+---------
+
+The sign-off command runs the kit's deck on 68 of the die's 338 windows in a draw (a 26 x 13 grid of 9.72 um
+squares, numbered here by column from the west and row from the south). R20's whole run made one draw, and
+``signoff run signoff/hosta_gpe.toml --only drc --seed N -j 2`` made nine more on R19's GDS (the same layout), each
+with its own ``--out`` and about 20 minutes, four or five side by side. A draw's windows were read back from the clips
+that it ran: each clip holds the shapes that touch its window, so the window is the grid square that holds the
+centres of most of its shapes smaller than 1 um2. This reading was a one-off and is not in the repository.
+
+================ ======= ============ =========== ===================
+draw             windows new windows  cumulative  stock markers
+================ ======= ============ =========== ===================
+R20 (whole run)       68           68          68 42,747 in 15 rules
+seed 1                68           46         114 44,232 in 15 rules
+seed 2                68           29         143 41,293 in 15 rules
+seed 3                68           21         164 41,863 in 15 rules
+seed 4                68           15         179 44,770 in 14 rules
+seed 5                68           12         191 41,476 in 15 rules
+seed 6                68           11         202 42,190 in 14 rules
+seed 7                68            6         208 43,484 in 15 rules
+seed 8                68            8         216 44,901 in 15 rules
+seed 9                68            4         220 40,916 in 15 rules
+================ ======= ============ =========== ===================
+
+Every draw passed, with no marker beyond the rules that stock blocks break. The ten draws covered 220 of the 338
+windows. Of the 118 that no draw reached, 75 lie at least half over an SRAM, whose layout is a black box: the draws
+reached only 14 of the die's 89 such windows. The other 43 hold standard cells:
+
+* 30 in or beside the pin channels between the SRAMs (columns 4, 5 and 9 of rows 4 to 12 by the point store, and
+  columns 20, 21, 23 and 24 of rows 6 to 12 by the grid), where the hold buffers and the macro wiring are;
+* 5 along the south edge under or beside the stream pins: columns 0, 8, 19 and 25 of row 0, and column 7 of row 1;
+* 8 elsewhere: columns 0 of rows 6, 9 and 12 along the west edge, columns 15 and 17 of row 7 and column 16 of rows
+  11 and 12 in the central region, and column 25 of row 5 along the east edge.
+
+What went unchecked
+-------------------
+
+* The SRAMs are abstract, so the timing, power and IR figures that rest on them are estimates, and DRC sees no
+  layout inside them.
+* R18's setup losses from stage to stage were not measured, and its layout was replaced by R19.
+* Why the fourth bank column of R17 routed clean with an M5 track over its pins, and why
+  ``m_axis_res_tready`` lost half of its setup slack, were not traced.
+* The congestion map is OpenROAD's global router on the same placement, not the layout tool's own run.
