@@ -220,7 +220,7 @@ check-lef:
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-# The project's own checks follow: the floorplan check, the four-state reset check, the drop-in check of the LEF,
+# The project's own checks follow: the floorplan check, the four-state reset check, the pin check of the LEF,
 # and the routed checks (scan shift, SLVT share, stage margins, RC correlation, clock report, worst paths) with the
 # routed timing on our own extraction. A failing step does not stop the others.
 signoff: final views
