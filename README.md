@@ -14,7 +14,8 @@ RTL, function, clock and targets, and the same pin names, layers, edges and orde
 clean checkout of commit a0071d9 with an empty build folder: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` ended
 `SIGNOFF PASS hosta_gpe: 30 passed` with every own check passing, and `signoff run signoff/hosta_gpe.toml --release`
 ended `SIGNOFF PASS hosta_gpe: 31 passed`. The routed DEF is byte-identical to that of R19, whose views are
-committed. Later commits change only the documents, the run records and the recorded figures. Releases 1.0 (1.1 GHz, commit d45dc35), 1.1 (commit 7fed808)
+committed. Later commits change only the documents, the run records, the recorded figures and a comment in the
+Makefile. Releases 1.0 (1.1 GHz, commit d45dc35), 1.1 (commit 7fed808)
 and 2.0 (1.25 GHz in the larger die, commit f27e473) are built from their own commits with the same `make`
 commands.
 
