@@ -15,9 +15,8 @@ clean checkout of commit a0071d9 with an empty build folder: `make signoff THREA
 `SIGNOFF PASS hosta_gpe: 30 passed` with every own check passing, and `signoff run signoff/hosta_gpe.toml --release`
 ended `SIGNOFF PASS hosta_gpe: 31 passed`. The routed DEF is byte-identical to that of R19, whose views are
 committed. Later commits change only the documents, the run records, the recorded figures and a comment in the
-Makefile. Releases 1.0 (1.1 GHz, commit d45dc35), 1.1 (commit 7fed808)
-and 2.0 (1.25 GHz in the larger die, commit f27e473) are built from their own commits with the same `make`
-commands.
+Makefile. Releases 1.0 (1.1 GHz, commit d45dc35), 1.1 (commit 7fed808) and 2.0 (1.25 GHz in the larger die, commit
+f27e473) are built from their own commits with the same `make` commands.
 
 What changed since 2.0:
 - The outline: the flow sizes the core from the frozen cell area at a 63.2% target, the one that the 32,000 um2
