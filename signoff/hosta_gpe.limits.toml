@@ -1,5 +1,6 @@
-# Hosta-GPE sign-off limits, from the block implementation specification, for the compact derivative of the
-# 1.25 GHz grade (release 3.0): clk_core at 800 ps in a die at least 15% smaller, every other target as at 1.1 GHz
+# Hosta-GPE sign-off limits, from the block implementation specification, for the low-power revision of the
+# compact derivative (release 3.1): clk_core at 800 ps in the die of release 3.0, every other target as at 1.1 GHz,
+# and the standard cells' power on the workload cut by about 30%
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -81,3 +82,11 @@ max = 1024
 [[goal]]
 figure = "die_area_um2"
 max = 32000
+
+# Power of the standard cells on the workload (the whole block less the SRAM estimate): at most 22 mW, against
+# 31.28 mW in release 3.0. In release 3.0 the flops drew 21.3 mW, of which 18.4 mW in 14,076 flops whose outputs
+# change on fewer than 2% of the workload's cycles, while only the configuration and the FIFO are clock-gated.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.0
