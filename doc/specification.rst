@@ -585,6 +585,76 @@ only in the channels and west of the store, 21 along 95 um, and the grid step wa
 store's grid now has a halo of only 0.1 um in y, so the core's straps run up past that rail and drop their vias on
 it, 60 along the store like every other rail under it. The warning named no grid bank.
 
+Clock gating
+------------
+
+Release 3.1 is release 3.0 with its datapath clock-gated, so that the standard cells draw at most 22 mW on the
+bench's workload. Die, pins, power grid, clocks and function stay as in release 3.0, cycle for cycle at the ports.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's sign-off power run (R20, the workload run of the bench, 66.2 us) reads 131.99 mW, of which 100.70 mW
+is the SRAM estimate and 31.28 mW the standard cells: 21.29 mW in the 15,744 scan flops, 8.57 mW in the clock
+network and 1.43 mW in combinational logic. An idle scan flop costs about 1.5 uW, nearly all of it on its clock pin,
+and a clock sink costs the tree about 0.5 uW more. Only the configuration registers and the FIFO storage (14 gates)
+were gated, and 10,827 flops loaded on every edge.
+
+The share of enabled cycles below is read from the same run's activity, as the time that the unit's valid or busy
+register is high. The workload keeps the front end busy: the parser and back-projection hold a valid sample in 89%
+of its cycles, so gating there saves little. The lanes stream 19% of the cycles, the solver is busy 17%, binning
+40%, and the classifier 1.2%.
+
+================ ======= ============ ================================================= ======= ============
+unit             flops   flop power   enable of the gated groups                        enabled saving, est.
+================ ======= ============ ================================================= ======= ============
+u_lane[0]        3,185   5.17 mW      a point in the pipeline or arriving                 ~20%   5.5 mW
+u_solver         3,124   4.70 mW      record entering the queue, each unit's issue, the   ~17%   5.3 mW
+                                      step that writes a working register
+u_pstore         1,717   2.59 mW      a point to pack, a word to write, the streamer      ~30%   2.3 mW
+u_classify       1,279   1.96 mW      the classifier's read pipeline busy                 1.2%   2.6 mW
+u_grid_ram (8)     512   0.84 mW      a read issued in the cycle before                   ~8%    1.0 mW
+u_point_ram (4)    392   0.57 mW      a read issued in the cycle before                   ~19%   0.6 mW
+u_egress           301   0.46 mW      a beat entering the port register or skid entry     0.2%   0.6 mW
+u_bin              375   0.57 mW      a point in the update pipeline                      40%    0.4 mW
+u_backproj       2,268   3.69 mW      a sample in the stage                               89%    0.5 mW
+u_parse            386   0.57 mW      a beat or sample in the register                    89%    0.1 mW
+================ ======= ============ ================================================= ======= ============
+
+The saving counts the flops' power and 0.5 uW a sink in the tree for the idle share of each group, less 1.5 uW for
+each new gate. Together it comes to about 19 mW, so the standard cells should draw 12 to 16 mW on the workload, with
+the clock gates' own power and the tree above them as the main unknowns. This is an estimate from R20's activity;
+the figure that counts is the sign-off's on the gated layout.
+
+Rules
+~~~~~
+
+Every gate is ``gpe_clock_gate``: the ICG cell with its test enable on ``scan_en``, so every gate is open during
+scan shift, and with its enable forced on while its domain is in reset, so that the synchronous reset reaches every
+register behind it. A register that already has a load enable is gated by that enable, and its hold multiplexer
+goes away. It then loads during reset as well, which is harmless only where nothing reads it before it is written
+again, and that is checked for each group. A pipeline that loads on every edge is gated by its stage's valid or by
+the pipeline's busy state: clocked while a valid input arrives or any stage holds something, and for one edge after
+that, so that every stage is flushed exactly as before and then frozen. A frozen register holds a value that only
+invalid data would have changed, and nothing reads it until a valid item overwrites it.
+
+A gate's clock arrives before its flops' clock, since the gate sits higher in the tree, so its enable has less than
+a period. Every enable is a flop output, or one AND or OR of flop outputs, and where it needs next-cycle knowledge
+it is registered one cycle ahead.
+
+What stays ungated: groups of fewer than about 8 flops, where the ICG costs as much as it saves; the synchronizers
+and the reset controller; the registers that make the enables; the sequencer (35 flops); and the FIFO's pointers.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The macros' clocks stay ungated. Their abstract Liberty charges 1.345 pJ on every edge of every clock pin, whatever
+the enables, so a gate on each macro clock would cut the SRAM estimate by several tens of mW on the workload. That
+figure rests on the abstract model, lies outside the goal, and a gate there would sit in the macros' clock branch,
+where the 50 ps of hold at their inputs is the tightest in the block. The macros' own enables (``ce_in``,
+``ren_in``, ``wen_in``) already stop every access while idle, and the read-data registers behind them are gated by
+the registered read request.
+
 Stage margins
 -------------
 
