@@ -1,12 +1,14 @@
 // Back-projection of one sampled disparity per cycle. A radix-4 restoring divider gives the exact quotient
 // q = floor((B << 16) / d) two bits a stage. Three pipelined products of q then give X, Y and Z while the column
 // product runs beside them, and the last stage drops saturated points, finds the segment and checks the column.
-// Every stage carries its own set tag, so two frames can share the pipeline.
+// Every stage carries its own set tag, so two frames can share the pipeline. A stage's registers are clocked only
+// when its predecessor holds a valid sample, so between bursts every stage keeps its last contents.
 module gpe_backproject
   import gpe_pkg::*;
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic                smp_valid,
   input  logic                smp_eof,
@@ -37,6 +39,15 @@ module gpe_backproject
   logic [11:0] in_u;
   logic [11:0] in_v;
   logic [15:0] in_d;
+  logic        in_clk;
+
+  gpe_clock_gate u_gate_sample (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (smp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -44,6 +55,9 @@ module gpe_backproject
     end else begin
       in_valid <= smp_valid;
     end
+  end
+
+  always_ff @(posedge in_clk) begin
     in_eof <= smp_eof;
     in_set <= smp_set;
     in_u <= smp_u;
@@ -81,18 +95,29 @@ module gpe_backproject
     return {rest, bits[29:0], digit};
   endfunction
 
-  logic               div_valid     [DIVIDE_STAGES];
-  logic               div_eof       [DIVIDE_STAGES];
-  logic               div_set       [DIVIDE_STAGES];
-  logic [11:0]        div_u         [DIVIDE_STAGES];
-  logic [11:0]        div_v         [DIVIDE_STAGES];
-  logic [15:0]        div_divisor   [DIVIDE_STAGES];
-  logic [15:0]        div_remainder [DIVIDE_STAGES];
-  logic [31:0]        div_bits      [DIVIDE_STAGES];
+  // The stage registers are packed vectors, because synthesis reads an unpacked array that is written under
+  // several gated clocks as a memory.
+  logic [DIVIDE_STAGES-1:0]        div_valid;
+  logic [DIVIDE_STAGES-1:0]        div_eof;
+  logic [DIVIDE_STAGES-1:0]        div_set;
+  logic [DIVIDE_STAGES-1:0][11:0]  div_u;
+  logic [DIVIDE_STAGES-1:0][11:0]  div_v;
+  logic [DIVIDE_STAGES-1:0][15:0]  div_divisor;
+  logic [DIVIDE_STAGES-1:0][15:0]  div_remainder;
+  logic [DIVIDE_STAGES-1:0][31:0]  div_bits;
 
   logic [47:0]        first_step;
+  logic               first_clk;
 
   assign first_step = divide_step(16'd0, {cfg_set[in_set].baseline, 16'd0}, in_d);
+
+  gpe_clock_gate u_gate_divide (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,6 +125,9 @@ module gpe_backproject
     end else begin
       div_valid[0] <= in_valid;
     end
+  end
+
+  always_ff @(posedge first_clk) begin
     div_eof[0] <= in_eof;
     div_set[0] <= in_set;
     div_u[0] <= in_u;
@@ -111,8 +139,17 @@ module gpe_backproject
 
   for (genvar s = 1; s < DIVIDE_STAGES; s++) begin : g_divide
     logic [47:0] step;
+    logic        stage_clk;
 
     assign step = divide_step(div_remainder[s-1], div_bits[s-1], div_divisor[s-1]);
+
+    gpe_clock_gate u_gate (
+      .clk       (clk),
+      .rst       (rst),
+      .enable    (div_valid[s-1]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -120,6 +157,9 @@ module gpe_backproject
       end else begin
         div_valid[s] <= div_valid[s-1];
       end
+    end
+
+    always_ff @(posedge stage_clk) begin
       div_eof[s] <= div_eof[s-1];
       div_set[s] <= div_set[s-1];
       div_u[s] <= div_u[s-1];
@@ -143,6 +183,15 @@ module gpe_backproject
   logic signed [16:0] off_dy;
   logic [21:0]        col_low;
   logic [21:0]        col_high;
+  logic               off_clk;
+
+  gpe_clock_gate u_gate_offset (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (div_valid[LAST]),
+    .scan_en   (scan_en),
+    .gated_clk (off_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,6 +199,9 @@ module gpe_backproject
     end else begin
       off_valid <= div_valid[LAST];
     end
+  end
+
+  always_ff @(posedge off_clk) begin
     off_eof <= div_eof[LAST];
     off_set <= div_set[LAST];
     off_v <= div_v[LAST];
@@ -162,29 +214,39 @@ module gpe_backproject
   end
 
   // Products of the quotient
+  logic [2:0]         product_valid;
   logic signed [26:0] scaled_z;
   logic signed [26:0] scaled_x;
   logic signed [26:0] scaled_y;
 
   gpe_quotient_product u_product_z (
-    .clk      (clk),
-    .factor   (off_focal),
-    .quotient (off_quotient),
-    .scaled   (scaled_z)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .stage_valid (product_valid),
+    .factor      (off_focal),
+    .quotient    (off_quotient),
+    .scaled      (scaled_z)
   );
 
   gpe_quotient_product u_product_x (
-    .clk      (clk),
-    .factor   (off_dx),
-    .quotient (off_quotient),
-    .scaled   (scaled_x)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .stage_valid (product_valid),
+    .factor      (off_dx),
+    .quotient    (off_quotient),
+    .scaled      (scaled_x)
   );
 
   gpe_quotient_product u_product_y (
-    .clk      (clk),
-    .factor   (off_dy),
-    .quotient (off_quotient),
-    .scaled   (scaled_y)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .stage_valid (product_valid),
+    .factor      (off_dy),
+    .quotient    (off_quotient),
+    .scaled      (scaled_y)
   );
 
   // Column, (u x m) >> 16
@@ -193,12 +255,14 @@ module gpe_backproject
   assign col_whole = 12'((28'(col_low) + (28'(col_high) << 6)) >> 16);
 
   // Tags beside the products
-  logic        mul_valid    [PRODUCT_STAGES];
-  logic        mul_eof      [PRODUCT_STAGES];
-  logic        mul_set      [PRODUCT_STAGES];
-  logic [11:0] mul_v        [PRODUCT_STAGES];
-  logic [5:0]  mul_col      [PRODUCT_STAGES];
-  logic        mul_col_drop [PRODUCT_STAGES];
+  logic [PRODUCT_STAGES-1:0]       mul_valid;
+  logic [PRODUCT_STAGES-1:0]       mul_eof;
+  logic [PRODUCT_STAGES-1:0]       mul_set;
+  logic [PRODUCT_STAGES-1:0][11:0] mul_v;
+  logic [PRODUCT_STAGES-1:0][5:0]  mul_col;
+  logic [PRODUCT_STAGES-1:0]       mul_col_drop;
+
+  assign product_valid = {mul_valid[1], mul_valid[0], off_valid};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,22 +270,42 @@ module gpe_backproject
     end else begin
       mul_valid[0] <= off_valid;
     end
-    mul_eof[0] <= off_eof;
-    mul_set[0] <= off_set;
-    mul_v[0] <= off_v;
-    mul_col[0] <= col_whole[5:0];
-    mul_col_drop[0] <= |col_whole[11:6];
     for (int s = 1; s < PRODUCT_STAGES; s++) begin
       if (rst) begin
         mul_valid[s] <= 1'b0;
       end else begin
         mul_valid[s] <= mul_valid[s-1];
       end
-      mul_eof[s] <= mul_eof[s-1];
-      mul_set[s] <= mul_set[s-1];
-      mul_v[s] <= mul_v[s-1];
-      mul_col[s] <= mul_col[s-1];
-      mul_col_drop[s] <= mul_col_drop[s-1];
+    end
+  end
+
+  for (genvar s = 0; s < PRODUCT_STAGES; s++) begin : g_tag
+    logic stage_clk;
+
+    gpe_clock_gate u_gate (
+      .clk       (clk),
+      .rst       (rst),
+      .enable    (product_valid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    if (s == 0) begin : g_first
+      always_ff @(posedge stage_clk) begin
+        mul_eof[0] <= off_eof;
+        mul_set[0] <= off_set;
+        mul_v[0] <= off_v;
+        mul_col[0] <= col_whole[5:0];
+        mul_col_drop[0] <= |col_whole[11:6];
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk) begin
+        mul_eof[s] <= mul_eof[s-1];
+        mul_set[s] <= mul_set[s-1];
+        mul_v[s] <= mul_v[s-1];
+        mul_col[s] <= mul_col[s-1];
+        mul_col_drop[s] <= mul_col_drop[s-1];
+      end
     end
   end
 
@@ -262,6 +346,7 @@ module gpe_backproject
   // Output register. A saturated point or a column of 64 or more is dropped and counted, whatever its segment.
   logic point_keep;
   logic point_drop;
+  logic out_clk;
 
   assign point_keep = mul_valid[PLAST] && !mul_eof[PLAST] && !saturated && in_bounds && !mul_col_drop[PLAST];
   assign point_drop = mul_valid[PLAST] && !mul_eof[PLAST] && (saturated || mul_col_drop[PLAST]);
@@ -274,6 +359,17 @@ module gpe_backproject
       pt_valid <= point_keep || (mul_valid[PLAST] && mul_eof[PLAST]);
       bp_drop <= point_drop;
     end
+  end
+
+  gpe_clock_gate u_gate_point (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (mul_valid[PLAST]),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     pt_eof <= mul_eof[PLAST];
     pt_set <= mul_set[PLAST];
     bp_drop_set <= mul_set[PLAST];

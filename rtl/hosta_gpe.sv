@@ -191,6 +191,7 @@ module hosta_gpe
   gpe_backproject u_backproj (
     .clk         (clk_core),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_eof     (smp_eof),
     .smp_set     (smp_set),
