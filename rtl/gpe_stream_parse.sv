@@ -6,6 +6,7 @@
 module gpe_stream_parse (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
   input  logic          flush,
 
   // FIFO read side
@@ -87,11 +88,20 @@ module gpe_stream_parse (
   logic          head_config;
   logic          head_start;
   logic          consume;
+  logic          head_clk;
 
   assign head_last = head_data[130];
   assign head_config = head_data[129];
   assign head_start = head_data[128] & !head_data[129];
   assign rd_ready = !head_valid | consume;
+
+  gpe_clock_gate u_gate_head (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (rd_valid),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,6 +109,9 @@ module gpe_stream_parse (
     end else if (rd_ready) begin
       head_valid <= rd_valid;
     end
+  end
+
+  always_ff @(posedge head_clk) begin
     if (rd_ready & rd_valid) begin
       head_data <= rd_data;
     end
@@ -111,6 +124,7 @@ module gpe_stream_parse (
   logic [11:0]       engine_row;
   logic              engine_set;
   logic              engine_free;
+  logic              engine_busy;
 
   assign engine_free = (engine_mask & (engine_mask - 9'd1)) == 9'd0;
 
@@ -260,10 +274,6 @@ module gpe_stream_parse (
       cfg_drain <= 1'b0;
       cfg_count <= 2'd0;
       draining <= 1'b0;
-      beat <= 10'd0;
-      row <= 12'd0;
-      column_phase <= 4'd0;
-      row_phase <= 5'd0;
     end else begin
       draining <= flush | (draining & (head_valid | rd_valid));
 
@@ -301,7 +311,34 @@ module gpe_stream_parse (
       end else if (row_beat & frame_end) begin
         frame_active <= 1'b0;
       end
+    end
 
+    if (start_take) begin
+      frame_set_q <= first_free_set;
+    end
+  end
+
+  // Row and beat counters, which change only on a head beat or an abort
+  logic              count_enable;
+  logic              count_clk;
+
+  assign count_enable = head_valid | frame_active;
+
+  gpe_clock_gate u_gate_count (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      beat <= 10'd0;
+      row <= 12'd0;
+      column_phase <= 4'd0;
+      row_phase <= 5'd0;
+    end else begin
       if (abort_now | load_eof_only | (row_beat & frame_end)) begin
         beat <= 10'd0;
         row <= 12'd0;
@@ -317,17 +354,14 @@ module gpe_stream_parse (
         column_phase <= phase_next(column_phase, cfg_stride);
       end
     end
-
-    if (start_take) begin
-      frame_set_q <= first_free_set;
-    end
   end
 
   // Sample engine
   logic [3:0]  engine_select;
-  logic        engine_issue;
   logic [8:0]  engine_new_mask;
   logic        engine_load;
+  logic        engine_clk;
+  logic        sample_clk;
 
   always_comb begin
     engine_select = 4'd8;
@@ -338,35 +372,61 @@ module gpe_stream_parse (
     end
   end
 
-  assign engine_issue = engine_mask != 9'd0;
   assign engine_load = row_beat | load_eof_only;
   assign engine_new_mask = load_eof_only ? 9'h100 : {frame_end, in_image ? (sampled & nonzero) : 8'd0};
 
+  // engine_busy is a copy of engine_mask != 0 taken from the mask's next state, so the sample register's gate gets
+  // its enable straight from a flop. An engine that is not reloaded keeps lanes only when it held two or more.
   always_ff @(posedge clk) begin
     if (rst) begin
       engine_mask <= 9'd0;
+      engine_busy <= 1'b0;
     end else if (engine_load) begin
       engine_mask <= engine_new_mask;
+      engine_busy <= engine_new_mask != 9'd0;
     end else begin
       engine_mask <= engine_mask & ~(9'd1 << engine_select);
-    end
-    // A free engine sends at most its last lane this cycle, so its data can be reloaded whether or not a beat is taken
-    if (engine_free) begin
-      engine_d <= head_data[127:0];
-      engine_beat <= beat[8:0];
-      engine_row <= row;
+      engine_busy <= !engine_free;
     end
     if (engine_load) begin
       engine_set <= start_take ? first_free_set : frame_set_q;
     end
   end
 
+  gpe_clock_gate u_gate_engine (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (head_valid),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    // A free engine sends at most its last lane this cycle, so its data can be reloaded whether or not a beat is taken
+    if (engine_free) begin
+      engine_d <= head_data[127:0];
+      engine_beat <= beat[8:0];
+      engine_row <= row;
+    end
+  end
+
+  gpe_clock_gate u_gate_sample (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (engine_busy),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       smp_valid <= 1'b0;
     end else begin
-      smp_valid <= engine_issue;
+      smp_valid <= engine_busy;
     end
+  end
+
+  always_ff @(posedge sample_clk) begin
     smp_eof <= engine_select == 4'd8;
     smp_set <= engine_set;
     smp_u <= {engine_beat, engine_select[2:0]};

@@ -118,6 +118,7 @@ module hosta_gpe
   gpe_stream_parse u_parse (
     .clk                 (clk_core),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .flush               (disp_flush),
     .rd_valid            (fifo_valid),
     .rd_data             (fifo_data),
