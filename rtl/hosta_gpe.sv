@@ -118,6 +118,7 @@ module hosta_gpe
   gpe_stream_parse u_parse (
     .clk                 (clk_core),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .flush               (disp_flush),
     .rd_valid            (fifo_valid),
     .rd_data             (fifo_data),
@@ -191,6 +192,7 @@ module hosta_gpe
   gpe_backproject u_backproj (
     .clk         (clk_core),
     .rst         (core_rst),
+    .scan_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_eof     (smp_eof),
     .smp_set     (smp_set),
