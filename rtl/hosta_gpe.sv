@@ -483,6 +483,7 @@ module hosta_gpe
   // Grid banks, bank 4g+b for set g
   gpe_grid_ram u_grid_ram_g0_b0 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[0]),
     .raddr   (grid_raddr[0]),
     .wen     (grid_wen[0]),
@@ -493,6 +494,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g0_b1 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[1]),
     .raddr   (grid_raddr[1]),
     .wen     (grid_wen[1]),
@@ -503,6 +505,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g0_b2 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[2]),
     .raddr   (grid_raddr[2]),
     .wen     (grid_wen[2]),
@@ -513,6 +516,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g0_b3 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[3]),
     .raddr   (grid_raddr[3]),
     .wen     (grid_wen[3]),
@@ -523,6 +527,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b0 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[4]),
     .raddr   (grid_raddr[4]),
     .wen     (grid_wen[4]),
@@ -533,6 +538,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b1 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[5]),
     .raddr   (grid_raddr[5]),
     .wen     (grid_wen[5]),
@@ -543,6 +549,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b2 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[6]),
     .raddr   (grid_raddr[6]),
     .wen     (grid_wen[6]),
@@ -553,6 +560,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b3 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[7]),
     .raddr   (grid_raddr[7]),
     .wen     (grid_wen[7]),
@@ -564,6 +572,7 @@ module hosta_gpe
   // Point store macros: 2p holds set p segments 0 to 3, 2p+1 segments 4 to 7
   gpe_point_ram u_point_ram_0 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[0]),
     .we      (pr_we[0]),
     .addr    (pr_addr[0]),
@@ -573,6 +582,7 @@ module hosta_gpe
 
   gpe_point_ram u_point_ram_1 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[1]),
     .we      (pr_we[1]),
     .addr    (pr_addr[1]),
@@ -582,6 +592,7 @@ module hosta_gpe
 
   gpe_point_ram u_point_ram_2 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[2]),
     .we      (pr_we[2]),
     .addr    (pr_addr[2]),
@@ -591,6 +602,7 @@ module hosta_gpe
 
   gpe_point_ram u_point_ram_3 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[3]),
     .we      (pr_we[3]),
     .addr    (pr_addr[3]),
