@@ -7,6 +7,7 @@ module gpe_freespace
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  cls_start,
   input  logic                  cls_set,
@@ -29,32 +30,34 @@ module gpe_freespace
 
   // Plane copy and read sweep
   logic               sweep_set;
+  logic               copy_clk;
 
-  always_ff @(posedge clk) begin
-    if (cls_start) begin
-      cls_planes <= planes_in;
-      sweep_set <= cls_set;
-    end
+  gpe_clock_gate u_gate_copy (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (cls_start),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    cls_planes <= planes_in;
+    sweep_set <= cls_set;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cls_busy <= 1'b0;
       cls_ren <= 1'b0;
-      cls_raddr <= 7'd0;
     end else if (cls_start) begin
       cls_busy <= 1'b1;
       cls_ren <= 1'b1;
-      cls_raddr <= 7'd0;
     end else begin
       if (cls_release) begin
         cls_busy <= 1'b0;
       end
-      if (cls_ren) begin
-        cls_raddr <= cls_raddr + 7'd1;
-        if (cls_raddr == 7'd127) begin
-          cls_ren <= 1'b0;
-        end
+      if (cls_ren && cls_raddr == 7'd127) begin
+        cls_ren <= 1'b0;
       end
     end
   end
@@ -65,6 +68,25 @@ module gpe_freespace
       cls_wen <= 1'b0;
     end else begin
       cls_wen <= cls_ren;
+    end
+  end
+
+  // The banks see the addresses only with their read or write enable.
+  logic               address_clk;
+
+  gpe_clock_gate u_gate_address (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (cls_start | cls_ren),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (rst || cls_start) begin
+      cls_raddr <= 7'd0;
+    end else begin
+      cls_raddr <= cls_raddr + 7'd1;
     end
     cls_waddr <= cls_raddr;
   end
@@ -81,8 +103,26 @@ module gpe_freespace
   logic signed [15:0] plan_b;
   logic signed [15:0] plan_c;
   logic signed [15:0] plan_k;
+  logic               plan_clk;
 
+  // Each stage below loads only behind a valid word, and only valid words are read from it.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_valid <= 1'b0;
+    end else begin
+      plan_valid <= cls_ren;
+    end
+  end
+
+  gpe_clock_gate u_gate_plan (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (cls_ren),
+    .scan_en   (scan_en),
+    .gated_clk (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
     plane_t      chosen;
     logic        usable;
     logic [2:0]  seg;
@@ -100,11 +140,6 @@ module gpe_freespace
         chosen = cls_planes[s];
         usable = 1'b1;
       end
-    end
-    if (rst) begin
-      plan_valid <= 1'b0;
-    end else begin
-      plan_valid <= cls_ren;
     end
     plan_seg <= seg;
     plan_group <= cls_raddr[3:0];
@@ -126,17 +161,29 @@ module gpe_freespace
   logic signed [15:0] prep_b;
   logic [16:0]        prep_corner;
   logic signed [17:0] prep_ck;
+  logic               prep_clk;
 
   always_ff @(posedge clk) begin
-    logic [23:0] a_255;
-    logic [23:0] b_255;
-    a_255 = plan_a[15] ? 24'd0 : (24'(plan_a) << 8) - 24'(plan_a);
-    b_255 = plan_b[15] ? 24'd0 : (24'(plan_b) << 8) - 24'(plan_b);
     if (rst) begin
       prep_valid <= 1'b0;
     end else begin
       prep_valid <= plan_valid;
     end
+  end
+
+  gpe_clock_gate u_gate_prep (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (plan_valid),
+    .scan_en   (scan_en),
+    .gated_clk (prep_clk)
+  );
+
+  always_ff @(posedge prep_clk) begin
+    logic [23:0] a_255;
+    logic [23:0] b_255;
+    a_255 = plan_a[15] ? 24'd0 : (24'(plan_a) << 8) - 24'(plan_a);
+    b_255 = plan_b[15] ? 24'd0 : (24'(plan_b) << 8) - 24'(plan_b);
     prep_seg <= plan_seg;
     prep_group <= plan_group;
     prep_usable <= plan_usable;
@@ -165,6 +212,7 @@ module gpe_freespace
   logic signed [23:0] prod_ax [4];
   logic signed [23:0] prod_bz [4];
   logic signed [17:0] prod_margin [4];
+  logic               prod_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,6 +220,17 @@ module gpe_freespace
     end else begin
       prod_valid <= prep_valid;
     end
+  end
+
+  gpe_clock_gate u_gate_prod (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (prep_valid),
+    .scan_en   (scan_en),
+    .gated_clk (prod_clk)
+  );
+
+  always_ff @(posedge prod_clk) begin
     prod_seg <= prep_seg;
     prod_group <= prep_group;
     prod_usable <= prep_usable;
@@ -196,6 +255,7 @@ module gpe_freespace
   logic [3:0]         sum_points;
   logic signed [20:0] sum_top [4];
   logic signed [17:0] sum_margin [4];
+  logic               sum_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,6 +263,17 @@ module gpe_freespace
     end else begin
       sum_valid <= prod_valid;
     end
+  end
+
+  gpe_clock_gate u_gate_sum (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (prod_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_seg <= prod_seg;
     sum_group <= prod_group;
     sum_usable <= prod_usable;
@@ -214,7 +285,17 @@ module gpe_freespace
   end
 
   // Obstacle test, y_max > ((ax + bz) >>> 13) + c + k, and the column codes
-  always_ff @(posedge clk) begin
+  logic               column_clk;
+
+  gpe_clock_gate u_gate_column (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (cls_start | sum_valid),
+    .scan_en   (scan_en),
+    .gated_clk (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (cls_start) begin
       for (int j = 0; j < 64; j++) begin
         cls_columns[j] <= COLUMN_NONE;

@@ -7,6 +7,7 @@ module gpe_grid_bin
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  pt_valid,
   input  logic                  pt_eof,
@@ -36,6 +37,7 @@ module gpe_grid_bin
   logic signed [7:0]  issue_x;
   logic [6:0]         issue_z;
   logic [7:0]         issue_read;
+  logic               issue_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,6 +50,18 @@ module gpe_grid_bin
       issue_read <= (pt_valid && !pt_eof) ? 8'(1 << {pt_set, pt_col[1:0]}) : 8'd0;
     end
     issue_set <= pt_set;
+  end
+
+  // Each stage's point registers load only behind a valid point, and are read only with that point.
+  gpe_clock_gate u_gate_issue (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (pt_valid),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     issue_bank <= {pt_set, pt_col[1:0]};
     issue_word <= {pt_seg, pt_col[5:2]};
     issue_y <= pt.y;
@@ -90,8 +104,16 @@ module gpe_grid_bin
   logic [63:0]        write_word;
 
   logic               held_valid  [2];
-  logic [9:0]         held_cell   [2];
-  logic [63:0]        held_word   [2];
+  logic [9:0]         held_cell0;
+  logic [9:0]         held_cell1;
+  logic [63:0]        held_word0;
+  logic [63:0]        held_word1;
+
+  logic               wait_clk;
+  logic               update_clk;
+  logic               write_clk;
+  logic               held0_clk;
+  logic               held1_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,6 +124,17 @@ module gpe_grid_bin
       wait_eof <= issue_eof;
     end
     wait_set <= issue_set;
+  end
+
+  gpe_clock_gate u_gate_wait (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (issue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
     wait_cell <= {issue_bank, issue_word};
     wait_y <= issue_y;
     wait_x <= issue_x;
@@ -120,9 +153,20 @@ module gpe_grid_bin
       update_eof <= wait_eof;
       update_hit[0] <= wait_valid && update_valid && wait_cell == update_cell;
       update_hit[1] <= wait_valid && write_valid && wait_cell == write_cell;
-      update_hit[2] <= wait_valid && held_valid[0] && wait_cell == held_cell[0];
+      update_hit[2] <= wait_valid && held_valid[0] && wait_cell == held_cell0;
     end
     update_set <= wait_set;
+  end
+
+  gpe_clock_gate u_gate_update (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (wait_valid),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     update_cell <= wait_cell;
     update_bank <= 8'(1 << wait_cell[9:7]);
     update_y <= wait_y;
@@ -161,9 +205,9 @@ module gpe_grid_bin
     if (update_hit[0]) begin
       old_word = write_word;
     end else if (update_hit[1]) begin
-      old_word = held_word[0];
+      old_word = held_word0;
     end else if (update_hit[2]) begin
-      old_word = held_word[1];
+      old_word = held_word1;
     end else begin
       old_word = read_word;
     end
@@ -207,6 +251,17 @@ module gpe_grid_bin
       bin_wen <= update_valid ? update_bank : 8'd0;
     end
     write_set <= update_set;
+  end
+
+  gpe_clock_gate u_gate_write (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (update_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_cell <= update_cell;
     write_word <= {new_x_max, new_x_min, new_y_max, new_y_min, new_z_max, new_z_min, new_count};
   end
@@ -226,10 +281,32 @@ module gpe_grid_bin
       held_valid[0] <= write_valid;
       held_valid[1] <= held_valid[0];
     end
-    held_cell[0] <= write_cell;
-    held_cell[1] <= held_cell[0];
-    held_word[0] <= write_word;
-    held_word[1] <= held_word[0];
+  end
+
+  gpe_clock_gate u_gate_held0 (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (held0_clk)
+  );
+
+  gpe_clock_gate u_gate_held1 (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (held_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (held1_clk)
+  );
+
+  always_ff @(posedge held0_clk) begin
+    held_cell0 <= write_cell;
+    held_word0 <= write_word;
+  end
+
+  always_ff @(posedge held1_clk) begin
+    held_cell1 <= held_cell0;
+    held_word1 <= held_word0;
   end
 
   // The end token reaches the write register one cycle after the last write has gone in.

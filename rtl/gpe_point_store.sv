@@ -11,6 +11,7 @@ module gpe_point_store
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  pt_valid,
   input  logic                  pt_eof,
@@ -62,6 +63,7 @@ module gpe_point_store
   point_t             in_point;
   logic [2:0]         in_seg;
   logic [11:0]        in_v;
+  logic               in_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -71,6 +73,17 @@ module gpe_point_store
     end
     in_eof <= pt_eof;
     in_set <= pt_set;
+  end
+
+  gpe_clock_gate u_gate_in (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (pt_valid),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_point <= pt;
     in_seg <= pt_seg;
     in_v <= pt_v;
@@ -117,21 +130,47 @@ module gpe_point_store
 
   // Frame state
   logic               frame_open;
+  logic               frame_open_next;
   logic               frame_set;
   logic               frame_start;
 
   assign frame_start = in_live && !frame_open;
 
+  always_comb begin
+    if (abort_q && frame_open && abort_set_q == frame_set) begin
+      frame_open_next = 1'b0;
+    end else if (in_live) begin
+      frame_open_next = !in_eof;
+    end else begin
+      frame_open_next = frame_open;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open <= 1'b0;
-    end else if (abort_q && frame_open && abort_set_q == frame_set) begin
-      frame_open <= 1'b0;
-    end else if (in_live) begin
-      frame_open <= !in_eof;
+    end else begin
+      frame_open <= frame_open_next;
     end
-    if (frame_start) begin
-      frame_set <= in_set;
+  end
+
+  // Clock enables for the next cycle. frame_wake covers a frame start and a frame end, seg_wake a frame start
+  // and a point of segment s in the decision stage.
+  logic               wake_start;
+  logic               frame_wake;
+  logic [7:0]         seg_wake;
+
+  assign wake_start = pt_valid && !frame_open_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_wake <= 1'b0;
+      seg_wake <= 8'd0;
+    end else begin
+      frame_wake <= wake_start || (in_live && in_eof);
+      for (int s = 0; s < 8; s++) begin
+        seg_wake[s] <= wake_start || (in_live && !in_eof && in_seg == 3'(s));
+      end
     end
   end
 
@@ -144,6 +183,7 @@ module gpe_point_store
   logic [7:0]         dec_one;
   logic [11:0]        dec_v;
   logic               dec_live;
+  logic               dec_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -153,6 +193,17 @@ module gpe_point_store
     end
     dec_eof <= in_eof;
     dec_set <= in_set;
+  end
+
+  gpe_clock_gate u_gate_dec (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (dec_clk)
+  );
+
+  always_ff @(posedge dec_clk) begin
     dec_point <= in_point;
     dec_seg <= in_seg;
     dec_one <= 8'(1 << in_seg);
@@ -207,7 +258,18 @@ module gpe_point_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Frame start and end registers
+  logic               frame_clk;
+
+  gpe_clock_gate u_gate_frame (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (frame_wake),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       prev_known <= 1'b0;
     end else if (commit) begin
@@ -221,6 +283,7 @@ module gpe_point_store
     end
     if (frame_start) begin
       frame_config <= cfg_set[in_set].config_id;
+      frame_set <= in_set;
     end
   end
 
@@ -281,64 +344,111 @@ module gpe_point_store
     endcase
   end
 
-  // Segment state update
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
+  // Segment state update, one gate per segment
+  for (genvar s = 0; s < 8; s++) begin : g_seg
+    logic        seg_clk;
+    logic [3:0]  exponent;
+    logic [14:0] position;
+    logic [14:0] pick;
+    logic [2:0]  round;
+    logic [5:0]  index;
+    logic        closed;
+    logic        half;
+    point_t      pack;
+    logic [21:0] count;
+    logic [3:0]  fit;
+    logic        seen;
+    logic [11:0] row;
+    logic        rows;
+
+    gpe_clock_gate u_gate_seg (
+      .clk       (clk),
+      .rst       (rst),
+      .enable    (seg_wake[s]),
+      .scan_en   (scan_en),
+      .gated_clk (seg_clk)
+    );
+
+    assign seg_exponent[s] = exponent;
+    assign seg_position[s] = position;
+    assign seg_pick[s] = pick;
+    assign seg_round[s] = round;
+    assign seg_index[s] = index;
+    assign seg_closed[s] = closed;
+    assign seg_half[s] = half;
+    assign seg_pack[s] = pack;
+    assign seg_count[s] = count;
+    assign seg_fit[s] = fit;
+    assign seg_seen[s] = seen;
+    assign seg_row[s] = row;
+    assign seg_rows[s] = rows;
+
+    always_ff @(posedge seg_clk) begin
       if (frame_start) begin
-        seg_exponent[s] <= start_exponent[s];
-        seg_position[s] <= 15'd0;
-        seg_round[s] <= 3'd0;
-        seg_index[s] <= 6'd0;
-        seg_closed[s] <= 1'b0;
-        seg_half[s] <= 1'b0;
-        seg_count[s] <= 22'd0;
-        seg_fit[s] <= 4'd0;
-        seg_seen[s] <= 1'b0;
-        seg_rows[s] <= 1'b0;
+        exponent <= start_exponent[s];
+        position <= 15'd0;
+        round <= 3'd0;
+        index <= 6'd0;
+        closed <= 1'b0;
+        half <= 1'b0;
+        count <= 22'd0;
+        fit <= 4'd0;
+        seen <= 1'b0;
+        rows <= 1'b0;
       end else if (point_in && dec_one[s]) begin
         // seg_fit is the least e with count <= 128 x 2^e, and the count stops once e reaches 15.
         if (seg_fit[s] != 4'd15) begin
-          seg_count[s] <= seg_count[s] + 22'd1;
+          count <= seg_count[s] + 22'd1;
           if (seg_count[s] == 22'd128 << seg_fit[s]) begin
-            seg_fit[s] <= seg_fit[s] + 4'd1;
+            fit <= seg_fit[s] + 4'd1;
           end
         end
-        seg_seen[s] <= 1'b1;
+        seen <= 1'b1;
         if (!seg_seen[s]) begin
-          seg_row[s] <= dec_v;
+          row <= dec_v;
         end else if (dec_v != seg_row[s]) begin
-          seg_rows[s] <= 1'b1;
+          rows <= 1'b1;
         end
         if (seg_first[s]) begin
-          seg_pick[s] <= seg_draw[s];
+          pick <= seg_draw[s];
         end
         if (slice_full) begin
-          seg_position[s] <= 15'd0;
+          position <= 15'd0;
           if (cur_exponent != 4'd15) begin
-            seg_exponent[s] <= cur_exponent + 4'd1;
+            exponent <= cur_exponent + 4'd1;
           end else begin
-            seg_closed[s] <= 1'b1;
+            closed <= 1'b1;
           end
-          seg_round[s] <= (cur_round == 3'd6) ? 3'd1 : cur_round + 3'd1;
-          seg_index[s] <= 6'd0;
+          round <= (cur_round == 3'd6) ? 3'd1 : cur_round + 3'd1;
+          index <= 6'd0;
         end else begin
-          seg_position[s] <= (cur_position == cur_mask) ? 15'd0 : cur_position + 15'd1;
+          position <= (cur_position == cur_mask) ? 15'd0 : cur_position + 15'd1;
           if (take && cur_half) begin
-            seg_index[s] <= cur_index + 6'd1;
+            index <= cur_index + 6'd1;
           end
         end
         if (take) begin
-          seg_half[s] <= !cur_half;
+          half <= !cur_half;
         end
         if (take && !cur_half) begin
-          seg_pack[s] <= dec_point;
+          pack <= dec_point;
         end
       end
     end
   end
 
   // LFSR x^16 + x^14 + x^13 + x^11 + 1, one step per point after its decision
-  always_ff @(posedge clk) begin
+  logic               lfsr_clk;
+
+  gpe_clock_gate u_gate_lfsr (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (in_valid | dec_valid),
+    .scan_en   (scan_en),
+    .gated_clk (lfsr_clk)
+  );
+
+  always_ff @(posedge lfsr_clk) begin
     if (frame_start) begin
       lfsr <= LFSR_SEED;
     end else if (point_in) begin
@@ -350,7 +460,7 @@ module gpe_point_store
   logic [6:0]         set_words [2][8];
   logic [7:0]         set_rows  [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       for (int p = 0; p < 2; p++) begin
         set_rows[p] <= 8'd0;
@@ -393,8 +503,17 @@ module gpe_point_store
   assign old_half = {1'b1, 15'd0, cur_pack.z, cur_pack.y, cur_pack.x};
 
   logic [127:0]       write_data;
+  logic               write_clk;
 
-  always_ff @(posedge clk) begin
+  gpe_clock_gate u_gate_write (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (dec_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (fill_write) begin
       write_data <= cur_half ? {new_half, old_half} : {64'd0, new_half};
     end
@@ -478,6 +597,21 @@ module gpe_point_store
         run_busy <= 1'b1;
       end
     end
+  end
+
+  // Streamer registers. The record counts skip the solver's last events after the stream ends, which is harmless
+  // because only a running stream reads them and every stream start clears them.
+  logic               run_clk;
+
+  gpe_clock_gate u_gate_run (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (run_active | stream_start),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (stream_start) begin
       run_set <= stream_set;
       run_iterations <= stream_iterations;
@@ -497,7 +631,7 @@ module gpe_point_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst || stream_start) begin
       records_started <= 7'd0;
       records_taken <= 7'd0;
@@ -529,6 +663,22 @@ module gpe_point_store
         pr_ce[m] <= (beat_read && read_macro == 2'(m)) || (fill_write && fill_macro == 2'(m));
         pr_we[m] <= fill_write && fill_macro == 2'(m);
       end
+    end
+  end
+
+  // The macros look at the address only with ce, which a stream or a point in the decision stage sets.
+  logic               address_clk;
+
+  gpe_clock_gate u_gate_address (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (run_active | dec_valid),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    for (int m = 0; m < 4; m++) begin
       pr_addr[m] <= (beat_read && read_macro == 2'(m)) ? {run_seg[1:0], beat_word} : fill_address;
     end
   end
@@ -581,6 +731,14 @@ module gpe_point_store
 
   assign read_word = pr_rdata_q[tag_macro[TLAST]];
 
+  logic [63:0]        half_word [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      half_word[l] = (LANES == 1) ? read_word[64*tag_half[TLAST] +: 64] : read_word[64*l +: 64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lp_valid <= 1'b0;
@@ -592,12 +750,26 @@ module gpe_point_store
     lp_seg <= tag_seg[TLAST];
     lp_first_iter <= tag_first_iter[TLAST];
     for (int l = 0; l < LANES; l++) begin
-      logic [63:0] half_word;
-      half_word = (LANES == 1) ? read_word[64*tag_half[TLAST] +: 64] : read_word[64*l +: 64];
-      lp_pvalid[l] <= !tag_empty[TLAST] && half_word[63];
-      lp_point[l].x <= half_word[15:0];
-      lp_point[l].y <= half_word[31:16];
-      lp_point[l].z <= half_word[47:32];
+      lp_pvalid[l] <= !tag_empty[TLAST] && half_word[l][63];
+    end
+  end
+
+  // The lanes take a point only with lp_valid and lp_pvalid.
+  logic               point_clk;
+
+  gpe_clock_gate u_gate_point (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (tag_valid[TLAST]),
+    .scan_en   (scan_en),
+    .gated_clk (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lp_point[l].x <= half_word[l][15:0];
+      lp_point[l].y <= half_word[l][31:16];
+      lp_point[l].z <= half_word[l][47:32];
     end
   end
 

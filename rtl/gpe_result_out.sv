@@ -8,6 +8,7 @@ module gpe_result_out
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // Reports
   input  logic                cfg_report_valid,
@@ -73,34 +74,70 @@ module gpe_result_out
   // Events are registered once before they are counted. A set's events all arrive while it fills, long before its
   // frame result is taken, and its next frame start comes later still.
   for (genvar g = 0; g < 2; g++) begin : g_status
-    logic [4:0] drop_increment;
-    logic       unstored_increment;
-    logic [1:0] flag_update;
+    logic [4:0]  drop_next;
+    logic        unstored_next;
+    logic [1:0]  flag_next;
+    logic        start_next;
+    logic [4:0]  drop_increment;
+    logic        unstored_increment;
+    logic [1:0]  flag_update;
+    logic        start_q;
+    logic        status_wake;
+    logic        status_clk;
+    logic [1:0]  flags;
+    logic [15:0] dropped;
+    logic [15:0] unstored_points;
+
+    assign drop_next = ((drop_set == 1'(g)) ? {1'b0, drop_count} : 5'd0) + {4'd0, bp_drop & (bp_drop_set == 1'(g))};
+    assign unstored_next = unstored & (unstored_set == 1'(g));
+    assign flag_next = (flag_set == 1'(g)) ? {early_flag, row_flag} : 2'b00;
+    assign start_next = frame_start & (frame_set == 1'(g));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         drop_increment <= 5'd0;
         unstored_increment <= 1'b0;
         flag_update <= 2'b00;
+        start_q <= 1'b0;
+        status_wake <= 1'b0;
       end else begin
-        drop_increment <= ((drop_set == 1'(g)) ? {1'b0, drop_count} : 5'd0)
-                        + {4'd0, bp_drop & (bp_drop_set == 1'(g))};
-        unstored_increment <= unstored & (unstored_set == 1'(g));
-        flag_update <= (flag_set == 1'(g)) ? {early_flag, row_flag} : 2'b00;
+        drop_increment <= drop_next;
+        unstored_increment <= unstored_next;
+        flag_update <= flag_next;
+        start_q <= start_next;
+        status_wake <= start_next | (drop_next != 5'd0) | unstored_next | (flag_next != 2'b00);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst | (frame_start & (frame_set == 1'(g)))) begin
-        set_flags[g] <= 2'b00;
-        set_dropped[g] <= 16'd0;
-        set_unstored[g] <= 16'd0;
+    gpe_clock_gate u_gate_status (
+      .clk       (clk),
+      .rst       (rst),
+      .enable    (status_wake),
+      .scan_en   (scan_en),
+      .gated_clk (status_clk)
+    );
+
+    // The frame start clears the status one cycle late, together with the events registered in its own cycle, so
+    // that the clear is registered like the events. The result takes the status long after that cycle.
+    always_ff @(posedge status_clk) begin
+      if (rst) begin
+        flags <= 2'b00;
+        dropped <= 16'd0;
+        unstored_points <= 16'd0;
+      end else if (start_q) begin
+        flags <= flag_update;
+        dropped <= {11'd0, drop_increment};
+        unstored_points <= {15'd0, unstored_increment};
       end else begin
-        set_flags[g] <= set_flags[g] | flag_update;
-        set_dropped[g] <= add_saturate16(set_dropped[g], drop_increment);
-        set_unstored[g] <= add_saturate16(set_unstored[g], {4'd0, unstored_increment});
+        flags <= flags | flag_update;
+        dropped <= add_saturate16(dropped, drop_increment);
+        unstored_points <= add_saturate16(unstored_points, {4'd0, unstored_increment});
       end
     end
+
+    assign set_flags[g] = flags;
+    assign set_dropped[g] = dropped;
+    assign set_unstored[g] = unstored_points;
   end
 
   // Finished frame, held until its packet is assembled
@@ -233,13 +270,6 @@ module gpe_result_out
       end
     end
 
-    if (cls_done) begin
-      result_flags <= set_flags[cls_set];
-      result_dropped <= set_dropped[cls_set];
-      result_unstored <= set_unstored[cls_set];
-      result_config_id <= set_config_id[cls_set];
-    end
-
     if (cfg_report_valid) begin
       report_kind <= KIND_CONFIG;
       report_flags <= cfg_report_flags;
@@ -249,6 +279,24 @@ module gpe_result_out
       report_flags <= 4'd0;
       report_config_id <= 8'd0;
     end
+  end
+
+  // Finished frame's status. The gate is also open in reset, which is harmless because result_pending guards it.
+  logic        result_clk;
+
+  gpe_clock_gate u_gate_result (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (cls_done),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_flags <= set_flags[cls_set];
+    result_dropped <= set_dropped[cls_set];
+    result_unstored <= set_unstored[cls_set];
+    result_config_id <= set_config_id[cls_set];
   end
 
   // Skid buffer: the port register and one spare entry. tready reaches only these registers.
@@ -278,20 +326,39 @@ module gpe_result_out
 
     if (out_free) begin
       if (skid_valid) begin
-        out_data <= skid_data;
         out_user <= skid_user;
         out_last <= skid_last;
       end else begin
-        out_data <= in_data;
         out_user <= in_user;
         out_last <= in_last;
       end
     end
 
     if (!out_free & in_valid & in_ready) begin
-      skid_data <= in_data;
       skid_user <= in_user;
       skid_last <= in_last;
+    end
+  end
+
+  // Data entries are clocked only while a beat waits to enter or sits in the spare entry, so tdata holds its last
+  // beat while the buffer idles.
+  logic        data_clk;
+
+  gpe_clock_gate u_gate_data (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (in_valid | skid_valid),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+
+    if (!out_free & in_valid & in_ready) begin
+      skid_data <= in_data;
     end
   end
 

@@ -222,6 +222,7 @@ module hosta_gpe
   gpe_grid_bin u_bin (
     .clk          (clk_core),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .pt_valid     (pt_valid),
     .pt_eof       (pt_eof),
     .pt_set       (pt_set),
@@ -270,6 +271,7 @@ module hosta_gpe
   ) u_pstore (
     .clk               (clk_core),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .pt_valid          (pt_valid),
     .pt_eof            (pt_eof),
     .pt_set            (pt_set),
@@ -362,6 +364,7 @@ module hosta_gpe
   gpe_freespace u_classify (
     .clk          (clk_core),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .cls_start    (cls_start),
     .cls_set      (cls_set),
     .planes_in    (planes),
@@ -418,6 +421,7 @@ module hosta_gpe
   gpe_result_out u_egress (
     .clk                 (clk_core),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .cfg_report_valid    (cfg_report_valid),
     .cfg_report_flags    (cfg_report_flags),
     .cfg_report_id       (cfg_report_id),
