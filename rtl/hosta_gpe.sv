@@ -224,6 +224,7 @@ module hosta_gpe
   gpe_grid_bin u_bin (
     .clk          (clk_core),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .pt_valid     (pt_valid),
     .pt_eof       (pt_eof),
     .pt_set       (pt_set),
@@ -272,6 +273,7 @@ module hosta_gpe
   ) u_pstore (
     .clk               (clk_core),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .pt_valid          (pt_valid),
     .pt_eof            (pt_eof),
     .pt_set            (pt_set),
@@ -364,6 +366,7 @@ module hosta_gpe
   gpe_freespace u_classify (
     .clk          (clk_core),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .cls_start    (cls_start),
     .cls_set      (cls_set),
     .planes_in    (planes),
@@ -420,6 +423,7 @@ module hosta_gpe
   gpe_result_out u_egress (
     .clk                 (clk_core),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .cfg_report_valid    (cfg_report_valid),
     .cfg_report_flags    (cfg_report_flags),
     .cfg_report_id       (cfg_report_id),
@@ -485,6 +489,7 @@ module hosta_gpe
   // Grid banks, bank 4g+b for set g
   gpe_grid_ram u_grid_ram_g0_b0 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[0]),
     .raddr   (grid_raddr[0]),
     .wen     (grid_wen[0]),
@@ -495,6 +500,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g0_b1 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[1]),
     .raddr   (grid_raddr[1]),
     .wen     (grid_wen[1]),
@@ -505,6 +511,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g0_b2 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[2]),
     .raddr   (grid_raddr[2]),
     .wen     (grid_wen[2]),
@@ -515,6 +522,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g0_b3 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[3]),
     .raddr   (grid_raddr[3]),
     .wen     (grid_wen[3]),
@@ -525,6 +533,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b0 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[4]),
     .raddr   (grid_raddr[4]),
     .wen     (grid_wen[4]),
@@ -535,6 +544,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b1 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[5]),
     .raddr   (grid_raddr[5]),
     .wen     (grid_wen[5]),
@@ -545,6 +555,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b2 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[6]),
     .raddr   (grid_raddr[6]),
     .wen     (grid_wen[6]),
@@ -555,6 +566,7 @@ module hosta_gpe
 
   gpe_grid_ram u_grid_ram_g1_b3 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ren     (grid_ren[7]),
     .raddr   (grid_raddr[7]),
     .wen     (grid_wen[7]),
@@ -566,6 +578,7 @@ module hosta_gpe
   // Point store macros: 2p holds set p segments 0 to 3, 2p+1 segments 4 to 7
   gpe_point_ram u_point_ram_0 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[0]),
     .we      (pr_we[0]),
     .addr    (pr_addr[0]),
@@ -575,6 +588,7 @@ module hosta_gpe
 
   gpe_point_ram u_point_ram_1 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[1]),
     .we      (pr_we[1]),
     .addr    (pr_addr[1]),
@@ -584,6 +598,7 @@ module hosta_gpe
 
   gpe_point_ram u_point_ram_2 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[2]),
     .we      (pr_we[2]),
     .addr    (pr_addr[2]),
@@ -593,6 +608,7 @@ module hosta_gpe
 
   gpe_point_ram u_point_ram_3 (
     .clk     (clk_core),
+    .scan_en (scan_en),
     .ce      (pr_ce[3]),
     .we      (pr_we[3]),
     .addr    (pr_addr[3]),
