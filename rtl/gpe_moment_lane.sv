@@ -2,13 +2,15 @@
 //
 // Each point is compared with its segment's plane, given a Huber weight and added into nine weighted moments, one
 // point per cycle without stalls. The weight divide runs as an 8-stage radix-4 pipeline, and every multiplier stops
-// at carry-save form so that the final add falls into the next stage. The sums of a segment are held in the
-// accumulators for the one cycle in which ls_valid is high, and the next segment's first point then restarts them.
+// at carry-save form so that the final add falls into the next stage. The whole lane runs on one gated clock, open
+// while a beat enters or any stage holds one and through the edge that clears ls_valid. The sums of a segment are
+// complete in the cycle in which ls_valid is high and stay in the accumulators until the next first point.
 module gpe_moment_lane
   import gpe_pkg::*;
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               lp_valid,
   input  logic               lp_first,
   input  logic               lp_last,
@@ -38,13 +40,44 @@ module gpe_moment_lane
   control_t control_pipe [ACCUMULATE_STAGE];
   point_t   point_pipe [ACCUMULATE_STAGE-1];
 
+  // Pipeline gate
+  // The count is loaded by every beat and by reset and keeps the gate open through the edge that clears the beat's
+  // ls_valid. Idle stages then hold beats of zero weight, and holding them changes no sum.
+  logic [3:0] flush_count;
+  logic       pipe_busy;
+  logic       pipe_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst || lp_valid) begin
+      flush_count <= 4'(ACCUMULATE_STAGE);
+    end else if (flush_count != '0) begin
+      flush_count <= flush_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipe_busy <= 1'b1;
+    end else begin
+      pipe_busy <= lp_valid | (flush_count != '0);
+    end
+  end
+
+  gpe_clock_gate u_gate_pipe (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (lp_valid | pipe_busy),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
   // Capture
   logic               first_iter_captured;
   logic signed [15:0] plane_a;
   logic signed [15:0] plane_b;
   logic signed [15:0] plane_c;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       control_pipe[0] <= '0;
     end else begin
@@ -55,7 +88,7 @@ module gpe_moment_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     point_pipe[0] <= (lp_valid & lp_pvalid) ? lp_point : '0;
     first_iter_captured <= lp_first_iter;
     plane_a <= planes[lp_seg].a;
@@ -65,7 +98,7 @@ module gpe_moment_lane
 
   // Control and point delay lines
   for (genvar stage = 1; stage < ACCUMULATE_STAGE; stage++) begin : control_delay
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       if (rst) begin
         control_pipe[stage] <= '0;
       end else begin
@@ -75,7 +108,7 @@ module gpe_moment_lane
   end
 
   for (genvar stage = 1; stage < ACCUMULATE_STAGE - 1; stage++) begin : point_delay
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       point_pipe[stage] <= point_pipe[stage-1];
     end
   end
@@ -114,7 +147,7 @@ module gpe_moment_lane
     .carry(bz_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     ax_sum_q <= ax_sum;
     ax_carry_q <= ax_carry;
     bz_sum_q <= bz_sum;
@@ -131,7 +164,7 @@ module gpe_moment_lane
 
   assign prediction_sum = ax_sum_q + ax_carry_q + bz_sum_q + bz_carry_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     scaled_prediction <= prediction_sum[32:13];
     y_minus_c_sum <= y_minus_c;
     first_iter_sum <= first_iter_product;
@@ -156,7 +189,7 @@ module gpe_moment_lane
   assign residual_triple = height + (height <<< 1) - prediction - (prediction <<< 1);
   assign residual_triple_negated = prediction + (prediction <<< 1) - height - (height <<< 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (residual[21]) begin
       magnitude <= residual_negated[18:0];
       magnitude_triple <= residual_triple_negated[20:0];
@@ -194,7 +227,7 @@ module gpe_moment_lane
     assign minus_two = shifted - {2'b0, divisor[stage], 1'b0};
     assign minus_three = shifted - {1'b0, divisor_triple[stage]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       if (!minus_three[21]) begin
         remainder[stage+1] <= minus_three[18:0];
         quotient[stage+1] <= {quotient[stage][13:0], 2'd3};
@@ -272,7 +305,7 @@ module gpe_moment_lane
     .carry(wy_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     wx_sum_q <= wx_sum;
     wx_carry_q <= wx_carry;
     wz_sum_q <= wz_sum;
@@ -292,7 +325,7 @@ module gpe_moment_lane
 
   assign term_point = point_pipe[WEIGHT_STAGE];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (weight_full_q) begin
       wx <= {term_point.x, 16'b0};
       wz <= {term_point.z, 16'b0};
@@ -390,7 +423,7 @@ module gpe_moment_lane
     .carry(wzy_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     wxx_sum_q <= wxx_sum;
     wxx_carry_q <= wxx_carry;
     wxz_sum_q <= wxz_sum;
@@ -414,7 +447,7 @@ module gpe_moment_lane
   assign accumulate_control = control_pipe[ACCUMULATE_STAGE-1];
   assign restart = accumulate_control.first ? '0 : ls_sums;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     ls_sums.sxx <= restart.sxx + wxx_sum_q + wxx_carry_q;
     ls_sums.sxz <= restart.sxz + wxz_sum_q + wxz_carry_q;
     ls_sums.sx <= restart.sx + 64'(wx_q);
@@ -426,7 +459,7 @@ module gpe_moment_lane
     ls_sums.sy <= restart.sy + 64'(wy_q);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       ls_valid <= 1'b0;
     end else begin
@@ -434,7 +467,7 @@ module gpe_moment_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     ls_seg <= accumulate_control.seg;
   end
 

@@ -315,6 +315,7 @@ module hosta_gpe
   gpe_moment_lane u_lane [LANES-1:0] (
     .clk           (clk_core),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .lp_valid      (lp_valid),
     .lp_first      (lp_first),
     .lp_last       (lp_last),
