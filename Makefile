@@ -211,11 +211,11 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 	mkdir -p views
 	cp $^ views/
 
-# Pin check of the built LEF against release 2.0's abstract: names, layers, edges and order
+# Drop-in check of the built LEF against release 3.0's abstract: outline, pin names, layers and every pin's shapes
 # It reads the LEF as it stands and never builds it, so that a copy of the project without the layout can run it.
 .PHONY: check-lef
 check-lef:
-	python3 scripts/check_lef_pins.py $(VIEW).lef views/release_2.0/hosta_gpe.lef
+	python3 scripts/check_lef_pins.py --positions $(VIEW).lef views/release_3.0/hosta_gpe.lef
 
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)

@@ -188,21 +188,22 @@ Own checks
 
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
-design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF's
-pins against release 2.0's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist,
+design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
+against release 3.0's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist,
 the SLVT share at each stage, the stage margins, the RC correlation, the clock report and the worst-path report).
 ``make ci`` runs what CI runs on every landing.
 
-Release 3.0 sits in a smaller die than release 2.0, so its pins move and it is not a drop-in. The SoC that used
-release 2.0 keeps that release's pin names, layers, edges and order. ``make check-lef`` therefore holds
-``build/views/hosta_gpe.lef`` to release 2.0's abstract, kept in ``views/release_2.0``. Every pin must keep its name,
-direction and use, and every signal pin its layer and its edge, which is found from the macro's size. Along each edge
-the signal pins must come in release 2.0's order, west to east on the south and north edges and south to north on
-the west and east edges. The supply pins are held to their names and layers only, because the power grid is
-redesigned for the new outline. Positions, the macro's size and the obstructions are not compared. The check prints
-what it compared and then ``ok:`` with the pin counts per edge and layer, or ``FAIL:`` and the first ten
-differences. A file that cannot be read, has no macro or holds a statement that the script does not read is a
-failure.
+Release 3.1 must be a drop-in for release 3.0, so ``make check-lef`` holds ``build/views/hosta_gpe.lef`` to
+release 3.0's abstract, kept in ``views/release_3.0``. The macro must keep its SIZE and ORIGIN, and every pin its
+name, direction, use and exact shapes (layer and rectangle), the supply pins' straps included. The check also
+reports the edge of each signal pin, found from the macro's size, and the order along each edge, so that a pin
+that moves far is named by what it broke. Obstructions are not compared, because the view script already blocks
+the whole die on M1 to M7 and fails on any other set of layers. The check prints what it compared, then up to ten ``FAIL:`` lines with the first differences (for
+example ``FAIL: pin m_axis_res_tdata[5] moved: built RECT ..., reference RECT ...``) and a final ``FAIL:`` line
+with their count, or ``ok:`` lines with the pin counts per edge and layer and a final ``PASS:`` line. A file that
+cannot be read, has no macro or holds a statement that the script does not read is a failure. Without
+``--positions`` the script compares names, layers, edges and order only, as release 3.0 was held to release 2.0's
+abstract in ``views/release_2.0``.
 
 Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
 a copy of the project and its build, and the check must then fail and say why:
@@ -220,8 +221,8 @@ slvt_over_share                 every RVT cell of the routed database     SLVT s
                                 swapped to SLVT
 wrong_rc_table                  four times the fitted resistance and 1.5  RC correlation
                                 times the capacitance on M2 to M7
-swapped_lef_pins                m_axis_res_tdata[5] and [6] swapped on    LEF pin check
-                                the south edge of release 2.0's abstract
+moved_lef_pin                   m_axis_res_tdata[5] moved 0.144 um east   LEF pin check
+                                in release 3.0's abstract
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the pins of a built LEF abstract to a released one: names, direction, use, layers, edges and order."""
+"""Hold a built LEF abstract's pins, and optionally its outline and pin shapes, to a released one."""
 
 import argparse
 import re
@@ -13,7 +13,7 @@ EDGES = ("south", "west", "north", "east")
 LIBRARY_STATEMENTS = ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID",
                       "CLEARANCEMEASURE", "USEMINSPACING", "FIXEDMASK")
 LIBRARY_SECTIONS = ("UNITS", "PROPERTYDEFINITIONS")
-MACRO_STATEMENTS = ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE", "SOURCE", "EEQ", "LEQ", "PROPERTY", "FIXEDMASK")
+MACRO_STATEMENTS = ("CLASS", "FOREIGN", "SYMMETRY", "SITE", "SOURCE", "EEQ", "LEQ", "PROPERTY", "FIXEDMASK")
 PIN_STATEMENTS = ("DIRECTION", "USE", "SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY",
                   "GROUNDSENSITIVITY", "PROPERTY")
 
@@ -63,7 +63,8 @@ def number(word, path):
 
 
 def geometry(tokens, where):
-    """Shapes up to the END of a PORT or OBS, each as (layer, x1, y1, x2, y2), polygons by their bounding box."""
+    """Shapes up to the END of a PORT or OBS, each as (layer, x1, y1, x2, y2, statement), polygons by their bounding
+    box; the statement keeps the exact coordinates."""
     shapes = []
     layer = None
     while True:
@@ -92,7 +93,7 @@ def geometry(tokens, where):
             raise LefError(f"{tokens.path}: {where}: {word} with {len(coordinates)} coordinates")
         xs = coordinates[0::2]
         ys = coordinates[1::2]
-        shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+        shapes.append((layer, min(xs), min(ys), max(xs), max(ys), (word, tuple(coordinates))))
 
 
 def pin(tokens, name):
@@ -115,7 +116,7 @@ def pin(tokens, name):
 
 
 def macro(tokens, name):
-    record = {"name": name, "SIZE": None, "pins": {}}
+    record = {"name": name, "SIZE": None, "ORIGIN": (Decimal(0), Decimal(0)), "pins": {}}
     while True:
         word = tokens.next()
         if word == "END":
@@ -137,6 +138,11 @@ def macro(tokens, name):
             if len(words) != 4 or words[2] != "BY":
                 raise LefError(f"{tokens.path}: bad SIZE in macro {name}")
             record["SIZE"] = (number(words[1], tokens.path), number(words[3], tokens.path))
+        elif word == "ORIGIN":
+            words = tokens.statement(word)
+            if len(words) != 3:
+                raise LefError(f"{tokens.path}: bad ORIGIN in macro {name}")
+            record["ORIGIN"] = (number(words[1], tokens.path), number(words[2], tokens.path))
         elif word in MACRO_STATEMENTS:
             tokens.statement(word)
         else:
@@ -177,7 +183,7 @@ def edges(record, size):
     """Edges of the die that the pin's shapes touch."""
     width, height = size
     touched = set()
-    for _, x1, y1, x2, y2 in record["shapes"]:
+    for _, x1, y1, x2, y2, _ in record["shapes"]:
         if x1 <= 0:
             touched.add("west")
         if y1 <= 0:
@@ -269,6 +275,53 @@ def compare(reference, built):
     return differences, reference_edges
 
 
+def shape_text(shape):
+    word, coordinates = shape[5]
+    return f"{word} {' '.join(str(c) for c in coordinates)} on {shape[0]}"
+
+
+def exact_shapes(record):
+    return sorted((shape[0], shape[5]) for shape in record["shapes"])
+
+
+def shape_difference(name, built_pin, reference_pin):
+    """The first shape that differs between two pins, or None."""
+    built_shapes = exact_shapes(built_pin)
+    reference_shapes = exact_shapes(reference_pin)
+    if built_shapes == reference_shapes:
+        return None
+    extra = [s for s in built_pin["shapes"] if (s[0], s[5]) not in reference_shapes]
+    missing = [s for s in reference_pin["shapes"] if (s[0], s[5]) not in built_shapes]
+    if extra and missing:
+        count = max(len(extra), len(missing))
+        more = f" ({count} of {len(reference_shapes)} shapes differ)" if count > 1 else ""
+        return f"pin {name} moved: built {shape_text(extra[0])}, reference {shape_text(missing[0])}{more}"
+    if extra:
+        return f"pin {name} has {len(built_shapes)} shapes, the reference {len(reference_shapes)}: " \
+               f"built {shape_text(extra[0])} is not in the reference"
+    if missing:
+        return f"pin {name} has {len(built_shapes)} shapes, the reference {len(reference_shapes)}: " \
+               f"reference {shape_text(missing[0])} is not built"
+    return f"pin {name} repeats shapes that the reference has once"
+
+
+def compare_positions(reference, built):
+    differences = []
+    for field, joint in (("SIZE", " BY "), ("ORIGIN", " ")):
+        if built[field] != reference[field]:
+            built_text = joint.join(str(v) for v in built[field])
+            reference_text = joint.join(str(v) for v in reference[field])
+            differences.append(f"outline differs: built {field} {built_text}, reference {field} {reference_text}")
+    for name, reference_pin in reference["pins"].items():
+        built_pin = built["pins"].get(name)
+        if built_pin is None:
+            continue
+        difference = shape_difference(name, built_pin, reference_pin)
+        if difference:
+            differences.append(difference)
+    return differences
+
+
 def summary(reference, reference_edges):
     lines = []
     for edge in EDGES:
@@ -293,6 +346,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("built", help="LEF abstract just built")
     parser.add_argument("reference", help="released LEF abstract whose pins the built one keeps")
+    parser.add_argument("--positions", action="store_true",
+                        help="also hold the macro's SIZE and ORIGIN and every pin's shapes, supply pins included, "
+                             "exactly, as a drop-in replacement must")
     args = parser.parse_args()
 
     try:
@@ -302,26 +358,42 @@ def main():
         print(f"FAIL: cannot compare: {error}")
         return 1
 
-    print("compared: the macro name, every pin's name, direction and use, each signal pin's layers, edge and order "
-          "along its edge, and each supply pin's layers; not compared: positions, the macro's size, class, foreign and "
-          "origin, obstructions, the supply pins' shapes, and the pins' SHAPE and antenna statements")
+    if args.positions:
+        print("compared: the macro name, SIZE and ORIGIN, every pin's name, direction and use, each signal pin's "
+              "layers, edge and order along its edge, and every pin's shapes (layer and coordinates, supply pins "
+              "included) exactly; not compared: the macro's class and foreign, obstructions, and the pins' SHAPE "
+              "and antenna statements")
+    else:
+        print("compared: the macro name, every pin's name, direction and use, each signal pin's layers, edge and "
+              "order along its edge, and each supply pin's layers; not compared: positions, the macro's size, class, "
+              "foreign and origin, obstructions, the supply pins' shapes, and the pins' SHAPE and antenna statements")
     differences, reference_edges = compare(reference, built)
+    if args.positions:
+        differences.extend(compare_positions(reference, built))
     if differences:
-        count = len(differences)
-        print(f"FAIL: {args.built} does not keep the pins of {args.reference}, "
-              f"{count} difference{'s' * (count > 1)}")
         for difference in differences[:SHOWN_DIFFERENCES]:
             print(f"FAIL: {difference}")
+        count = len(differences)
         if count > SHOWN_DIFFERENCES:
             print(f"FAIL: and {count - SHOWN_DIFFERENCES} more")
+        print(f"FAIL: {args.built} does not keep the pins of {args.reference}, "
+              f"{count} difference{'s' * (count > 1)}")
         return 1
 
     pins = reference["pins"]
     supply = sum(1 for p in pins.values() if is_supply(p))
-    print(f"ok: {args.built} keeps the pins of {args.reference} for macro {reference['name']}: {len(pins)} pins "
-          f"({len(pins) - supply} signal, {supply} supply) with their direction and use")
+    print(f"ok: macro {reference['name']}: {len(pins)} pins ({len(pins) - supply} signal, {supply} supply) with "
+          f"their direction and use")
     for line in summary(reference, reference_edges):
         print(f"ok: {line}")
+    if args.positions:
+        width, height = reference["SIZE"]
+        shapes = sum(len(p["shapes"]) for p in pins.values())
+        print(f"ok: SIZE {width} BY {height}, ORIGIN {' '.join(str(v) for v in reference['ORIGIN'])}, and all "
+              f"{shapes} pin shapes in place")
+        print(f"PASS: {args.built} is a drop-in for {args.reference}")
+    else:
+        print(f"PASS: {args.built} keeps the pins of {args.reference}")
     return 0
 
 

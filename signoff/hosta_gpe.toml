@@ -137,8 +137,8 @@ needs = ["build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb", "build/flow/resu
   "build/checks/rc/routed.spef", "build/checks/rc/routed.def"]
 
 [[fault]]
-name = "swapped_lef_pins"
-patch = "tests/faults/swapped_pins.patch"
+name = "moved_lef_pin"
+patch = "tests/faults/moved_pin.patch"
 command = "make check-lef"
-says = "FAIL: south edge order differs at position 144: built m_axis_res_tdata[5], reference m_axis_res_tdata[6]"
+says = "FAIL: pin m_axis_res_tdata[5] moved: built RECT 186.912 0 186.936 0.192 on M5, reference RECT 187.056 0 187.08 0.192 on M5"
 needs = ["build/views/hosta_gpe.lef"]

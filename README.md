@@ -103,7 +103,7 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 | `make final` | the routed layout and its GDS into `build/flow` (each stage redone when its inputs' content changes) |
 | `make views` | the hand-off views into `build/views` |
 | `make signoff` | `make final` and `make views`, the whole sign-off run, then the project's own checks |
-| `make check-lef` | holds the built LEF's pin names, layers, edges and order to release 2.0's |
+| `make check-lef` | holds the built LEF to release 3.0's: outline, pin names, layers and positions, supply pins |
 | `make eco ECO_GATES=FILE` | a change list on the routed database, with `eco-final` and `eco-timing` after it |
 | `make picture` | the routed layout's picture |
 | `make congestion-picture` | the global-route congestion map of a saved stage |
@@ -124,7 +124,7 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 | `model/` | the bit-accurate reference model and the case generator |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout settings and hook scripts by stage, the technology set-up generator and its cell lists, the fitted RC table |
-| `views/` | the committed LEF abstract and timing models, and release 2.0's LEF as the pin reference |
+| `views/` | the committed LEF abstract and timing models, and the LEF abstracts of releases 2.0 and 3.0 |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks, the view scripts and the layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
