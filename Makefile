@@ -291,3 +291,21 @@ congestion-picture:
 	  OUT_DIR=$(CURDIR)/$(CONGESTION_DIR))
 	test -s $(CONGESTION_DIR)/congestion.png || { echo "no picture in $(CONGESTION_DIR)"; exit 1; }
 	cat $(CONGESTION_DIR)/congestion.txt
+
+# DRC windows that sign-off runs drew, read back from the clips that each run left in its drc folder
+# DRC_RUNS lists the runs' output folders in draw order. The routed DEF tells SRAM windows from standard-cell ones.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_RUNS ?= $(SIGNOFF_OUT)
+DRC_DEF ?= $(FINAL_DIR)/$(TOP).def
+DRC_WINDOWS_CSV ?= $(CHECKS_DIR)/drc_windows.csv
+.PHONY: drc-windows drc-windows-trial
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(DRC_DEF) --lef-dir $(PLATFORM_DIR)/lef --csv $(DRC_WINDOWS_CSV) \
+	  $(DRC_RUNS)
+
+# The window reader on a synthetic draw, for the sign-off's faults
+DRC_TRIAL := $(CHECKS_DIR)/drc_trial
+drc-windows-trial:
+	rm -rf $(DRC_TRIAL)
+	$(KLAYOUT_PYTHON) tests/faults/drc_draw.py $(DRC_TRIAL)/draw
+	$(MAKE) --no-print-directory drc-windows DRC_RUNS=$(DRC_TRIAL)/draw DRC_WINDOWS_CSV=$(DRC_TRIAL)/windows.csv

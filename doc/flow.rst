@@ -223,9 +223,33 @@ wrong_rc_table                  four times the fitted resistance and 1.5  RC cor
                                 times the capacitance on M2 to M7
 moved_lef_pin                   m_axis_res_tdata[5] moved 0.144 um east   LEF pin check
                                 in release 3.0's abstract
+drc_clip_off_grid               one clip of a synthetic draw half a       DRC window reader (below)
+                                window off the grid
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
 have no fault. Note that the reset check cannot see the clock gates' reset forcing. The registers behind the six
 gates (the configuration's holding registers and copies, and the FIFO words) have no reset of their own, so the
 forcing resets nothing, and a trial without it passed the check.
+
+DRC windows
+-----------
+
+On ASAP7 the sign-off command runs the flow's KLayout deck on a draw of 68 of the die's 338 windows, a 26 x 13 grid
+of 9.72 um squares, and ``--seed N`` draws others. Each run leaves one clip per window in its ``drc`` folder. A clip
+holds the shapes that touch its window, so we take as its window the grid square that holds the centres of most of
+its shapes smaller than 1 um2 (67% to 84% of them in seeds 1 and 5 on release 3.0's layout, the rest lying in the
+neighbours). ``make drc-windows DRC_RUNS="dir1 dir2 ..."`` reads the runs' output folders in the order given and
+prints, for each run, its windows, how many are new and the cumulative count. It then lists the windows that no run
+drew, as column,row with columns counted from the west and rows from the south, in two kinds. A window over an SRAM
+alone holds no standard cell, only the macro and its keep-out or the core margin, and a window with standard cells
+holds at least one. The kinds come from the placements in the routed DEF (``DRC_DEF``, by default this build's) and
+the cell and macro sizes in the platform's LEF files. ``build/checks/drc_windows.csv`` lists every window with its
+kind, its share over an SRAM, the first run that drew it and how many runs did. The reader fails on a run folder
+without clips, a clip that cannot be read or holds no small shape, a clip whose small shapes do not mostly fall in
+one window, two clips of one run on the same window, and a die that does not match the grid.
+
+For example, seeds 1 to 9 on release 3.0's layout read 68 windows each and reached 216 of the 338 together. Of the
+122 never drawn, 45 lie over an SRAM alone and 77 hold standard cells. The sign-off's faults run the reader on a
+synthetic draw of four clips (``make drc-windows-trial``), in which the fault moves one clip half a window off the
+grid.

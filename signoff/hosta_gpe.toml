@@ -142,3 +142,10 @@ patch = "tests/faults/moved_pin.patch"
 command = "make check-lef"
 says = "FAIL: pin m_axis_res_tdata[5] moved: built RECT 186.912 0 186.936 0.192 on M5, reference RECT 187.056 0 187.08 0.192 on M5"
 needs = ["build/views/hosta_gpe.lef"]
+
+[[fault]]
+name = "drc_clip_off_grid"
+patch = "tests/faults/drc_clip_off_grid.patch"
+command = "make drc-windows-trial"
+says = "FAIL: build/checks/drc_trial/draw/drc/window2.gds: no window holds most of its 324 small shapes (at most 25% in one)"
+needs = ["build/flow/final/hosta_gpe.def"]

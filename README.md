@@ -104,6 +104,7 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 | `make views` | the hand-off views into `build/views` |
 | `make signoff` | `make final` and `make views`, the whole sign-off run, then the project's own checks |
 | `make check-lef` | holds the built LEF to release 3.0's: outline, pin names, layers and positions, supply pins |
+| `make drc-windows DRC_RUNS="DIR ..."` | the DRC windows that sign-off runs drew, and those never drawn by kind |
 | `make eco ECO_GATES=FILE` | a change list on the routed database, with `eco-final` and `eco-timing` after it |
 | `make picture` | the routed layout's picture |
 | `make congestion-picture` | the global-route congestion map of a saved stage |
