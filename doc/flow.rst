@@ -188,21 +188,22 @@ Own checks
 
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
-design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF's
-pins against release 2.0's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist,
+design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
+against release 3.0's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist,
 the SLVT share at each stage, the stage margins, the RC correlation, the clock report and the worst-path report).
 ``make ci`` runs what CI runs on every landing.
 
-Release 3.0 sits in a smaller die than release 2.0, so its pins move and it is not a drop-in. The SoC that used
-release 2.0 keeps that release's pin names, layers, edges and order. ``make check-lef`` therefore holds
-``build/views/hosta_gpe.lef`` to release 2.0's abstract, kept in ``views/release_2.0``. Every pin must keep its name,
-direction and use, and every signal pin its layer and its edge, which is found from the macro's size. Along each edge
-the signal pins must come in release 2.0's order, west to east on the south and north edges and south to north on
-the west and east edges. The supply pins are held to their names and layers only, because the power grid is
-redesigned for the new outline. Positions, the macro's size and the obstructions are not compared. The check prints
-what it compared and then ``ok:`` with the pin counts per edge and layer, or ``FAIL:`` and the first ten
-differences. A file that cannot be read, has no macro or holds a statement that the script does not read is a
-failure.
+Release 3.1 must be a drop-in for release 3.0, so ``make check-lef`` holds ``build/views/hosta_gpe.lef`` to
+release 3.0's abstract, kept in ``views/release_3.0``. The macro must keep its SIZE and ORIGIN, and every pin its
+name, direction, use and exact shapes (layer and rectangle), the supply pins' straps included. The check also
+reports the edge of each signal pin, found from the macro's size, and the order along each edge, so that a pin
+that moves far is named by what it broke. Obstructions are not compared, because the view script already blocks
+the whole die on M1 to M7 and fails on any other set of layers. The check prints what it compared, then up to ten ``FAIL:`` lines with the first differences (for
+example ``FAIL: pin m_axis_res_tdata[5] moved: built RECT ..., reference RECT ...``) and a final ``FAIL:`` line
+with their count, or ``ok:`` lines with the pin counts per edge and layer and a final ``PASS:`` line. A file that
+cannot be read, has no macro or holds a statement that the script does not read is a failure. Without
+``--positions`` the script compares names, layers, edges and order only, as release 3.0 was held to release 2.0's
+abstract in ``views/release_2.0``.
 
 Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
 a copy of the project and its build, and the check must then fail and say why:
@@ -220,11 +221,35 @@ slvt_over_share                 every RVT cell of the routed database     SLVT s
                                 swapped to SLVT
 wrong_rc_table                  four times the fitted resistance and 1.5  RC correlation
                                 times the capacitance on M2 to M7
-swapped_lef_pins                m_axis_res_tdata[5] and [6] swapped on    LEF pin check
-                                the south edge of release 2.0's abstract
+moved_lef_pin                   m_axis_res_tdata[5] moved 0.144 um east   LEF pin check
+                                in release 3.0's abstract
+drc_clip_off_grid               one clip of a synthetic draw half a       DRC window reader (below)
+                                window off the grid
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
 have no fault. Note that the reset check cannot see the clock gates' reset forcing. The registers behind the six
 gates (the configuration's holding registers and copies, and the FIFO words) have no reset of their own, so the
 forcing resets nothing, and a trial without it passed the check.
+
+DRC windows
+-----------
+
+On ASAP7 the sign-off command runs the flow's KLayout deck on a draw of 68 of the die's 338 windows, a 26 x 13 grid
+of 9.72 um squares, and ``--seed N`` draws others. Each run leaves one clip per window in its ``drc`` folder. A clip
+holds the shapes that touch its window, so we take as its window the grid square that holds the centres of most of
+its shapes smaller than 1 um2 (67% to 84% of them in seeds 1 and 5 on release 3.0's layout, the rest lying in the
+neighbours). ``make drc-windows DRC_RUNS="dir1 dir2 ..."`` reads the runs' output folders in the order given and
+prints, for each run, its windows, how many are new and the cumulative count. It then lists the windows that no run
+drew, as column,row with columns counted from the west and rows from the south, in two kinds. A window over an SRAM
+alone holds no standard cell, only the macro and its keep-out or the core margin, and a window with standard cells
+holds at least one. The kinds come from the placements in the routed DEF (``DRC_DEF``, by default this build's) and
+the cell and macro sizes in the platform's LEF files. ``build/checks/drc_windows.csv`` lists every window with its
+kind, its share over an SRAM, the first run that drew it and how many runs did. The reader fails on a run folder
+without clips, a clip that cannot be read or holds no small shape, a clip whose small shapes do not mostly fall in
+one window, two clips of one run on the same window, and a die that does not match the grid.
+
+For example, seeds 1 to 9 on release 3.0's layout read 68 windows each and reached 216 of the 338 together. Of the
+122 never drawn, 45 lie over an SRAM alone and 77 hold standard cells. The sign-off's faults run the reader on a
+synthetic draw of four clips (``make drc-windows-trial``), in which the fault moves one clip half a window off the
+grid.
