@@ -3,7 +3,8 @@
 // It computes add(a, b) in five stages, and it also converts a 64-bit sum to the float format, since both end in
 // the same normalization. The issue stage orders the operands so that the first has the larger magnitude, which
 // makes every difference non-negative. The second stage aligns, the third adds, and the last two normalize by
-// whole bytes and then by bits.
+// whole bytes and then by bits. Each stage is clocked only when a valid operation enters it, so an idle adder holds
+// its last values, and the result tag reads zero whenever no result is valid.
 module gpe_float_adder
   import gpe_float_pkg::*;
 #(
@@ -11,6 +12,7 @@ module gpe_float_adder
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 issue,
   input  logic                 issue_convert,
   input  logic [TAG_WIDTH-1:0] issue_tag,
@@ -54,7 +56,17 @@ module gpe_float_adder
   logic [TAG_WIDTH-1:0] tag_align;
   logic               valid_align;
 
-  always_ff @(posedge clk) begin
+  logic align_clk;
+
+  gpe_clock_gate u_gate_align (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (align_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
     if (issue_convert) begin
       greater_mantissa_align <= '0;
       shift_input <= sum;
@@ -87,7 +99,17 @@ module gpe_float_adder
   logic [TAG_WIDTH-1:0] tag_add;
   logic                valid_add;
 
-  always_ff @(posedge clk) begin
+  logic add_clk;
+
+  gpe_clock_gate u_gate_add (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (valid_align),
+    .scan_en   (scan_en),
+    .gated_clk (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
     greater_mantissa_add <= greater_mantissa_align;
     aligned <= shift_out ? '0 : shift_input >> shift_distance;
     negative_input <= convert_align & subtract_align;
@@ -111,7 +133,17 @@ module gpe_float_adder
   assign greater_value = {1'b0, greater_mantissa_add, 32'b0};
   assign small_value = {negative_input, aligned};
 
-  always_ff @(posedge clk) begin
+  logic total_clk;
+
+  gpe_clock_gate u_gate_total (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (valid_add),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     if (subtract_add) begin
       total <= greater_value - small_value;
     end else begin
@@ -145,7 +177,17 @@ module gpe_float_adder
 
   assign byte_shifted = total_padded << {zero_bytes, 3'b000};
 
-  always_ff @(posedge clk) begin
+  logic coarse_clk;
+
+  gpe_clock_gate u_gate_coarse (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (valid_total),
+    .scan_en   (scan_en),
+    .gated_clk (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
     coarse <= byte_shifted[71:33];
     zero_coarse <= zero_bytes == 4'd9;
     exponent_coarse <= exponent_total - E'({zero_bytes, 3'b000});
@@ -168,7 +210,17 @@ module gpe_float_adder
 
   assign bit_shifted = coarse << zero_bits;
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  gpe_clock_gate u_gate_result (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (valid_coarse),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (zero_coarse) begin
       result <= '0;
     end else begin
@@ -176,9 +228,10 @@ module gpe_float_adder
       result.exponent <= exponent_coarse - E'(zero_bits);
       result.mantissa <= bit_shifted[38:7];
     end
-    result_tag <= tag_coarse;
   end
 
+  // Valid bits and result tag
+  // The tag is cleared along with the valid, because the solver takes its bits directly as write enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_align <= 1'b0;
@@ -186,12 +239,14 @@ module gpe_float_adder
       valid_total <= 1'b0;
       valid_coarse <= 1'b0;
       result_valid <= 1'b0;
+      result_tag <= '0;
     end else begin
       valid_align <= issue;
       valid_add <= valid_align;
       valid_total <= valid_add;
       valid_coarse <= valid_total;
       result_valid <= valid_coarse;
+      result_tag <= valid_coarse ? tag_coarse : '0;
     end
   end
 

@@ -1,4 +1,6 @@
-// Pipelined solver multiply, mul(a, b) with a truncated mantissa; the result appears three cycles after issue
+// Pipelined solver multiply, mul(a, b) with a truncated mantissa; the result appears three cycles after issue.
+// Each stage is clocked only when a valid operation enters it, and the result tag reads zero whenever no result is
+// valid.
 module gpe_float_multiplier
   import gpe_float_pkg::*;
 #(
@@ -6,6 +8,7 @@ module gpe_float_multiplier
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 issue,
   input  logic [TAG_WIDTH-1:0] issue_tag,
   input  float_t               a,
@@ -21,7 +24,17 @@ module gpe_float_multiplier
   logic                 valid_operands;
   logic [TAG_WIDTH-1:0] tag_operands;
 
-  always_ff @(posedge clk) begin
+  logic operands_clk;
+
+  gpe_clock_gate u_gate_operands (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (operands_clk)
+  );
+
+  always_ff @(posedge operands_clk) begin
     a_q <= a;
     b_q <= b;
     tag_operands <= issue_tag;
@@ -64,7 +77,17 @@ module gpe_float_multiplier
     .carry(high_carry)
   );
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  gpe_clock_gate u_gate_product (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (valid_operands),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     low_sum_q <= low_sum;
     low_carry_q <= low_carry;
     high_sum_q <= high_sum;
@@ -80,7 +103,17 @@ module gpe_float_multiplier
 
   assign product = low_sum_q + low_carry_q + {high_sum_q, 16'b0} + {high_carry_q, 16'b0};
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  gpe_clock_gate u_gate_result (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (valid_product),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (zero_product) begin
       result <= '0;
     end else if (product[63]) begin
@@ -92,18 +125,21 @@ module gpe_float_multiplier
       result.exponent <= exponent_product;
       result.mantissa <= product[62:31];
     end
-    result_tag <= tag_product;
   end
 
+  // Valid bits and result tag
+  // The tag is cleared along with the valid, because the solver takes its bits directly as write enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_operands <= 1'b0;
       valid_product <= 1'b0;
       result_valid <= 1'b0;
+      result_tag <= '0;
     end else begin
       valid_operands <= issue;
       valid_product <= valid_operands;
       result_valid <= valid_product;
+      result_tag <= valid_product ? tag_product : '0;
     end
   end
 

@@ -4,7 +4,10 @@
 // counter, that issues at most one operation per cycle to each of the pipelined adder, the pipelined multiplier and
 // the iterative reciprocal. The adder also converts the nine sums at the start. Every operand is read either from a
 // small set of working registers or straight from a unit's output in the cycle it appears, and results are written
-// back by a tag that travels with the operation. A record takes 106 cycles from start to plane write.
+// back by a tag that travels with the operation. A record takes 106 cycles from start to plane write. Every
+// register group is clocked only in the cycles in which it loads: a queue entry when a record enters it, a working
+// register when a result is written back to it, each stage of the units when it takes a valid operation, and the
+// planes at a record's finish or a solve's start.
 module gpe_solver
   import gpe_pkg::*;
   import gpe_float_pkg::*;
@@ -13,6 +16,7 @@ module gpe_solver
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [LANES-1:0]     ls_valid,
   input  logic [2:0]           ls_seg,
   input  moments_t [LANES-1:0] ls_sums,
@@ -25,18 +29,22 @@ module gpe_solver
 );
 
   // Working registers and result tags
+  // The adder writes tags 1 to 8 and the multiplier tags 6 to 11. Each unit carries its own range as a one-hot mask,
+  // so a result's mask bit can enable its register's clock gate directly.
   localparam logic [3:0] TAG_NONE = 4'd0;
   localparam logic [3:0] TAG_X0 = 4'd1;
-  localparam logic [3:0] TAG_X1 = 4'd2;
-  localparam logic [3:0] TAG_X2 = 4'd3;
-  localparam logic [3:0] TAG_L21 = 4'd4;
-  localparam logic [3:0] TAG_L31 = 4'd5;
-  localparam logic [3:0] TAG_L32 = 4'd6;
-  localparam logic [3:0] TAG_A0 = 4'd7;
-  localparam logic [3:0] TAG_A1 = 4'd8;
-  localparam logic [3:0] TAG_A2 = 4'd9;
-  localparam logic [3:0] TAG_A3 = 4'd10;
-  localparam logic [3:0] TAG_A4 = 4'd11;
+  localparam logic [3:0] TAG_X2 = 4'd2;
+  localparam logic [3:0] TAG_A0 = 4'd3;
+  localparam logic [3:0] TAG_A1 = 4'd4;
+  localparam logic [3:0] TAG_A4 = 4'd5;
+  localparam logic [3:0] TAG_X1 = 4'd6;
+  localparam logic [3:0] TAG_A2 = 4'd7;
+  localparam logic [3:0] TAG_A3 = 4'd8;
+  localparam logic [3:0] TAG_L21 = 4'd9;
+  localparam logic [3:0] TAG_L31 = 4'd10;
+  localparam logic [3:0] TAG_L32 = 4'd11;
+  localparam int ADD_TAGS = TAG_A3 - TAG_X0 + 1;
+  localparam int MUL_TAGS = TAG_L32 - TAG_X1 + 1;
 
   // Operand sources
   localparam logic [2:0] FROM_X0 = 3'd0;
@@ -100,11 +108,26 @@ module gpe_solver
 
   assign push = ls_valid[0];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_sums[queue_tail] <= lane_total;
-      queue_seg[queue_tail] <= ls_seg;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [8:0][63:0] sums;
+    logic [2:0]       seg;
+
+    gpe_clock_gate u_gate_entry (
+      .clk       (clk),
+      .rst       (rst),
+      .enable    (push & (queue_tail == 1'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sums <= lane_total;
+      seg <= ls_seg;
     end
+
+    assign queue_sums[entry] = sums;
+    assign queue_seg[entry] = seg;
   end
 
   always_ff @(posedge clk) begin
@@ -358,18 +381,18 @@ module gpe_solver
   end
 
   // Arithmetic units
-  float_t     add_a;
-  float_t     add_b;
-  float_t     add_result;
-  float_t     mul_x;
-  float_t     mul_y;
-  float_t     mul_result;
-  float_t     recip_result;
-  logic       add_valid;
-  logic       mul_valid;
-  logic [3:0] add_result_tag;
-  logic [3:0] mul_result_tag;
-  logic [63:0] convert_sum;
+  float_t              add_a;
+  float_t              add_b;
+  float_t              add_result;
+  float_t              mul_x;
+  float_t              mul_y;
+  float_t              mul_result;
+  float_t              recip_result;
+  logic                add_valid;
+  logic                mul_valid;
+  logic [ADD_TAGS-1:0] add_result_tag;
+  logic [MUL_TAGS-1:0] mul_result_tag;
+  logic [63:0]         convert_sum;
 
   float_t x0;
   float_t x1;
@@ -425,12 +448,21 @@ module gpe_solver
     endcase
   end
 
-  gpe_float_adder u_adder (
+  logic [15:0] add_issue_mask;
+  logic [15:0] mul_issue_mask;
+
+  assign add_issue_mask = 16'd1 << control.add_tag;
+  assign mul_issue_mask = 16'd1 << control.mul_tag;
+
+  gpe_float_adder #(
+    .TAG_WIDTH(ADD_TAGS)
+  ) u_adder (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .issue(control.add_issue),
     .issue_convert(control.convert),
-    .issue_tag(control.add_tag),
+    .issue_tag(add_issue_mask[TAG_A3:TAG_X0]),
     .a(add_a),
     .b(add_b),
     .sum(convert_sum),
@@ -439,11 +471,14 @@ module gpe_solver
     .result(add_result)
   );
 
-  gpe_float_multiplier u_multiplier (
+  gpe_float_multiplier #(
+    .TAG_WIDTH(MUL_TAGS)
+  ) u_multiplier (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .issue(control.mul_issue),
-    .issue_tag(control.mul_tag),
+    .issue_tag(mul_issue_mask[TAG_L32:TAG_X1]),
     .a(mul_x),
     .b(mul_y),
     .result_valid(mul_valid),
@@ -454,58 +489,72 @@ module gpe_solver
   gpe_reciprocal u_reciprocal (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(control.recip_issue),
     .operand(add_result),
     .result(recip_result)
   );
 
   // Write-back
-  logic [15:0] add_write;
-  logic [15:0] mul_write;
+  logic [15:0]           add_write;
+  logic [15:0]           mul_write;
+  logic [TAG_L32:TAG_X0] write_clk;
 
-  assign add_write = add_valid ? (16'd1 << add_result_tag) : '0;
-  assign mul_write = mul_valid ? (16'd1 << mul_result_tag) : '0;
+  assign add_write = 16'(add_result_tag) << TAG_X0;
+  assign mul_write = 16'(mul_result_tag) << TAG_X1;
 
-  always_ff @(posedge clk) begin
-    if (add_write[TAG_X0]) begin
-      x0 <= add_result;
-    end
-    if (add_write[TAG_X1]) begin
-      x1 <= add_result;
-    end else if (mul_write[TAG_X1]) begin
-      x1 <= mul_result;
-    end
-    if (add_write[TAG_X2]) begin
-      x2 <= add_result;
-    end
-    if (mul_write[TAG_L21]) begin
-      l21 <= mul_result;
-    end
-    if (mul_write[TAG_L31]) begin
-      l31 <= mul_result;
-    end
-    if (mul_write[TAG_L32]) begin
-      l32 <= mul_result;
-    end
-    if (add_write[TAG_A0]) begin
-      a0 <= add_result;
-    end
-    if (add_write[TAG_A1]) begin
-      a1 <= add_result;
-    end
-    if (add_write[TAG_A2]) begin
-      a2 <= add_result;
-    end else if (mul_write[TAG_A2]) begin
-      a2 <= mul_result;
-    end
-    if (add_write[TAG_A3]) begin
-      a3 <= add_result;
-    end else if (mul_write[TAG_A3]) begin
-      a3 <= mul_result;
-    end
-    if (add_write[TAG_A4]) begin
-      a4 <= add_result;
-    end
+  for (genvar tag = TAG_X0; tag <= TAG_L32; tag++) begin : g_write
+    gpe_clock_gate u_gate_write (
+      .clk       (clk),
+      .rst       (rst),
+      .enable    (add_write[tag] | mul_write[tag]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk[tag])
+    );
+  end
+
+  always_ff @(posedge write_clk[TAG_X0]) begin
+    x0 <= add_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_X1]) begin
+    x1 <= add_write[TAG_X1] ? add_result : mul_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_X2]) begin
+    x2 <= add_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_L21]) begin
+    l21 <= mul_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_L31]) begin
+    l31 <= mul_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_L32]) begin
+    l32 <= mul_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_A0]) begin
+    a0 <= add_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_A1]) begin
+    a1 <= add_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_A2]) begin
+    a2 <= add_write[TAG_A2] ? add_result : mul_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_A3]) begin
+    a3 <= add_write[TAG_A3] ? add_result : mul_result;
+  end
+
+  always_ff @(posedge write_clk[TAG_A4]) begin
+    a4 <= add_result;
   end
 
   // Pivot threshold
@@ -516,10 +565,18 @@ module gpe_solver
   logic                             pivot_below;
   logic                             rejected;
 
-  always_ff @(posedge clk) begin
-    if (control.hold_a33) begin
-      a33_exponent <= add_result.exponent;
-    end
+  logic a33_clk;
+
+  gpe_clock_gate u_gate_a33 (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (control.hold_a33),
+    .scan_en   (scan_en),
+    .gated_clk (a33_clk)
+  );
+
+  always_ff @(posedge a33_clk) begin
+    a33_exponent <= add_result.exponent;
   end
 
   always_comb begin
@@ -551,13 +608,31 @@ module gpe_solver
                             : 15'(truncate_input.mantissa >> truncate_shift[4:0]);
   assign truncated = truncate_input.sign ? -16'(truncate_magnitude) : 16'(truncate_magnitude);
 
-  always_ff @(posedge clk) begin
-    if (control.truncate_c) begin
-      new_c <= truncated;
-    end
-    if (control.truncate_b) begin
-      new_b <= truncated;
-    end
+  logic truncate_c_clk;
+  logic truncate_b_clk;
+
+  gpe_clock_gate u_gate_truncate_c (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (control.truncate_c),
+    .scan_en   (scan_en),
+    .gated_clk (truncate_c_clk)
+  );
+
+  gpe_clock_gate u_gate_truncate_b (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (control.truncate_b),
+    .scan_en   (scan_en),
+    .gated_clk (truncate_b_clk)
+  );
+
+  always_ff @(posedge truncate_c_clk) begin
+    new_c <= truncated;
+  end
+
+  always_ff @(posedge truncate_b_clk) begin
+    new_b <= truncated;
   end
 
   always_ff @(posedge clk) begin
@@ -573,21 +648,42 @@ module gpe_solver
   logic signed [15:0] new_a;
   logic               accepted;
 
-  always_ff @(posedge clk) begin
-    if (control.truncate_a) begin
-      new_a <= truncated;
-      accepted <= ~rejected & ~truncate_overflow & seg_multi_row[record_seg];
-    end
+  logic truncate_a_clk;
+
+  gpe_clock_gate u_gate_truncate_a (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (control.truncate_a),
+    .scan_en   (scan_en),
+    .gated_clk (truncate_a_clk)
+  );
+
+  always_ff @(posedge truncate_a_clk) begin
+    new_a <= truncated;
+    accepted <= ~rejected & ~truncate_overflow & seg_multi_row[record_seg];
   end
 
-  always_ff @(posedge clk) begin
+  // Planes
+  // Behind the gate a reset still clears only the valid bits, and a rejected record still keeps its segment's plane,
+  // because the lanes read a plane's value even while it is invalid.
+  logic planes_clk;
+
+  gpe_clock_gate u_gate_planes (
+    .clk       (clk),
+    .rst       (rst),
+    .enable    (solve_init | control.finish),
+    .scan_en   (scan_en),
+    .gated_clk (planes_clk)
+  );
+
+  always_ff @(posedge planes_clk) begin
     if (rst) begin
       for (int segment = 0; segment < 8; segment++) begin
         planes[segment].valid <= 1'b0;
       end
     end else if (solve_init) begin
       planes <= '0;
-    end else if (control.finish) begin
+    end else begin
       planes[record_seg].valid <= accepted;
       if (accepted) begin
         planes[record_seg].a <= new_a;

@@ -334,6 +334,7 @@ module hosta_gpe
   ) u_solver (
     .clk          (clk_core),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .ls_valid     (ls_valid),
     .ls_seg       (ls_seg[0]),
     .ls_sums      (ls_sums),
