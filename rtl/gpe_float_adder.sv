@@ -19,7 +19,6 @@ module gpe_float_adder
   input  float_t               a,
   input  float_t               b,
   input  logic [63:0]          sum,
-  output logic                 result_valid,
   output logic [TAG_WIDTH-1:0] result_tag,
   output float_t               result
 );
@@ -231,21 +230,19 @@ module gpe_float_adder
   end
 
   // Valid bits and result tag
-  // The tag is cleared along with the valid, because the solver takes its bits directly as write enables.
+  // The tag reads zero when no result is out, because the solver takes its bits directly as write enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_align <= 1'b0;
       valid_add <= 1'b0;
       valid_total <= 1'b0;
       valid_coarse <= 1'b0;
-      result_valid <= 1'b0;
       result_tag <= '0;
     end else begin
       valid_align <= issue;
       valid_add <= valid_align;
       valid_total <= valid_add;
       valid_coarse <= valid_total;
-      result_valid <= valid_coarse;
       result_tag <= valid_coarse ? tag_coarse : '0;
     end
   end

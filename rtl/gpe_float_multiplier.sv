@@ -13,7 +13,6 @@ module gpe_float_multiplier
   input  logic [TAG_WIDTH-1:0] issue_tag,
   input  float_t               a,
   input  float_t               b,
-  output logic                 result_valid,
   output logic [TAG_WIDTH-1:0] result_tag,
   output float_t               result
 );
@@ -128,17 +127,15 @@ module gpe_float_multiplier
   end
 
   // Valid bits and result tag
-  // The tag is cleared along with the valid, because the solver takes its bits directly as write enables.
+  // The tag reads zero when no result is out, because the solver takes its bits directly as write enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_operands <= 1'b0;
       valid_product <= 1'b0;
-      result_valid <= 1'b0;
       result_tag <= '0;
     end else begin
       valid_operands <= issue;
       valid_product <= valid_operands;
-      result_valid <= valid_product;
       result_tag <= valid_product ? tag_product : '0;
     end
   end

@@ -388,8 +388,6 @@ module gpe_solver
   float_t              mul_y;
   float_t              mul_result;
   float_t              recip_result;
-  logic                add_valid;
-  logic                mul_valid;
   logic [ADD_TAGS-1:0] add_result_tag;
   logic [MUL_TAGS-1:0] mul_result_tag;
   logic [63:0]         convert_sum;
@@ -466,7 +464,6 @@ module gpe_solver
     .a(add_a),
     .b(add_b),
     .sum(convert_sum),
-    .result_valid(add_valid),
     .result_tag(add_result_tag),
     .result(add_result)
   );
@@ -481,7 +478,6 @@ module gpe_solver
     .issue_tag(mul_issue_mask[TAG_L32:TAG_X1]),
     .a(mul_x),
     .b(mul_y),
-    .result_valid(mul_valid),
     .result_tag(mul_result_tag),
     .result(mul_result)
   );
