@@ -321,3 +321,79 @@ reset chains and the scan chains, and found that they hold. The findings:
      - low
      - the table and its densities are corrected
      - the placement summary's region densities on the final run
+
+Review of release 3.1
+---------------------
+
+Release 3.1 clock-gates the datapath of release 3.0. One reviewer who had no part in the change got the requirements,
+the specification with its new Clock gating section, the interface specification and a description of the change,
+and worked through the last item before a unit idles and the first after it wakes, back-pressure on the result
+stream, both resets in mid-frame and mid-iteration, a configuration packet between frames, scan shift, and the
+enable timing at 800 ps. The reviewer found the enable budget ample (530 to 570 ps for a flop-driven enable with the
+gate's clock 60 to 100 ps early) and scan shift and its return through a core reset sound. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - the wrapper forces a gate open in reset, and the FIFO storage has no reset, so a disparity reset would
+       overwrite all eight entries with the beat on the bus and the drain would miss a frame start
+     - high
+     - no fault in the design: the storage gates take the write pointer's reset, the copy of the core reset in
+       ``clk_disp``, and never the disparity reset, so a disparity reset alone leaves the entries as they are. The
+       Clock gating section now names the reset that each gate takes
+     - test=reset_disp and the three test=reset_min runs; make lockstep
+   * - R6-2
+     - the grid clears after either reset run with ``core_rst`` low, and no tabled enable covers them, so gated
+       write-port registers would freeze and the banks stay uncleared
+     - medium
+     - no fault in the design: the clear engine is in the sequencer, which stays ungated, and reaches the banks'
+       write ports through the top's owner multiplexer with no gated register on the way. The section says so
+     - test=reset_core, test=reset_disp; make lockstep
+   * - R6-3
+     - frame and set boundaries load registers with no item in flight (the point store's group size and LFSR at a
+       frame start, the solver's planes at the start of solving), which an item-only enable misses
+     - medium
+     - every gate's enable holds all of its group's load conditions, boundaries included: the point store's segment
+       and frame gates open one cycle ahead on a frame start or end token, and the solver's planes open on the
+       start of a solve (a flop of the sequencer) as well as on its end
+     - test=inflight, test=config_errors, test=scenes; make lockstep
+   * - R6-4
+     - an empty segment sends one slot with no point; gated on the point's valid, the lane would lose the segment's
+       end and the solver would hang or mix segments
+     - medium
+     - the lane's one gate opens on the streamer's slot strobe (``lp_valid``), not on the point's valid, and stays
+       open for the 16 edges that flush the pipeline and clear ``ls_valid``; the accumulators are behind the same
+       gate and the zero weight of an empty half is kept
+     - test=scenes (empty segments), test=inflight; make lockstep
+   * - R6-5
+     - the port register's load depends on ``m_axis_res_tready``, an input, so a flop-only enable would repeat a beat
+       after back-pressure, and a tready-driven enable breaks the enable rule
+     - medium
+     - the egress data gate opens on flops only (a beat being sent, a report or a result waiting, or the skid entry
+       full), so it stays open through back-pressure, and ``m_axis_res_tready`` still drives only the load
+       multiplexers of the port register and the skid entry
+     - test=backpressure; make lockstep
+   * - R6-6
+     - an enable tied to 1 changes no port, so such mutants cannot be killed, and nothing compared 3.1 with 3.0 at
+       the ports
+     - medium
+     - ``make lockstep`` runs the locked bench's twelve runs and the long run on the RTL of release 3.0 and of 3.1 and
+       compares every port cycle by cycle; it is one of the own checks of ``make signoff`` and fails on a gate that
+       closes one edge early. The sign-off's mutant check replaces a mutant that it proves changes no output, and
+       any survivor is listed. A bench count of gated edges was not added, because the bench is locked for this
+       release; the enabled shares come from the power run's activity
+     - make lockstep; sign-off's mutants check
+   * - R6-7
+     - the estimate charged nothing for the gates and counted 4.6 mW of tree that runs above the gates, so the range
+       is about 12.7 to 17.6 mW, not 12 to 16
+     - low
+     - the section charges each gate and quotes about 13 to 18 mW until the sign-off's power run; the goal holds
+       unless the saving falls under 9.3 mW
+     - sign-off's power check and goals on the final run

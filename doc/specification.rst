@@ -600,50 +600,82 @@ network and 1.43 mW in combinational logic. An idle scan flop costs about 1.5 uW
 and a clock sink costs the tree about 0.5 uW more. Only the configuration registers and the FIFO storage (14 gates)
 were gated, and 10,827 flops loaded on every edge.
 
-The share of enabled cycles below is read from the same run's activity, as the time that the unit's valid or busy
-register is high. The workload keeps the front end busy: the parser and back-projection hold a valid sample in 89%
-of its cycles, so gating there saves little. The lanes stream 19% of the cycles, the solver is busy 17%, binning
-40%, and the classifier 1.2%.
+The workload keeps the front end busy. The parser and back-projection hold a valid sample in 89% of its cycles, the
+lane streams in 19%, the solver is busy in 17%, binning in 40% and the classifier in 1.2% (R20's activity, as the
+time that each unit's valid or busy register is high). So gating saves most in the lane, the solver, the point store
+and the classifier, and little in the front end, which is gated anyway because the SoC also runs at lower input
+rates.
 
-================ ======= ============ ================================================= ======= ============
-unit             flops   flop power   enable of the gated groups                        enabled saving, est.
-================ ======= ============ ================================================= ======= ============
-u_lane[0]        3,185   5.17 mW      a point in the pipeline or arriving                 ~20%   5.5 mW
-u_solver         3,124   4.70 mW      record entering the queue, each unit's issue, the   ~17%   5.3 mW
-                                      step that writes a working register
-u_pstore         1,717   2.59 mW      a point to pack, a word to write, the streamer      ~30%   2.3 mW
-u_classify       1,279   1.96 mW      the classifier's read pipeline busy                 1.2%   2.6 mW
-u_grid_ram (8)     512   0.84 mW      a read issued in the cycle before                   ~8%    1.0 mW
-u_point_ram (4)    392   0.57 mW      a read issued in the cycle before                   ~19%   0.6 mW
-u_egress           301   0.46 mW      a beat entering the port register or skid entry     0.2%   0.6 mW
-u_bin              375   0.57 mW      a point in the update pipeline                      40%    0.4 mW
-u_backproj       2,268   3.69 mW      a sample in the stage                               89%    0.5 mW
-u_parse            386   0.57 mW      a beat or sample in the register                    89%    0.1 mW
-================ ======= ============ ================================================= ======= ============
+Gates
+~~~~~
 
-The saving counts the flops' power and 0.5 uW a sink in the tree for the idle share of each group, less 1.5 uW for
-each new gate. Together it comes to about 19 mW, so the standard cells should draw 12 to 16 mW on the workload, with
-the clock gates' own power and the tree above them as the main unknowns. This is an estimate from R20's activity;
-the figure that counts is the sign-off's on the gated layout.
+Every register group that loads rarely now sits behind its own gate. The open share is the fraction of the
+workload's cycles in which the gate's enable is high, counted in simulation of the RTL.
+
+=============== ===== =========== ========== ===================================================== ============
+unit            gates flops gated R20 power  enable                                                open
+=============== ===== =========== ========== ===================================================== ============
+u_lane[0]           1 3,185       5.17 mW    a slot arriving (``lp_valid``), or 16 edges after one  19%
+u_solver           29 3,053       4.58 mW    a push into each queue entry, the start or end of a   0.1 to 8%
+                                             solve, each working register's write tag, each stage
+                                             of the adder, multiplier and reciprocal
+u_backproj         31 2,276       3.65 mW    the valid of the stage before                          89%
+u_pstore           16 1,525       2.31 mW    each segment's next point, frame start or end, a      0.05 to 59%
+                                             point or word in each stage, the streamer running
+u_classify          7 1,265       1.95 mW    the classifier started, each stage's valid             0.04 to 1%
+SRAM wrappers      12   904       1.41 mW    a read in the cycle before                             1.5 to 7%
+u_parse             4   353       0.52 mW    a beat at the head, a sample in the engine             89%
+u_bin               6   343       0.52 mW    the valid of the stage before                          40%
+u_egress            4   238       0.36 mW    a status or result event, a beat to send or held       0.04 to 0.2%
+=============== ===== =========== ========== ===================================================== ============
+
+With the 14 gates of release 3.0 (configuration and FIFO) that makes about 124 gates and 13,142 gated flops in
+``clk_core``. The enables in detail:
+
+- The lane has one gate for its whole pipeline, since every stage is full in nearly every open cycle. A counter
+  loaded by each slot keeps it open for the 16 edges that move the slot through the 15 stages and clear ``ls_valid``
+  again. The slot strobe counts, not the point's valid, because an empty segment sends one slot with no point that
+  still ends the segment. An empty stage carries a zero point and a zero weight, so holding it adds nothing to the
+  accumulators, which sit behind the same gate.
+- The solver's queue entries load on a push, its planes at the start and end of a solve, and each working register
+  when a result carries its tag. The adder and multiplier give their tags as one-hot masks, so a mask bit is itself
+  an enable. Each stage of the three arithmetic units loads only when a valid operation enters it.
+- Back-projection, binning and the classifier's pipeline gate each stage by the valid of the stage before, and every
+  reader of a stage's data qualifies it by that stage's valid.
+- The point store opens each segment's state one cycle ahead of a point for that segment, a frame start or a frame
+  end, from a flop set in the cycle before, and keeps the original load conditions inside.
+- The result stream's data registers open while a beat is being sent or waits, so they stay open through
+  back-pressure, and ``m_axis_res_tready`` still drives only the load multiplexers of the port register and the skid
+  entry.
+- The macros change their read data only on a read, so each read-data register opens one edge after a read and
+  holds exactly what it held before.
 
 Rules
 ~~~~~
 
 Every gate is ``gpe_clock_gate``: the ICG cell with its test enable on ``scan_en``, so every gate is open during
-scan shift, and with its enable forced on while its domain is in reset, so that the synchronous reset reaches every
-register behind it. A register that already has a load enable is gated by that enable, and its hold multiplexer
-goes away. It then loads during reset as well, which is harmless only where nothing reads it before it is written
-again, and that is checked for each group. A pipeline that loads on every edge is gated by its stage's valid or by
-the pipeline's busy state: clocked while a valid input arrives or any stage holds something, and for one edge after
-that, so that every stage is flushed exactly as before and then frozen. A frozen register holds a value that only
-invalid data would have changed, and nothing reads it until a valid item overwrites it.
+scan shift, and with its enable forced on while the reset of the registers behind it is asserted, so that the
+synchronous reset reaches them. The ``clk_core`` gates take ``core_rst``. The FIFO's storage gates take the write
+pointer's reset, the core reset's copy in ``clk_disp``, and never the disparity reset, so a disparity reset alone
+leaves the stored beats as they are for the drain. The read-data gates of the SRAM wrappers take no reset, because
+nothing behind them has one. Their enable is known from the first edge of a core reset, when every read request is
+low.
+
+A register that already had a load enable is gated by that enable, with its hold multiplexer dropped where the gate
+alone decides. A group loads during reset too, which is harmless because nothing reads it before it is written
+again. Each enable holds every load condition of its group, boundary events included (a frame start, the start of
+a solve, an empty segment's slot). The grid clears after either reset come from the sequencer's clear engine, which
+stays ungated and reaches the banks through the top's owner multiplexer, so no gated register lies on that path.
 
 A gate's clock arrives before its flops' clock, since the gate sits higher in the tree, so its enable has less than
-a period. Every enable is a flop output, or one AND or OR of flop outputs, and where it needs next-cycle knowledge
-it is registered one cycle ahead.
+a period. Every enable is a flop output, or one AND or OR of flop outputs (the result stream's data gate ORs four
+flops), and where it needs next-cycle knowledge it is registered one cycle ahead. With the gate's clock 60 to 200 ps
+early, that still leaves over 400 ps for the wire.
 
 What stays ungated: groups of fewer than about 8 flops, where the ICG costs as much as it saves; the synchronizers
-and the reset controller; the registers that make the enables; the sequencer (35 flops); and the FIFO's pointers.
+and the reset controller; the registers that make the enables; the sequencer (35 flops); the FIFO's pointers; the
+point store's tag pipeline, which the lane reads without its valid; and the result stream's report slot and abort
+and drop counts, which load on several events with no early enable. In all about 600 ``clk_core`` flops.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -652,8 +684,15 @@ The macros' clocks stay ungated. Their abstract Liberty charges 1.345 pJ on ever
 the enables, so a gate on each macro clock would cut the SRAM estimate by several tens of mW on the workload. That
 figure rests on the abstract model, lies outside the goal, and a gate there would sit in the macros' clock branch,
 where the 50 ps of hold at their inputs is the tightest in the block. The macros' own enables (``ce_in``,
-``ren_in``, ``wen_in``) already stop every access while idle, and the read-data registers behind them are gated by
-the registered read request.
+``ren_in``, ``wen_in``) already stop every access while idle.
+
+Estimate
+~~~~~~~~
+
+Weighting each group's R20 flop power by its closed share gives a saving of about 14 mW in the flops. The tree under
+the gates saves part of the 8.57 mW network, less the tree above them, which keeps running, and the gates cost about
+1.5 uW each (0.2 mW). The standard cells should therefore draw about 13 to 18 mW on the workload. This rests on
+R20's activity; the figure that counts is the sign-off's power run on the gated layout, recorded in the runs.
 
 Stage margins
 -------------
