@@ -832,6 +832,16 @@ register and adds no latency, and every output port comes straight from a flop a
 the flag now sit ahead of the port register, whose bit 6 has +87.7 ps of setup slack at 800 ps on the routed design
 (run R11), where release 1.1 had only the port budget after the register for them. No other unit changed (Timing plan).
 
+Release 3.1 (2026-12-24) changes the RTL for power alone, with the same function, latency and ports. R20's power
+run put 18.4 mW of the standard cells' 31.28 mW into 14,076 flops that change on fewer than 2% of the workload's
+cycles, nearly all of it clock-pin power, and the SoC gives the block 22 mW (Clock gating). Every unit of ``clk_core``
+now puts its rarely loaded registers behind clock gates, and the SRAM wrappers gate their read-data registers. Some
+stage arrays became packed vectors, so that synthesis keeps them as flops under several gated clocks, and a few
+registers were renamed. The adder and multiplier of the solver now give their result tags one-hot, so that a tag bit
+is a gate's enable, and lost their unused valid outputs. About 40 flops were added, which make the enables a cycle
+ahead. The bench and its cases are unchanged, and the ports show the same values as in release 3.0 in every cycle in
+which they are valid (``make lockstep``).
+
 Scan
 ----
 
