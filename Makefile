@@ -217,18 +217,41 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 check-lef:
 	python3 scripts/check_lef_pins.py $(VIEW).lef views/release_2.0/hosta_gpe.lef
 
+# Ports cycle for cycle against release 3.0: every bench run on release 3.0's RTL and on the current one, each
+# with a port trace bound into the design, and the traces compared
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_RELEASE := c54274f
+LOCKSTEP_TRACE := tests/lockstep/hosta_gpe_port_trace.sv
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+.PHONY: lockstep
+lockstep:
+	rm -rf $(LOCKSTEP_DIR) && mkdir -p $(LOCKSTEP_DIR)/reference $(LOCKSTEP_DIR)/current
+	git archive $(LOCKSTEP_RELEASE) rtl design.json | tar -x -C $(LOCKSTEP_DIR)/reference
+	python3 scripts/lockstep.py sources --design $(LOCKSTEP_DIR)/reference/design.json \
+	  --root $(LOCKSTEP_DIR)/reference --out $(LOCKSTEP_DIR)/reference/sources.f $(LOCKSTEP_TRACE)
+	python3 scripts/lockstep.py sources --design design.json --out $(LOCKSTEP_DIR)/current/sources.f $(LOCKSTEP_TRACE)
+	$(call build_bench,$(LOCKSTEP_DIR)/reference/obj,$(BENCH_TOP),$(LOCKSTEP_DIR)/reference/sources.f,\
+	  $(LOCKSTEP_DIR)/reference/build.log)
+	$(call build_bench,$(LOCKSTEP_DIR)/current/obj,$(BENCH_TOP),$(LOCKSTEP_DIR)/current/sources.f,\
+	  $(LOCKSTEP_DIR)/current/build.log)
+	python3 scripts/lockstep.py run --reference $(LOCKSTEP_DIR)/reference/obj/bench \
+	  --current $(LOCKSTEP_DIR)/current/obj/bench --reference-name "release 3.0 ($(LOCKSTEP_RELEASE))" \
+	  --current-name "this checkout" --out $(LOCKSTEP_DIR)/runs
+
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-# The project's own checks follow: the floorplan check, the four-state reset check, the pin check of the LEF,
-# and the routed checks (scan shift, SLVT share, stage margins, RC correlation, clock report, worst paths) with the
-# routed timing on our own extraction. A failing step does not stop the others.
+# The project's own checks follow: the floorplan check, the four-state reset check, the lockstep of the ports
+# against release 3.0, the pin check of the LEF, and the routed checks (scan shift, SLVT share, stage margins, RC
+# correlation, clock report, worst paths) with the routed timing on our own extraction. A failing step does not
+# stop the others.
 signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory lockstep || status=1; \
 	$(MAKE) --no-print-directory rc-extract checks-routed check-timing || status=1; \
 	exit $$status
 

@@ -189,9 +189,10 @@ Own checks
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
 design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF's
-pins against release 2.0's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist,
-the SLVT share at each stage, the stage margins, the RC correlation, the clock report and the worst-path report).
-``make ci`` runs what CI runs on every landing.
+pins against release 2.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.0, below) and
+``make checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
+margins, the RC correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every
+landing.
 
 Release 3.0 sits in a smaller die than release 2.0, so its pins move and it is not a drop-in. The SoC that used
 release 2.0 keeps that release's pin names, layers, edges and order. ``make check-lef`` therefore holds
@@ -203,6 +204,24 @@ redesigned for the new outline. Positions, the macro's size and the obstructions
 what it compared and then ``ok:`` with the pin counts per edge and layer, or ``FAIL:`` and the first ten
 differences. A file that cannot be read, has no macro or holds a statement that the script does not read is a
 failure.
+
+Release 3.1 only gates clocks, so its ports must behave exactly as release 3.0's in every cycle (block
+specification, Clock gating). ``make lockstep`` takes release 3.0's RTL from commit ``c54274f`` and builds the
+testbench twice, once on that RTL and once on the RTL that ``design.json`` names now, as the sign-off builds it. A
+port trace from ``tests/lockstep`` is bound into ``hosta_gpe`` in both builds. It writes one line for each
+``clk_core`` cycle with ``m_axis_res_tvalid`` and ``m_axis_res_tready``, plus tdata, tuser and tlast while tvalid is
+high, and one line for each ``clk_disp`` cycle with ``s_axis_disp_tready``. Each line also carries its domain's reset
+input and cycle number. Every run of the bench in ``design.json`` and the long ``unstored`` run go on both builds,
+four simulations at a time, and the traces are compared line by line for each clock domain. The two runs that start
+from a random state are compared from the first cycle after each domain's reset was released, since the builds may
+differ before that. A run passes only when both builds end in ``BENCH PASS`` and the traces agree. A crash, a run
+past ten minutes or a missing trace fails. The check prints a ``PASS`` or ``FAIL`` line for each run and ends with
+``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. It takes about four and a half minutes, most of it the gated build's
+``unstored`` run.
+
+Note that the trace holds only the ports, so a difference inside the block that never reaches a port goes unseen,
+and so does a difference that no bench run provokes. Data on the result stream is compared only while tvalid is
+high.
 
 Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
 a copy of the project and its build, and the check must then fail and say why:
@@ -222,9 +241,13 @@ wrong_rc_table                  four times the fitted resistance and 1.5  RC cor
                                 times the capacitance on M2 to M7
 swapped_lef_pins                m_axis_res_tdata[5] and [6] swapped on    LEF pin check
                                 the south edge of release 2.0's abstract
+lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.0
+                                early, before the edge that clears
+                                ls_valid
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
-have no fault. Note that the reset check cannot see the clock gates' reset forcing. The registers behind the six
-gates (the configuration's holding registers and copies, and the FIFO words) have no reset of their own, so the
-forcing resets nothing, and a trial without it passed the check.
+have no fault. With the lane fault, twelve of the thirteen runs also fail in the bench itself, but the corners case
+of ``config_errors`` passes there and only the lockstep sees it. Note that the reset check cannot see the clock
+gates' reset forcing. The registers behind the six gates (the configuration's holding registers and copies, and the
+FIFO words) have no reset of their own, so the forcing resets nothing, and a trial without it passed the check.

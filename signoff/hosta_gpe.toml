@@ -114,6 +114,12 @@ command = "make reset-x"
 says = "RESET-X FAIL"
 
 [[fault]]
+name = "lane_gate_closes_early"
+patch = "tests/faults/lane_gate_early.patch"
+command = "make lockstep"
+says = "FAIL: run test=config_errors,case=corners differs at line 10045: reference 'core 6124 rst_n 1 tvalid 0 tready 1', current 'core 6124 rst_n 1 tvalid 1 tdata 0000000600000104 tuser 11 tlast 0 tready 1'"
+
+[[fault]]
 name = "broken_scan_chain"
 build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
 command = "make check-scan-routed LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"

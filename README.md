@@ -110,6 +110,7 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves RTL, synthesized and placed netlists equal |
 | `make reset-x` | four-state simulation: no control output unknown after reset |
+| `make lockstep` | every bench run on release 3.0's RTL and on this one, with the ports compared cycle for cycle |
 | `make checks-routed` | scan shift, SLVT share, stage margins, RC correlation, clocks and worst paths on the routed design |
 | `make check-timing` | setup and hold of the routed design at SS and FF on our own extraction, for ECOs |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
