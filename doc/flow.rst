@@ -189,9 +189,10 @@ Own checks
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
 design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
-against release 3.0's, below), and ``make checks-routed`` (scan shift through every chain of the routed netlist,
-the SLVT share at each stage, the stage margins, the RC correlation, the clock report and the worst-path report).
-``make ci`` runs what CI runs on every landing.
+against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.0, below) and ``make
+checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
+margins, the RC correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every
+landing.
 
 Release 3.1 must be a drop-in for release 3.0, so ``make check-lef`` holds ``build/views/hosta_gpe.lef`` to
 release 3.0's abstract, kept in ``views/release_3.0``. The macro must keep its SIZE and ORIGIN, and every pin its
@@ -204,6 +205,24 @@ with their count, or ``ok:`` lines with the pin counts per edge and layer and a 
 cannot be read, has no macro or holds a statement that the script does not read is a failure. Without
 ``--positions`` the script compares names, layers, edges and order only, as release 3.0 was held to release 2.0's
 abstract in ``views/release_2.0``.
+
+Release 3.1 only gates clocks, so its ports must behave exactly as release 3.0's in every cycle (block
+specification, Clock gating). ``make lockstep`` takes release 3.0's RTL from commit ``c54274f`` and builds the
+testbench twice, once on that RTL and once on the RTL that ``design.json`` names now, as the sign-off builds it. A
+port trace from ``tests/lockstep`` is bound into ``hosta_gpe`` in both builds. It writes one line for each
+``clk_core`` cycle with ``m_axis_res_tvalid`` and ``m_axis_res_tready``, plus tdata, tuser and tlast while tvalid is
+high, and one line for each ``clk_disp`` cycle with ``s_axis_disp_tready``. Each line also carries its domain's reset
+input and cycle number. Every run of the bench in ``design.json`` and the long ``unstored`` run go on both builds,
+four simulations at a time, and the traces are compared line by line for each clock domain. The two runs that start
+from a random state are compared from the first cycle after each domain's reset was released, since the builds may
+differ before that. A run passes only when both builds end in ``BENCH PASS`` and the traces agree. A crash, a run
+past ten minutes or a missing trace fails. The check prints a ``PASS`` or ``FAIL`` line for each run and ends with
+``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. It takes about four and a half minutes, most of it the gated build's
+``unstored`` run.
+
+Note that the trace holds only the ports, so a difference inside the block that never reaches a port goes unseen,
+and so does a difference that no bench run provokes. Data on the result stream is compared only while tvalid is
+high.
 
 Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
 a copy of the project and its build, and the check must then fail and say why:
@@ -225,31 +244,7 @@ moved_lef_pin                   m_axis_res_tdata[5] moved 0.144 um east   LEF pi
                                 in release 3.0's abstract
 drc_clip_off_grid               one clip of a synthetic draw half a       DRC window reader (below)
                                 window off the grid
-=============================== ========================================= =================================
-
-The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
-have no fault. Note that the reset check cannot see the clock gates' reset forcing. The registers behind the six
-gates (the configuration's holding registers and copies, and the FIFO words) have no reset of their own, so the
-forcing resets nothing, and a trial without it passed the check.
-
-DRC windows
------------
-
-On ASAP7 the sign-off command runs the flow's KLayout deck on a draw of 68 of the die's 338 windows, a 26 x 13 grid
-of 9.72 um squares, and ``--seed N`` draws others. Each run leaves one clip per window in its ``drc`` folder. A clip
-holds the shapes that touch its window, so we take as its window the grid square that holds the centres of most of
-its shapes smaller than 1 um2 (67% to 84% of them in seeds 1 and 5 on release 3.0's layout, the rest lying in the
-neighbours). ``make drc-windows DRC_RUNS="dir1 dir2 ..."`` reads the runs' output folders in the order given and
-prints, for each run, its windows, how many are new and the cumulative count. It then lists the windows that no run
-drew, as column,row with columns counted from the west and rows from the south, in two kinds. A window over an SRAM
-alone holds no standard cell, only the macro and its keep-out or the core margin, and a window with standard cells
-holds at least one. The kinds come from the placements in the routed DEF (``DRC_DEF``, by default this build's) and
-the cell and macro sizes in the platform's LEF files. ``build/checks/drc_windows.csv`` lists every window with its
-kind, its share over an SRAM, the first run that drew it and how many runs did. The reader fails on a run folder
-without clips, a clip that cannot be read or holds no small shape, a clip whose small shapes do not mostly fall in
-one window, two clips of one run on the same window, and a die that does not match the grid.
-
-For example, seeds 1 to 9 on release 3.0's layout read 68 windows each and reached 216 of the 338 together. Of the
-122 never drawn, 45 lie over an SRAM alone and 77 hold standard cells. The sign-off's faults run the reader on a
-synthetic draw of four clips (``make drc-windows-trial``), in which the fault moves one clip half a window off the
-grid.
+lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.0
+                                early, before the edge that clears
+                                ls_valid
+=============================== ========================================= ==========================
