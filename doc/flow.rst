@@ -247,4 +247,4 @@ drc_clip_off_grid               one clip of a synthetic draw half a       DRC wi
 lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.0
                                 early, before the edge that clears
                                 ls_valid
-=============================== ========================================= ==========================
+=============================== ========================================= =================================
