@@ -45,7 +45,7 @@ define endpoint_slack
 endef
 
 .PHONY: check-scan-place check-scan-routed check-slvt-place check-slvt check-margins rc-extract rc-fit check-rc \
-  check-clocks check-paths check-timing checks-routed
+  check-clocks check-paths check-timing checks-routed check-gates
 
 # Scan shift
 check-scan-place:
@@ -137,4 +137,10 @@ check-timing: $(ROUTED_SPEF)
 
 # Every check above on the routed design; -k runs the rest after a failure, and the status still fails
 checks-routed:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-routed check-slvt check-margins check-rc check-clocks check-paths
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-routed check-slvt check-margins check-rc check-clocks check-paths check-gates
+
+# Clock gates of the routed design against their registers, and gated against ungated insertion delay
+check-gates: $(ROUTED_SPEF)
+	$(call run_check_script,scripts/gate_report.tcl,$(CHECKS_DIR)/gates_routed.log,\
+	  STAGE=$(ROUTED_STAGE) PARASITICS=extracted RC_FILE=$(FLOW_RC) SPEF=$(CURDIR)/$(ROUTED_SPEF) \
+	  GATE_OUT=$(CHECKS_DIR)/gates_routed.txt)
