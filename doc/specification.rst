@@ -712,8 +712,8 @@ placement margin rose from 28 to 32 ps for R11. The other three stand.
 margin              value    R1       R2       R4       R5       R10      R11      R18      R19      flow setting
 =================== ======== ======== ======== ======== ======== ======== ======== ======== ======== =====================
 placement           32 ps    24.0     27.5     27.2     28.0     31.6     27.0              31.8     PLACE_SETUP_MARGIN_PS
-clock tree          5 ps     4.5      -0.6     -1.5     2.5      2.7      2.8               0.5      SETUP_SLACK_MARGIN
-global route        0 ps     -12.6    -6.6     -5.6     -12.7    -2.7     -1.2              -4.2     GRT_SETUP_MARGIN_PS
+clock tree          13 ps    4.5      -0.6     -1.5     2.5      2.7      2.8               0.5      SETUP_SLACK_MARGIN
+global route        1 ps     -12.6    -6.6     -5.6     -12.7    -2.7     -1.2              -4.2     GRT_SETUP_MARGIN_PS
 hold (all stages)   8 ps     7.7      2.3      3.6      0.6      0.8      2.2      4.8      0.7      HOLD_SLACK_MARGIN
 =================== ======== ======== ======== ======== ======== ======== ======== ======== ======== =====================
 
@@ -734,6 +734,14 @@ entries, was 6.9 ps slower at the fast corner than the extracted wire (19.3 ps a
 +14.3 ps on a path that sign-off reads at +3.3 ps. That loss also lies within the 8 ps hold margin, and R19, with
 the same netlist and margin, reads +11.8 ps on the same inputs and +7.3 ps at worst on a scan hop in the multiplier
 of the solver, against +7.4 ps in release 2.0. The margin is therefore kept rather than raised.
+
+Release 3.1 puts the datapath behind 123 clock gates, and the tree builder balances each gate's subtree on its own.
+R22, the first layout with every gate, lost 26.9 ps from placement to the tree, 12.9 ps from the tree to global
+route and 1.0 ps from global route to extraction. The second and third exceed their margins of 5 and 0 ps, so by
+the rule they rose to 13 ps and 1 ps (the table's first column; R22's losses are the largest on record for those
+two steps). R23, with the new margins, lost 12.5, 3.3 and -0.9 ps, each within its margin. The placement margin
+stands at 32 ps. Hold at the fast corner fell from +8.2 to +6.3 ps (R22) and from +8.1 to +7.9 ps (R23) between global
+route and sign-off, within the 8 ps hold margin.
 
 Parasitics before extraction
 ----------------------------
