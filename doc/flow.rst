@@ -248,3 +248,33 @@ lane_gate_closes_early          the moment lane's gate closes one edge    lockst
                                 early, before the edge that clears
                                 ls_valid
 =============================== ========================================= =================================
+
+The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
+have no fault. With the lane fault, twelve of the thirteen runs also fail in the bench itself, but the corners case
+of ``config_errors`` passes there and only the lockstep sees it. In release 3.0 the registers behind the six gates
+(the configuration's holding registers and copies, and the FIFO words) had no reset of their own, so the reset
+check could not see the gates' reset forcing, and a trial without it passed. In release 3.1 most gated groups hold
+reset registers, but no trial without the forcing was made.
+
+DRC windows
+-----------
+
+On ASAP7 the sign-off command runs the flow's KLayout deck on a draw of 68 of the die's 338 windows, a 26 x 13 grid
+of 9.72 um squares, and ``--seed N`` draws others. Each run leaves one clip per window in its ``drc`` folder. A clip
+holds the shapes that touch its window and a margin round it, so we take as its window the grid square that holds
+the most of its shapes smaller than 1 um2, counted by the half-micron squares that they occupy. Inside its own
+window a clip holds cells and fill in every row, while outside it holds only the nets and cells that reach in, so a
+dense neighbour cannot outweigh it. That square must hold at least 1.5 times as many as the next. ``make drc-windows DRC_RUNS="dir1 dir2 ..."`` reads the runs' output folders in the order given and
+prints, for each run, its windows, how many are new and the cumulative count. It then lists the windows that no run
+drew, as column,row with columns counted from the west and rows from the south, in two kinds. A window over an SRAM
+alone holds no standard cell, only the macro and its keep-out or the core margin, and a window with standard cells
+holds at least one. The kinds come from the placements in the routed DEF (``DRC_DEF``, by default this build's) and
+the cell and macro sizes in the platform's LEF files. ``build/checks/drc_windows.csv`` lists every window with its
+kind, its share over an SRAM, the first run that drew it and how many runs did. The reader fails on a run folder
+without clips, a clip that cannot be read or holds no small shape, a clip whose small shapes do not clearly fall in
+one window, two clips of one run on the same window, and a die that does not match the grid.
+
+Release 3.1's draws are counted in its run record. A first count of the windows by the most small shapes alone
+failed on a clip of seed 13 whose own window held 47% of them and a denser neighbour 40%. The sign-off's faults run the reader on a
+synthetic draw of four clips (``make drc-windows-trial``), in which the fault moves one clip half a window off the
+grid.

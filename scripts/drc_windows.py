@@ -17,6 +17,8 @@ except ImportError:
     print(f"FAIL: {sys.executable} has no klayout module; run the script with the Python of the flow's KLayout")
     sys.exit(1)
 
+LEAD_RATIO = 1.5
+OCCUPANCY_UM = 0.5
 SMALL_SHAPE_UM2 = 1.0
 SRAM_MASTERS = ("fakeram_256x128", "fakeregfile_128x64")
 
@@ -191,19 +193,23 @@ def read_clip(job):
     if not centres:
         return path, None, f"{path}: no shapes smaller than {SMALL_SHAPE_UM2:g} um2"
 
+    # Shapes are counted by the half-micron squares that they occupy, not one by one: inside its own window a clip
+    # holds cells and fill in every row, while outside it holds only the nets and cells that reach in, however dense.
+    occupied = {(int(x / OCCUPANCY_UM), int(y / OCCUPANCY_UM)) for x, y in centres}
     counts = Counter()
-    for x, y in centres:
-        column = int(x // pitch)
-        row = int(y // pitch)
+    for i, j in occupied:
+        column = int((i + 0.5) * OCCUPANCY_UM // pitch)
+        row = int((j + 0.5) * OCCUPANCY_UM // pitch)
         if 0 <= column < columns and 0 <= row < rows:
             counts[(column, row)] += 1
     if not counts:
         return path, None, f"{path}: all {len(centres)} small shapes lie off the die"
-    window, count = counts.most_common(1)[0]
-    share = count / len(centres)
-    if share <= 0.5:
-        return path, None, (f"{path}: no window holds most of its {len(centres)} small shapes "
-                            f"(at most {100 * share:.0f}% in one)")
+    ranked = counts.most_common(2)
+    window, count = ranked[0]
+    runner_up = ranked[1][1] if len(ranked) > 1 else 0
+    if count < LEAD_RATIO * runner_up:
+        return path, None, (f"{path}: no window clearly holds the most of its {len(centres)} small shapes "
+                            f"({count} occupied squares in one, {runner_up} in the next)")
     return path, window, None
 
 

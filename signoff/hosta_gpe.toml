@@ -153,5 +153,5 @@ needs = ["build/views/hosta_gpe.lef"]
 name = "drc_clip_off_grid"
 patch = "tests/faults/drc_clip_off_grid.patch"
 command = "make drc-windows-trial"
-says = "FAIL: build/checks/drc_trial/draw/drc/window2.gds: no window holds most of its 324 small shapes (at most 25% in one)"
+says = "FAIL: build/checks/drc_trial/draw/drc/window2.gds: no window clearly holds the most of its 324 small shapes (81 occupied squares in one, 81 in the next)"
 needs = ["build/flow/final/hosta_gpe.def"]
