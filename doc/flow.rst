@@ -15,9 +15,9 @@ stage runs again only when the content of its inputs changes (the stamps under `
 hashes), so a fresh checkout with an old build folder redoes just what changed. The layout repeats exactly at a
 fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the default).
 
-This is release 3.0, the compact derivative at 800 ps. Releases 1.0 and 1.1, at 909 ps, and release 2.0, at
-800 ps in the larger die, are built from their own commits (``d45dc35``, ``7fed808`` and ``f27e473``) with the same
-commands. Release 1.1 was an ECO on the routed 1.0 database, and that build is described in the flow description of
+This is release 3.1, the clock-gated revision of release 3.0 at 800 ps. Releases 1.0 and 1.1, at 909 ps, release
+2.0, at 800 ps in the larger die, and release 3.0 are built from their own commits (``d45dc35``, ``7fed808``,
+``f27e473`` and ``c54274f``) with the same commands. Release 1.1 was an ECO on the routed 1.0 database, and that build is described in the flow description of
 its commit.
 
 Technology set-up
@@ -120,9 +120,9 @@ The block specification (Stage margins) holds the figures of every run.
 =================== ======== ================================================ ========================
 margin              value    largest measured loss (run)                      flow setting
 =================== ======== ================================================ ========================
-placement           28 ps    28.0 ps (R5), 27.5 ps (R2)                       PLACE_SETUP_MARGIN_PS
-clock tree          5 ps     4.5 ps (R1)                                      SETUP_SLACK_MARGIN
-global route        0 ps     none, every run gained (5.6 to 12.7 ps)          GRT_SETUP_MARGIN_PS
+placement           32 ps    31.8 ps (R19), 31.6 ps (R10)                     PLACE_SETUP_MARGIN_PS
+clock tree          13 ps    12.9 ps (R22, the first gated layout)            SETUP_SLACK_MARGIN
+global route        1 ps     1.0 ps (R22); every earlier run gained           GRT_SETUP_MARGIN_PS
 hold                8 ps     7.7 ps (R1)                                      HOLD_SLACK_MARGIN
 =================== ======== ================================================ ========================
 

@@ -2,10 +2,22 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification. They describe release 3.0,
-the compact derivative of release 2.0: the same function, the same RTL and clk_core at 1.25 GHz (800 ps), in a die
-of 252.72 x 126.36 um (31,934 um2) instead of 275.4 x 137.7 um. Its figures are from run R20, the sign-off of the
-release from a clean checkout. Releases 1.0 and 1.1 (1.1 GHz) and 2.0 have their own views in their own commits.
+packets are in the interface specification, and the function in the block specification. They describe release 3.1,
+the low-power revision of release 3.0: the same function, pins, die of 252.72 x 126.36 um (31,934 um2) and
+clk_core at 1.25 GHz (800 ps), with the datapath clock-gated. Its figures are from run R24, the sign-off of the
+release from a clean checkout. Releases 1.0 and 1.1 (1.1 GHz), 2.0 and 3.0 have their own views in their own
+commits.
+
+Moving from release 3.0
+-----------------------
+
+Release 3.1 is a drop-in for release 3.0. Its LEF abstract is byte-identical to release 3.0's (``make check-lef``
+holds the outline and every pin shape to it), and the ports behave the same in every cycle in which they are valid
+(``make lockstep`` runs every bench run on both releases' RTL). While ``m_axis_res_tvalid`` is low,
+``m_axis_res_tdata`` now holds the last beat where release 3.0 could show other values, and the interface leaves it
+free then. Only the timing models, the insertion delays and port slacks below, and the power change. The block now
+draws about 11.6 mW of standard-cell power on the workload instead of 31.3 mW, so the current that the SoC's grid
+must deliver falls by about a sixth (the SRAM estimate stays), and the block's own IR drop is as given below.
 
 Moving from release 2.0
 -----------------------
@@ -21,8 +33,8 @@ Release 3.0 is not a drop-in for release 2.0. An SoC that used release 2.0 must 
 * VDD and VSS enter on M9 straps at the same 20 um pitch, 13 of each net instead of 14, and the M8 straps below them
   now stand at a 10 um pitch. The SoC's mesh over the block must meet the new M9 positions.
 * The timing models, insertion delays and port slacks below replace release 2.0's. The port budgets are unchanged.
-* The block's own IR drop falls from 1.67% to 1.16%, so the SoC may drop up to 1.84% of the 3% limit up to the
-  block's pins, where release 2.0 left it 1.33%.
+* The block's own IR drop falls from 1.67% to 1.24% (release 3.1), so the SoC may drop up to 1.76% of the 3%
+  limit up to the block's pins, where release 2.0 left it 1.33%.
 
 Views
 -----
@@ -52,8 +64,8 @@ Each timing model was written in a session with only its own corner loaded, from
 without the input driver, and it holds the clock insertion of both clocks. Time the models with propagated clocks
 and one corner in each session. With ideal clocks the timer drops the model's clock tree path from its arcs, and
 with both models loaded at once it took the slow model's clock tree path at the fast corner too. A model's arcs
-agree with the routed block within 0.8 ps, except ``m_axis_res_tready`` at the fast corner, whose setup and hold
-the model states 5.8 ps and 3.7 ps more pessimistic (the views' read-back of run R19, equal in R20). The models cover mode func only; shift is given by its
+agree with the routed block within 0.6 ps, except ``m_axis_res_tready``, whose hold the model states 5.4 ps (slow)
+and 2.6 ps (fast) and whose slow setup 0.9 ps more pessimistic (the views' read-back of run R23, equal in R24). The models cover mode func only; shift is given by its
 SDC.
 
 Clocks
@@ -76,14 +88,16 @@ the clock pin with the sign-off's extracted parasitics, and it is what the port 
 ========== ============== ============== ==============
 clock      SS             TT             FF
 ========== ============== ============== ==============
-clk_core   219 ps         167 ps         138 ps
-clk_disp   160 ps         122 ps         102 ps
+clk_core   244 ps         183 ps         150 ps
+clk_disp   158 ps         120 ps         99 ps
 ========== ============== ============== ==============
 
-No port register's clock arrival lies more than 15.9 ps from its clock's mean (the limits are 40 ps on clk_core and
-62.5 ps on clk_disp). The sign-off's clock skew between launching and capturing registers is 21.6 ps at worst. On
-clk_core the 14,685 clock pins are reached between 221.8 and 296.3 ps at SS (the clock report on our own
-extraction, ``make check-clocks``).
+No port register's clock arrival lies more than 9.2 ps from its clock's mean (the limits are 40 ps on clk_core and
+62.5 ps on clk_disp). The sign-off's clock skew between launching and capturing registers is 38.3 ps at worst,
+against 21.6 ps in release 3.0, because the tree balances each clock gate's subtree on its own. On clk_core the
+14,741 clock pins are reached between 239.3 and 345.7 ps at SS, the latest at the SRAMs (the clock report on our
+own extraction, ``make check-clocks``), and the 14,314 registers behind gates between 239.3 and 267.5 ps
+(``make check-gates``).
 
 The SoC's tree must deliver each clock pin early by the block's mean insertion, so that the block's port registers
 are clocked together with the SoC's own registers on the other side of each stream.
@@ -131,7 +145,8 @@ block's clock pins balanced to its own port registers.
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load. Every output comes straight from a
 register through its output buffer, ``m_axis_res_tdata[6]`` included (in release 1.1 it passed through the
 saturation flag's logic after its register), and ``m_axis_res_tready`` drives only the skid buffer's control
-registers. Against 800 ps the result stream's budgets leave 408 ps on each side, where 1.1 had 517 ps.
+registers: it selects the load multiplexers of the port register and the skid entry, and that fan-out sets its
+slack. Against 800 ps the result stream's budgets leave 408 ps on each side, where 1.1 had 517 ps.
 
 The block meets every budget. Its worst slack inside the budget on each stream, from the worst-path report on the
 sign-off's parasitics, is:
@@ -139,13 +154,14 @@ sign-off's parasitics, is:
 =========================================== ================ ===============
 ports                                       setup, SS        hold, FF
 =========================================== ================ ===============
-s_axis_disp_tdata, tuser, tlast, tvalid     +254.5 ps        +11.8 ps
-s_axis_disp_tready                          +342.9 ps        +95.3 ps
-m_axis_res_tdata, tuser, tlast, tvalid      +225.3 ps        +56.9 ps
-m_axis_res_tready                           +50.4 ps         +35.2 ps
+s_axis_disp_tdata, tuser, tlast, tvalid     +229.9 ps        +10.4 ps
+s_axis_disp_tready                          +363.2 ps        +90.7 ps
+m_axis_res_tdata, tuser, tlast, tvalid      +178.5 ps        +60.4 ps
+m_axis_res_tready                           +99.1 ps         +21.0 ps
 =========================================== ================ ===============
 
-Inside the block the worst hold slack at the fast corner is +7.3 ps (setup +21.2 ps at the slow corner). The SoC
+The disparity inputs' worst setup is now at a FIFO entry's clock gate, whose enable ``s_axis_disp_tvalid`` reaches.
+Inside the block the worst hold slack at the fast corner is +7.9 ps (setup +17.9 ps at the slow corner). The SoC
 must not eat into it: the block's clocks must arrive with the skew and slew that the block was signed off with,
 so the SoC's tree should end at the clock pins with a slew no worse than a BUFx2 driver gives.
 
@@ -190,13 +206,18 @@ Power and IR drop
 
 VDD and VSS enter the block on M9, each as 13 straps 1.6 um wide at a 20 um pitch across the whole height, with
 12 M8 straps of each net at a 10 um pitch below them. The SoC's mesh connects to the M9 straps. On the signed-off
-workload at 1.25 GHz the block draws about 132 mW at the typical corner, of which 100.7 mW is the SRAM estimate, so
-the top must deliver about 189 mA at 0.7 V.
+workload at 1.25 GHz the block draws 112.4 mW at the typical corner, of which 100.7 mW is the SRAM estimate and
+11.6 mW the standard cells, so the top must deliver about 161 mA at 0.7 V. Release 3.0 drew 132.0 mW, with 31.3 mW
+in the standard cells. The clock gates follow the load: the standard cells draw 3.8 to 11.2 mW on six other bench runs
+(the power check of ``signoff/hosta_gpe_busy.toml`` with ``-D run=NAME``), and the workload, which keeps the front
+end busy in 89% of its cycles, is the busiest of them. A block that streams and iterates without a break would
+draw more, up to about release 3.0's 31.3 mW with every gate open.
 
-The static drop inside the block, fed at its M9 pins, is 1.08% (7.6 mV) on VDD and 1.16% (8.1 mV) on VSS, with the
+The static drop inside the block, fed at its M9 pins, is 1.08% (7.6 mV) on VDD and 1.24% (8.7 mV) on VSS, with the
 SRAMs at the specification's estimates scaled to 1.25 GHz (3.41 mW for each point-store macro and 2.28 mW for each
-grid bank). The worst point on VDD is grid bank 1 of set 0, and on VSS a cell beside the grid. The drops of the
-levels add, so the SoC's grid up to the block's pins may drop at most 1.92% (13.4 mV) on VDD and 1.84% (12.9 mV) on
+grid bank). In release 3.0 the worst point on VDD was grid bank 1 of set 0 and on VSS a cell beside the grid; the
+worst points of release 3.1 were not read again. The drops of the
+levels add, so the SoC's grid up to the block's pins may drop at most 1.92% (13.4 mV) on VDD and 1.76% (12.3 mV) on
 VSS. The block is designed to keep its own drop within 1.5% (block specification, Power), so an SoC grid planned to
 1.5% stays within the limit with any later layout of the block. Release 2.0 dropped 1.67% and left the SoC 1.33%.
 

@@ -10,7 +10,8 @@ cell with its segment's plane. Results, plane coefficients and status leave on a
 
 The block is flat, with one sign-off level (``hosta_gpe``), and is implemented on ASAP7 at 1.25 GHz with the stock
 ASAP7 cells and the platform's fakeram macros. Release 3.0 is the compact derivative of release 2.0, with the same
-function and clock in a die of at most 32,000 um2. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz
+function and clock in a die of at most 32,000 um2, and release 3.1 is release 3.0 with its datapath clock-gated, so
+that its standard cells draw at most 22 mW on the workload (Clock gating). Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz
 in a die of 37,923 um2. The ports, packets and ordering rules are in the interface
 specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
 the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
@@ -692,7 +693,8 @@ Estimate
 Weighting each group's R20 flop power by its closed share gives a saving of about 14 mW in the flops. The tree under
 the gates saves part of the 8.57 mW network, less the tree above them, which keeps running, and the gates cost about
 1.5 uW each (0.2 mW). The standard cells should therefore draw about 13 to 18 mW on the workload. This rests on
-R20's activity; the figure that counts is the sign-off's power run on the gated layout, recorded in the runs.
+R20's activity; the figure that counts is the sign-off's power run on the gated layout. The release's run, R24, reads
+11.64 mW, below the estimate, because the tree under the gates saved 4.9 mW of the 8.57 mW network.
 
 Stage margins
 -------------
