@@ -55,6 +55,14 @@ R19 route, sign-off    a0071d9  +21.2             0          +7.3 (FF)   none   
     slack and IR
 R20 SIGNOFF PASS,      a0071d9  +21.2             0          +7.3 (FF)   none       0        76553 12,341 cells
     release bars
+R21 route, flow        cfe5fb8  +10.6 (flow)      0          +7.6 (FF,   not kept   0        76077 12,256 cells
+    report and power                                         flow)
+R22 route, sign-off    e6313b5  +6.4              0          +6.3 (FF)   not kept   0        75903 12,201 cells
+    slack and power
+R23 route, sign-off    3fc1d6e  +17.9             0          +7.9 (FF)   26 tracks  0        75850 12,223 cells
+    slack, power, IR
+R24 SIGNOFF PASS,      88ac557  +17.9             0          +7.9 (FF)   26 tracks  0        75850 12,223 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -80,3 +88,11 @@ grid checks, and for these three the DRC column counts the router's violations. 
 working tree between commits. R20 is release 3.0 from a clean checkout, which rebuilt R19's layout byte for byte
 and signed it off, and whose DRC passed in ten draws. Function runs of the sign-off command are in ``function.rst``, and the hand-off views
 in ``views.rst``.
+
+R21 to R24 are release 3.1, the clock-gated revision (``release_3.1.rst``). R21 gated every unit but the solver and
+was timed by the flow's own report, with the sign-off command's power check alone; R22 gated the solver too, and
+R23 set the stage margins again from R22's losses. R22 and R23 were timed by the sign-off command's slack,
+electrical, clock and power checks, and R23 by its IR and grid checks as well. R23 was built from the working tree
+that became commit 3fc1d6e. Their global-route overflow is the tracks left after the router's extra iterations, and
+R21's and R22's were not kept. R24 is release 3.1 from a clean checkout, which rebuilt R23's DEF byte for byte.
+
