@@ -92,9 +92,10 @@ $(STAMPS)/route: FORCE $(LAYOUT_RESULTS)/5_1_grt.odb
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final: extraction, reports and GDS, which sign-off and the views read
+# Final of this checkout's own flow: extraction, reports and GDS
+# Release 3.2 is not laid out anew: its layout is the ECO below on release 3.1's routed database.
 FINAL_DIR := $(FLOW_DIR)/final
-final: $(FINAL_DIR)/$(TOP).gds
+flow-final: $(FINAL_DIR)/$(TOP).gds
 $(STAMPS)/final: FORCE $(LAYOUT_RESULTS)/5_route.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/final.tcl flow/stage_report.tcl,)
 $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
@@ -106,33 +107,51 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-# A functional change on the routed database (doc/flow.rst, ECO on the routed database)
-# The change list that ECO_GATES names goes onto spare gates, or in as new cells, and the touched nets are routed
-# again. The earlier stages are hard-linked beside the ECO database, so that the routed checks read it as they read
-# the base one. Its final database, DEF and GDS go to build/eco, which VIEWS_FROM=build/eco takes for the views.
+# Release 3.1, the frozen base
+# Its layout is rebuilt from its own commit, in a tree of its own with its own build folder, and must come out byte
+# for byte as signed off (run R24). The sub-make gets none of this make's command-line variables.
+BASE_COMMIT := f3fdf4e
+BASE_DEF_SHA256 := c3058e369e86b25ad3143dd9d4206bde391b8e4d018be48f90829a24f1d4e2e7
+BASE_DIR := build/release_3.1
+BASE_RESULTS := $(BASE_DIR)/$(LAYOUT_RESULTS)
+BASE_DEF := $(BASE_DIR)/$(FINAL_DIR)/$(TOP).def
+.PHONY: base-final
+base-final:
+	mkdir -p $(BASE_DIR)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+	MAKEFLAGS= MAKEOVERRIDES= $(MAKE) --no-print-directory -C $(BASE_DIR) final THREADS=$(THREADS)
+	@echo "$(BASE_DEF_SHA256)  $(BASE_DEF)" | sha256sum --check --quiet - \
+	  || { echo "the rebuilt release 3.1 layout differs from release 3.1: $(BASE_DEF)"; exit 1; }
+	@echo "release 3.1 rebuilt: $(BASE_DEF) has sha256 $(BASE_DEF_SHA256)"
+
+# Release 3.2: a metal-only change on the routed 3.1 database (doc/flow.rst, ECO on the routed database)
+# The change list goes onto existing gates and unused spares, and only the touched nets are routed again. The earlier
+# stages of 3.1 are hard-linked beside the ECO database, so that the routed checks read it as they read the base one.
+# Its final database, DEF and GDS go to build/eco, which the views and sign-off read.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/eco
 ECO_LAYOUT = $(LAYOUT) FLOW_VARIANT=eco
 ECO_DIR := build/eco
-ECO_GATES ?=
-.PHONY: eco-start eco eco-final
+ECO_GATES ?= eco/classifier_count.txt
+ECO_LINKED := 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc scan_chains.txt
+.PHONY: eco-start eco eco-final final
 eco-start: $(ECO_RESULTS)/6_0_start.odb
-$(STAMPS)/eco_start: FORCE $(FINAL_DIR)/$(TOP).gds
-	$(call content_stamp,$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).def,)
+$(STAMPS)/eco_start: FORCE base-final
+	$(call content_stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_DEF),)
 $(ECO_RESULTS)/6_0_start.odb: $(STAMPS)/eco_start
-	mkdir -p $(ECO_RESULTS)
-	for stage in 3_place.odb 4_cts.odb 5_1_grt.odb scan_chains.txt; do ln -f $(LAYOUT_RESULTS)/$$stage $(ECO_RESULTS)/$$stage; done
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(LAYOUT_RESULTS)/6_final.odb $@
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	for stage in $(ECO_LINKED); do ln -f $(BASE_RESULTS)/$$stage $(ECO_RESULTS)/$$stage; done
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(BASE_RESULTS)/6_final.odb $@
 
 eco: $(ECO_RESULTS)/6_1_eco.odb
-$(STAMPS)/eco: FORCE $(ECO_RESULTS)/6_0_start.odb
+$(STAMPS)/eco: FORCE $(ECO_RESULTS)/6_0_start.odb $(TECH_DIR)/dont_use.txt
 	@test -f "$(ECO_GATES)" || { echo "ECO_GATES must name a change list"; exit 1; }
 	$(call content_stamp,$(ECO_RESULTS)/6_0_start.odb $(ECO_GATES) flow/eco.tcl flow/config.mk,)
 $(ECO_RESULTS)/6_1_eco.odb: $(STAMPS)/eco
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco ECO_CHANGES=$(abspath $(ECO_GATES))
 	test -f $@
 
-eco-final: $(ECO_DIR)/final/$(TOP).gds
+final eco-final: $(ECO_DIR)/final/$(TOP).gds
 $(STAMPS)/eco_final: FORCE $(ECO_RESULTS)/6_1_eco.odb
 	$(call content_stamp,$(ECO_RESULTS)/6_1_eco.odb flow/eco_final.tcl,)
 $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
@@ -147,10 +166,10 @@ $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Hand-off views of the routed block, built from the layout that VIEWS_FROM names, laid out as results/ (6_final.odb),
-# final/ (DEF and GDS) and constraints/. That is this build's layout unless the command line names another.
+# final/ (DEF and GDS) and constraints/. That is release 3.2's ECO layout unless the command line names another.
 # The LEF and both timing models are committed in views/ (make update-views copies them there).
 VIEWS_DIR ?= build/views
-VIEWS_FROM ?=
+VIEWS_FROM ?= $(ECO_DIR)
 VIEWS_RESULTS = $(if $(VIEWS_FROM),$(VIEWS_FROM)/results,$(LAYOUT_RESULTS))
 VIEWS_FINAL = $(if $(VIEWS_FROM),$(VIEWS_FROM)/final,$(FINAL_DIR))
 VIEWS_SDC = $(if $(VIEWS_FROM),$(VIEWS_FROM)/constraints,constraints)
@@ -241,21 +260,26 @@ lockstep:
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-# The project's own checks follow: the floorplan check, the four-state reset check, the lockstep of the ports
-# against release 3.0, the pin check of the LEF, and the routed checks (scan shift, SLVT share, stage margins, RC
-# correlation, clock report, worst paths) with the routed timing on our own extraction. A failing step does not
-# stop the others.
-signoff: final views
+# The project's own checks follow: the floorplan check of the placement that the ECO keeps, the four-state reset
+# check, the lockstep of the ports against release 3.1, the pin check of the LEF, and the routed checks of the ECO
+# layout (scan shift, SLVT share, stage margins, RC correlation, clock report, worst paths, clock gates) with its
+# timing on our own extraction. A failing step does not stop the others.
+signoff: final views synth
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/3_place.odb check-floorplan LAYOUT_RESULTS=$(ECO_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
-	$(MAKE) --no-print-directory rc-extract checks-routed check-timing || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
-# Timing of the ECO layout on our own extraction, which an ECO is closed on
+# Routed checks of the ECO layout, and its timing on our own extraction, which the ECO is closed on
+.PHONY: checks-eco
+checks-eco: final
+	$(MAKE) --no-print-directory rc-extract checks-routed check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
+
+# Timing of the ECO layout alone
 .PHONY: eco-timing
 eco-timing: eco-final
 	$(MAKE) --no-print-directory rc-extract check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
@@ -282,22 +306,22 @@ equiv: $(LAYOUT_RESULTS)/3_place.odb
 include ci.mk
 include tools/checks.mk
 
-# Pictures of the ECO layout with the nets it routed again: the block, and the part south-east where they lie
+# Pictures of the ECO layout with the nets it routed again: the block, and the classifier rows where they lie
 ECO_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def ECO_MAP=$(ECO_RESULTS)/eco_map.txt \
   PLATFORM_DIR=$(PLATFORM_DIR)
 .PHONY: eco-picture
 eco-picture: eco-final
 	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_block.png \
 	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_block.log 2>&1
-	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_egress.png ZOOM="150 0 275 90" \
-	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_egress.log 2>&1
+	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_classifier.png ZOOM="150 30 220 80" \
+	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_classifier.log 2>&1
 
 # Picture of the routed layout for runs/ and the README
 .PHONY: picture
-picture: $(FINAL_DIR)/$(TOP).gds
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(CURDIR)/$(FINAL_DIR)/route.png \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	ls -la $(FINAL_DIR)/route.png
+picture: $(ECO_DIR)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def PICTURE=$(CURDIR)/$(ECO_DIR)/route.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	ls -la $(ECO_DIR)/route.png
 
 # Routing congestion map of a saved layout stage for runs/
 # The stage is not a prerequisite, so that drawing the map never rebuilds the layout.
@@ -319,7 +343,7 @@ congestion-picture:
 # DRC_RUNS lists the runs' output folders in draw order. The routed DEF tells SRAM windows from standard-cell ones.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_RUNS ?= $(SIGNOFF_OUT)
-DRC_DEF ?= $(FINAL_DIR)/$(TOP).def
+DRC_DEF ?= $(ECO_DIR)/final/$(TOP).def
 DRC_WINDOWS_CSV ?= $(CHECKS_DIR)/drc_windows.csv
 .PHONY: drc-windows drc-windows-trial
 drc-windows:

@@ -151,11 +151,16 @@ proc moved_pin {drive} {
   return [$inst findITerm $pin]
 }
 
+# A drive or connect line names a net that a gate of the list drives, or a net of the design. A reconnection onto
+# an existing net needs no gate at all.
 foreach drive $drives {
   set net_name [lindex $drive end]
-  if {![dict exists $nets $net_name]} {
-    utl::error FLW 967 "[lrange $drive 0 end-1]: no gate of the list drives $net_name"
+  if {[dict exists $nets $net_name]} continue
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 967 "[lrange $drive 0 end-1]: $net_name is neither driven by a gate of the list nor a net of the design"
   }
+  dict set nets $net_name $net
 }
 
 # Unused spares of each kind
@@ -454,11 +459,15 @@ dict for {name gate} $gates {
   dict set touched [[dict get $nets [dict get $gate output]] getName] 1
   $inst setDoNotTouch $spare
 }
+set moves {}
 foreach drive $drives {
   set input [moved_pin $drive]
+  set target [dict get $nets [lindex $drive end]]
+  lappend moves [list [[$input getInst] getName] [$input getMTerm] [[$input getNet] getName] [$target getName]]
   dict set touched [[$input getNet] getName] 1
+  dict set touched [$target getName] 1
   $input disconnect
-  $input connect [dict get $nets [lindex $drive end]]
+  $input connect $target
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -471,6 +480,16 @@ dict for {name gate} $gates {
   set location [$inst getLocation]
   puts $record [format "%-22s %-22s %-26s %10.3f %10.3f" $name [dict get $gate kind] [$inst getName] \
     [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+if {[llength $moves]} {
+  puts $record ""
+  puts $record [format "%-22s %-6s %-22s %-22s %10s %10s" instance pin from_net to_net x_um y_um]
+  foreach move $moves {
+    lassign $move instance mterm from_net to_net
+    set location [[$block findInst $instance] getLocation]
+    puts $record [format "%-22s %-6s %-22s %-22s %10.3f %10.3f" $instance [$mterm getName] $from_net $to_net \
+      [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+  }
 }
 puts $record ""
 puts $record [format "%-32s %10s" net wire_um]
@@ -499,7 +518,7 @@ close $record
 if {$unrouted} {
   utl::error FLW 977 "$unrouted touched nets have no wires after routing"
 }
-utl::info FLW 971 "[llength $spare_gates] gates on spares, [llength $new_gates] new cells, [dict size $touched] nets routed again"
+utl::info FLW 971 "[llength $spare_gates] gates on spares, [llength $new_gates] new cells, [llength $moves] pins moved, [dict size $touched] nets routed again"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_eco.sdc

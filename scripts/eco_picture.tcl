@@ -1,4 +1,5 @@
-# Picture of the ECO layout with the nets that the change routed and its new cells highlighted over the block
+# Picture of the ECO layout with the nets that the change routed, and its gates or the cells whose pins it moved,
+# highlighted over the block
 # Environment: LAYOUT_DEF, ECO_MAP (the ECO stage's record), PICTURE (PNG), PLATFORM_DIR, and ZOOM (x0 y0 x1 y1 in
 # um) for a part of the block only
 
@@ -10,17 +11,32 @@ read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
 read_lef $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 read_def $::env(LAYOUT_DEF)
 
-# Gate and net sections of the record, split by a blank line
+# Sections of the record, split by blank lines and known by their headers: gates, moved pins and nets
 set record [open $::env(ECO_MAP)]
 set sections [regexp -all -inline {(?:[^\n]+\n)+} [read $record]]
 close $record
 set instances {}
-foreach line [lrange [split [string trim [lindex $sections 0]] "\n"] 1 end] {
-  lappend instances [lindex $line 2]
-}
 set nets {}
-foreach line [lrange [split [string trim [lindex $sections 1]] "\n"] 1 end] {
-  lappend nets [lindex $line 0]
+foreach section $sections {
+  set lines [split [string trim $section] "\n"]
+  set rows [lrange $lines 1 end]
+  switch -glob -- [lindex $lines 0] {
+    "gate *" {
+      foreach line $rows {
+        lappend instances [lindex $line 2]
+      }
+    }
+    "instance *" {
+      foreach line $rows {
+        lappend instances [lindex $line 0]
+      }
+    }
+    "net *" {
+      foreach line $rows {
+        lappend nets [lindex $line 0]
+      }
+    }
+  }
 }
 if {![llength $instances] || ![llength $nets]} {
   utl::error CHK 50 "No gates or nets in $::env(ECO_MAP)"
