@@ -279,7 +279,8 @@ signoff: final views synth
 checks-eco: final
 	$(MAKE) --no-print-directory rc-extract checks-routed check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
 
-# Timing of the ECO layout alone
+# Timing of the ECO layout alone, with each endpoint of the paths that the change list touches
+TIMING_ENDPOINTS ?= u_classify.prod_points*/D
 .PHONY: eco-timing
 eco-timing: eco-final
 	$(MAKE) --no-print-directory rc-extract check-timing LAYOUT_RESULTS=$(ECO_RESULTS)

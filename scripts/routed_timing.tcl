@@ -70,3 +70,25 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
   > $out_dir/${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 2 \
   > $out_dir/${corner}_hold.rpt
+
+# Chosen endpoints, for the paths that an ECO changed
+# ENDPOINTS is a pin pattern such as u_classify.prod_points*/D.
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+  set pins [get_pins -quiet $::env(ENDPOINTS)]
+  if {![llength $pins]} {
+    utl::error CHK 60 "No pin matches $::env(ENDPOINTS)"
+  }
+  set table [open $out_dir/${corner}_endpoints.txt w]
+  puts $table [format "%-48s %10s %10s  %s" endpoint setup_ps hold_ps "setup startpoint"]
+  foreach pin $pins {
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    set hold [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    if {$setup eq "" || $hold eq ""} {
+      utl::error CHK 61 "[get_full_name $pin] is not timed"
+    }
+    puts $table [format "%-48s %10.2f %10.2f  %s" [get_full_name $pin] [get_property $setup slack] \
+      [get_property $hold slack] [get_full_name [get_property $setup startpoint]]]
+  }
+  close $table
+  puts [exec cat $out_dir/${corner}_endpoints.txt]
+}
