@@ -230,11 +230,15 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 	mkdir -p views
 	cp $^ views/
 
-# Drop-in check of the built LEF against release 3.0's abstract: outline, pin names, layers and every pin's shapes
+# Drop-in check of the built LEF against release 3.0's abstract: outline, pin names, layers and every pin's shapes,
+# then the whole file byte for byte
 # It reads the LEF as it stands and never builds it, so that a copy of the project without the layout can run it.
 .PHONY: check-lef
+# Release 3.1's abstract is byte-identical to release 3.0's, and a metal-only release must keep it so.
 check-lef:
 	python3 scripts/check_lef_pins.py --positions $(VIEW).lef views/release_3.0/hosta_gpe.lef
+	@cmp $(VIEW).lef views/release_3.0/hosta_gpe.lef && echo "PASS: $(VIEW).lef is byte-identical to releases 3.0 and 3.1" \
+	  || { echo "FAIL: $(VIEW).lef differs from the abstract of releases 3.0 and 3.1"; exit 1; }
 
 # Ports cycle for cycle against release 3.0: every bench run on release 3.0's RTL and on the current one, each
 # with a port trace bound into the design, and the traces compared
