@@ -9,16 +9,22 @@ commands and versions are in ``tools/README.rst``; the design and its floorplan 
 Running it
 ----------
 
-``make final`` builds the routed layout and its GDS under ``build/flow``. ``make views`` writes the hand-off views
-into ``build/views``, and ``make signoff`` runs the sign-off command and the project's own checks on the result. A
-stage runs again only when the content of its inputs changes (the stamps under ``build/flow/stamps`` hold their
-hashes), so a fresh checkout with an old build folder redoes just what changed. The layout repeats exactly at a
-fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the default).
+``make final`` builds the routed layout of the current release and its GDS under ``build/eco``. ``make views``
+writes the hand-off views into ``build/views``, and ``make signoff`` runs the sign-off command and the project's own
+checks on the result. A stage runs again only when the content of its inputs changes (the stamps under
+``build/flow/stamps`` hold their hashes), so a fresh checkout with an old build folder redoes just what changed. The
+layout repeats exactly at a fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the
+default).
 
-This is release 3.1, the clock-gated revision of release 3.0 at 800 ps. Releases 1.0 and 1.1, at 909 ps, release
-2.0, at 800 ps in the larger die, and release 3.0 are built from their own commits (``d45dc35``, ``7fed808``,
-``f27e473`` and ``c54274f``) with the same commands. Release 1.1 was an ECO on the routed 1.0 database, and that build is described in the flow description of
-its commit.
+This is release 3.2, a metal-only change of release 3.1. Its layout is not built from its own RTL: ``make final``
+rebuilds release 3.1's layout from commit ``f3fdf4e`` in ``build/release_3.1`` and puts the change list
+``eco/classifier_count.txt`` onto that routed database (ECO on the routed database, below). The stages described
+from here to the routed design are those of release 3.1's commit, which are the same as this checkout's. They still
+run in this checkout on the current RTL (``make place``, ``make flow-final``), and CI takes the current RTL through
+placement with them. Releases 1.0 and 1.1, at 909 ps, release 2.0, at 800 ps in the larger die, and releases 3.0
+and 3.1 are built from their own commits (``d45dc35``, ``7fed808``, ``f27e473``, ``c54274f`` and ``f3fdf4e``) with
+the same commands. Release 1.1 was an ECO on the routed 1.0 database, and that build is described in the flow
+description of its commit.
 
 Technology set-up
 -----------------
@@ -156,32 +162,56 @@ ECO on the routed database
 
 A change after hand-off is made on the routed database, so that every other cell keeps its master and its place and
 only the nets that the change touches are routed again. The change list is a text file of gates, each with its kind,
-output net and input nets, and ``drive`` and ``connect`` lines that move an existing pin onto a new net.
-``make eco ECO_GATES=FILE`` runs it on this build's routed database:
+output net and input nets, and ``drive`` and ``connect`` lines that move an existing input pin onto another net.
+``make final`` runs it for the current release, with ``ECO_GATES`` naming the list (``eco/classifier_count.txt`` by
+default):
 
-1. ``make eco-start`` copies the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and links the
-   earlier stages beside it, so that the routed checks read the ECO layout as they read the base one.
-2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
+1. ``make base-final`` writes release 3.1's tree from its commit into ``build/release_3.1`` with ``git archive`` and
+   runs ``make final`` there, in a make of its own that takes none of this make's command-line variables. The
+   rebuilt DEF must have the sha256 of the signed-off one (run R24), or the stage stops.
+2. ``make eco-start`` copies the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and hard-links
+   3.1's placement, clock tree, global route and scan chains beside it, so that the routed checks read the ECO layout
+   as they read the base one.
+3. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
    ``or4``, ``ao21`` or ``buf``) goes onto the nearest unused spare of that kind, found by query (every input on a
    tie-low net and the output open), and the inputs are moved off the tie net. A four-input spare that needs fewer
    inputs gets one of its nets again on the others. A gate whose kind is a cell name is a new cell, put in the nearest
    run of filler and decap cells that fits it, and the filler step fills what is left. Each gate goes to the mean of the
-   pins that it connects. The edits are made inside an incremental global-route session, so that only the touched nets
-   get new guides, and detailed routing then wires those nets and leaves the others as they are. The stage writes
-   ``eco_map.txt``: each gate's spare or new instance and place, each touched net's wire length, and the spares left.
-3. ``make eco-final`` runs ``flow/eco_final.tcl``, which writes the database, DEF and netlist, and the flow's merge
-   step streams the GDS into ``build/eco/final``. ``make views VIEWS_FROM=build/eco`` takes the views from there.
-4. ``make eco-timing`` extracts the ECO layout with our own extraction and times it at SS and FF (the section
-   above). This is the figure that an ECO is closed on. A hold or slew miss that the change causes is fixed by more
-   lines in the change list, with spare buffers first.
+   pins that it connects. A ``connect`` line moves an input pin onto a net that a gate of the list drives, or onto any
+   net of the design, which is how a change made by reconnection alone is written. The edits are made inside an
+   incremental global-route session, so that only the touched nets (the moved pins' old and new nets, and every net of
+   a gate) get new guides, and detailed routing then wires those nets and leaves the others as they are. The stage
+   writes ``eco_map.txt``: each gate's spare or new instance and place, each moved pin with its old and new net, each
+   touched net's wire length, and the spares left.
+4. ``make eco-final`` (also ``make final``) runs ``flow/eco_final.tcl``, which writes the database, DEF and netlist,
+   and the flow's merge step streams the GDS into ``build/eco/final``. ``make views`` takes the views from there.
+5. ``make checks-eco`` runs the routed checks on the ECO layout, and ``make eco-timing`` extracts it with our own
+   extraction and times it at SS and FF (Timing of the routed design, above), with each endpoint that
+   ``TIMING_ENDPOINTS`` names listed with its setup and hold slack. A hold or slew miss that the change causes is fixed
+   by more lines in the change list, with spare buffers first.
 
-The ECO's sign-off configuration points at ``build/eco/final`` and adds a ``[frozen]`` table that compares the
-layout with the routed DEF it started from (ports, pins, pin order, outline, placement, clock tree, and for a
-metal-only change the base layers). The nets of a change are named as the routed netlist names them. A port name
-in the change list stands for the register bit that drives it, and ``~`` for that register's inverted output.
+The sign-off configuration points at ``build/eco/final`` and its ``[frozen]`` table compares the layout with release
+3.1's rebuilt DEF: ports, pins, pin order, outline, placement, clock tree and, for a metal-only change, the base
+layers. ``files.synth`` is the current RTL synthesized, which the ECO netlist is proved equal to. The nets of a change
+are named as the routed netlist names them. A port name in the change list stands for the register bit that drives
+it, and ``~`` for that register's inverted output. ``scripts/route_diff.py`` lists the nets whose wiring differs
+between two routed DEFs, compared element by element whatever their order, and the DRC windows that the changed
+wires cross.
+
+Release 3.2 changes the classifier's rule for a cell with one point. The flag that a cell has points,
+``u_classify.prod_points[b]``, was the OR of the two count bits of the read word of bank ``b`` in the set that
+``sweep_set`` selects, and becomes count bit 1 alone. In release 3.1's netlist each bank's cone takes bit 0 once for
+each set, beside bit 1 of the same word, in an OR or its inverted form. Moving those eight input pins from the bit 0
+net to the bit 1 net of the same read-data register gives exactly the new function with no new gate, so the change
+list holds eight ``connect`` lines and uses no spare. Each cone's function before and after was evaluated from the
+cells' Boolean functions over all 32 input values and the sign-off's equivalence check proves the result (run
+record of release 3.2).
+
 Release 1.1 used this stage for its saturation flag and two fixes, and its run records keep what it found: the flag
 on x1 two-input spares alone missed the result port's budget by 42 ps, which set the spare mix of release 2.0
-(block specification, Spare gates).
+(block specification, Spare gates). Release 1.1 also kept the frozen design's RTL unchanged and applied its RTL
+change as patches to a copy. Release 3.2 takes release 3.1 from its commit instead, so the RTL in ``rtl/`` is 3.2's
+and release 3.1 stays buildable from ``f3fdf4e``.
 
 Own checks
 ----------
