@@ -870,6 +870,83 @@ def case_corners():
     return case
 
 
+# 15. Cells with one point
+
+def frame_grid(config, image):
+    """Grid words of one frame, binned by the model."""
+    frame = model.Frame(config, (0,) * model.SEGMENTS)
+    for beat in frame_beats(image):
+        frame.take_beat(beat.tdata, beat.tlast)
+    return frame.grid
+
+
+def case_one_point():
+    # Segment 0 lies in front of the nearest sampled road row (3.34 m), so its cells hold only the stray points.
+    camera = Camera(width=128, height=64, focal=128, cx=64, cy=16, baseline=0.3, stride=2, iterations=2,
+                    huber_k=0.1, bounds=[1.6, 3.2, 4.1, 5.3, 6.7, 9.0, 12.0, 20.0, 50.0])
+    config = model.decode_config([b.tdata for b in camera.packet()])[0]
+    scene = Scene().box_on_ground(-0.2, 0.4, 5.6, 0.4, 0.5)
+    stray_depth = 2.4
+    stray = round(16 * camera.focal * camera.baseline / stray_depth)
+    front, lone, pair, many = 66, 20, 100, 116
+    stray_rows = {front: [28], lone: [36], pair: [30, 40], many: [26, 32, 38, 44]}
+    road = render(camera, scene)
+    empty = np.zeros_like(road)
+    for image in (road, empty):
+        for u, rows in stray_rows.items():
+            image[rows, u] = stray
+
+    case = Case('one_point')
+    case.add(camera.packet())
+    case.add(frame_beats(road))
+    case.add(frame_beats(empty))
+    case.run()
+
+    # stray points and their cells
+    column = {u: (u * camera.col_scale) >> 16 for u in stray_rows}
+    for u, rows in stray_rows.items():
+        for v in rows:
+            sample = model.backproject(config, u, v, stray)
+            assert sample.segment == 0 and sample.column == column[u] and not sample.saturated, sample
+    box = box_columns(camera, scene)
+    assert column[front] in box and not {column[lone], column[pair], column[many]} & set(box), box
+    grids = [frame_grid(config, image) for image in (road, empty)]
+    for grid in grids:
+        counts = [grid[0][column[u]] & 3 for u in stray_rows]
+        assert counts == [1, 1, 2, 3], counts
+        assert sum(1 for word in grid[0] if word) == len(stray_rows)
+
+    # road frame
+    found, unplaned = case.frames
+    assert found.valid == [False] + [True] * 7, plane_summary(found)
+    for s in set(range(1, model.SEGMENTS)) - box_segments(camera, 5.6, 6.0):
+        check_plane(found, s, camera, Scene())
+    usable = model.usable_planes(found.planes, found.valid)
+    for u in stray_rows:
+        assert model.cell_obstacle(grids[0][0][column[u]], usable[0], config.huber_k), u
+    expected = [3 if col in box else CODE_NONE for col in range(COLUMNS)]
+    expected[column[pair]] = expected[column[many]] = 0
+    assert found.codes == expected, code_summary(found.codes)
+
+    # stray points alone
+    assert not any(unplaned.valid), plane_summary(unplaned)
+    expected = [CODE_NONE] * COLUMNS
+    expected[column[pair]] = expected[column[many]] = CODE_UNKNOWN
+    assert unplaned.codes == expected, code_summary(unplaned.codes)
+
+    case.expect = (f'{camera.width} x {camera.height} px at stride {camera.stride}, bounds {bounds_text(camera)} m, so '
+                   f'that segment 0 lies in front of the nearest sampled road row; stray disparities of '
+                   f'{stray / 16:g} px ({stray_depth} m, well above the road) put 1, 1, 2 and 4 points into segment '
+                   f'0 of columns {column[front]}, {column[lone]}, {column[pair]} and {column[many]} (count 1, 1, 2 '
+                   f'and 3); frame 0 adds the road and a 0.6 m wide 0.5 m box at 5.6 m in segment 3 behind column '
+                   f'{column[front]}: segment 0 invalid and judged against segment 1, the one-point cells count as '
+                   f'empty, so column {column[front]} reports the box and column {column[lone]} none, while the '
+                   f'two- and four-point cells are obstacles: {code_summary(found.codes)}; frame 1 holds the stray '
+                   f'points alone, so no plane is valid, and only the two- and four-point columns are unknown: '
+                   f'{code_summary(unplaned.codes)}')
+    return case
+
+
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
 
@@ -889,6 +966,7 @@ CASES = {
     'unstored': case_unstored,
     'saturated_samples': case_saturated_samples,
     'corners': case_corners,
+    'one_point': case_one_point,
 }
 
 
