@@ -179,6 +179,10 @@ Plane and column beats
 
 The plane for segment ``s`` is ``Y = a X + b Z + c`` in the camera frame, with ``Y`` up, in 1/256 m.
 
+The column codes follow the free-space rule of the block specification (Free-space classifier). From release 3.2 a
+grid cell that holds a single point counts as empty, so a lone stray disparity gives its column neither an obstacle
+code nor code 9. The column beats are laid out as in release 3.1.
+
 Order where requests meet
 -------------------------
 

@@ -158,8 +158,8 @@ bits    field         update for a point (X, Y, Z)
 ======= ============= ===================================================================
 
 The first point of an empty cell sets every field from its own coordinates and a count of 1. The classifier needs
-only whether a cell is empty, so the count saturates early and leaves room for the Z range, which bounds the
-plane over the cell far more tightly than the segment's depth.
+only whether a cell holds two points or more, so the count saturates early and leaves room for the Z range, which
+bounds the plane over the cell far more tightly than the segment's depth.
 
 The update itself (forwarding compare, minimum, maximum and count add) takes one cycle. The loop from read issue to
 write-back is at most five cycles. Forwarding covers every update that had not been written when a point's read was
@@ -282,8 +282,8 @@ The classifier reads the classifying set's four banks in parallel at words ``16s
 writes zeros back to the same words. It uses the set's plane copy and configuration copy.
 
 The plane for segment ``s`` is its own if valid, else that of the nearest valid segment in front of it (lower
-index), else that of the nearest valid segment behind it. For a cell with a non-zero count and a plane, the plane's
-highest value over the box that holds the cell's points is
+index), else that of the nearest valid segment behind it. For a cell with a count of 2 or more and a plane, the
+plane's highest value over the box that holds the cell's points is
 
 .. code-block:: text
 
@@ -297,8 +297,13 @@ at a corner, and every point of the cell lies in the box, so a point on the plan
 own X range replaces the plan's cell-centre bound, which failed on a banked road (a slanted cell's far outer corner).
 
 Each column reports the first segment, nearest first, whose cell is an obstacle. When no segment of the set has a
-valid plane, a cell with points, reached before any obstacle, makes the column unknown. Otherwise the column reports
-none.
+valid plane, a cell with a count of 2 or more, reached before any obstacle, makes the column unknown. Otherwise the
+column reports none.
+
+A cell with a count of 1 is treated as empty by both rules, because a single stray disparity back-projects to a lone
+point, which would otherwise read as an obstacle wherever it lies above the plane. Note that an object that leaves
+only one sampled point in a cell is not reported either. For example, a stray point about 1 m above the road in
+front of a box no longer hides the box, and the column reports the box's segment.
 
 ============ =========================================
 code         meaning
@@ -851,6 +856,17 @@ registers were renamed. The adder and multiplier of the solver now give their re
 is a gate's enable, and lost their unused valid outputs. About 40 flops were added, which make the enables a cycle
 ahead. The bench and its cases are unchanged, and the ports show the same values as in release 3.0 in every cycle in
 which they are valid (``make lockstep``).
+
+Release 3.2 (2026-12-24) changes the classifier's rule for cells with one point. A single stray disparity
+back-projects to a lone point, and a lone point above the plane was reported as an obstacle. The classifier now
+treats a cell with a count of 1 as empty, both for the obstacle test and for the unknown column (Free-space
+classifier). In the RTL the cell's points flag compares the count with 2 instead of 0. Binning, the 2-bit count, the
+point store, the fit, the status beat and the result format are as in release 3.1. The reference model follows, and
+the expected columns change in two cases. In ``dr5_far_and_edge`` the two kept points, one per cell with no valid
+plane, no longer make columns 32 and 63 unknown. In the stride-12 frame of ``strides`` every segment but segment 2
+is invalid, and each cell above segment 2's plane holds one road point, so eleven columns that reported segment 4 or
+5 now report none. The new case ``one_point`` covers the rule with one-point, two-point and saturated cells, with
+and without a valid plane, and runs in ``test=scenes``.
 
 Scan
 ----
