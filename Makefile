@@ -283,6 +283,17 @@ signoff: final views synth
 checks-eco: final
 	$(MAKE) --no-print-directory rc-extract checks-routed check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
 
+# What the ECO changed against release 3.1: nets whose wiring differs in the DEF, and a geometric XOR of the two GDS
+# files, each with the DRC windows that it touches. The XOR takes about 12 minutes on one thread.
+ECO_DIFF_DIR := $(ECO_DIR)/diff
+.PHONY: eco-diff
+eco-diff: eco-final
+	rm -rf $(ECO_DIFF_DIR) && mkdir -p $(ECO_DIFF_DIR)
+	python3 scripts/route_diff.py $(BASE_DEF) $(ECO_DIR)/final/$(TOP).def | tee $(ECO_DIFF_DIR)/route_diff.txt
+	strmxor -n $(THREADS) $(BASE_DIR)/$(FINAL_DIR)/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds $(ECO_DIFF_DIR)/xor.gds \
+	  > $(ECO_DIFF_DIR)/xor.log 2>&1; test $$? -le 1 || { tail -5 $(ECO_DIFF_DIR)/xor.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/xor_windows.py $(ECO_DIFF_DIR)/xor.gds $(ECO_DIFF_DIR)/xor.log | tee $(ECO_DIFF_DIR)/xor_windows.txt
+
 # Timing of the ECO layout alone, with each endpoint of the paths that the change list touches
 TIMING_ENDPOINTS ?= u_classify.prod_points*/D
 .PHONY: eco-timing
