@@ -95,4 +95,7 @@ R23 set the stage margins again from R22's losses. R22 and R23 were timed by the
 electrical, clock and power checks, and R23 by its IR and grid checks as well. R23 was built from the working tree
 that became commit 3fc1d6e. Their global-route overflow is the tracks left after the router's extra iterations, and
 R21's and R22's were not kept. R24 is release 3.1 from a clean checkout, which rebuilt R23's DEF byte for byte.
+The hold buffers, clock gates and SRAM clocks of R24, and R22's setup loss from the tree to global route, are
+traced in ``clock_tree_3.1.rst``, on R24's layout and on rebuilds of R22 and release 3.0. That record is a reading of
+existing layouts and adds no run to the table.
 
