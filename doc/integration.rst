@@ -2,11 +2,24 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification. They describe release 3.1,
-the low-power revision of release 3.0: the same function, pins, die of 252.72 x 126.36 um (31,934 um2) and
-clk_core at 1.25 GHz (800 ps), with the datapath clock-gated. Its figures are from run R24, the sign-off of the
-release from a clean checkout. Releases 1.0 and 1.1 (1.1 GHz), 2.0 and 3.0 have their own views in their own
-commits.
+packets are in the interface specification, and the function in the block specification. They describe release 3.2,
+a metal-only change of release 3.1: the same pins, die of 252.72 x 126.36 um (31,934 um2), clk_core at 1.25 GHz
+(800 ps) and clock-gated datapath, with one rule of the classifier changed. Its figures are from run R25, the
+sign-off of the release from a clean checkout, and equal release 3.1's (run R24) where the change does not reach.
+Releases 1.0 and 1.1 (1.1 GHz), 2.0, 3.0 and 3.1 have their own views in their own commits.
+
+Moving from release 3.1
+-----------------------
+
+Release 3.2 is a drop-in for release 3.1 in every view but the column codes. A grid cell that holds a single point
+now counts as empty in the classifier, so a lone stray disparity no longer reports an obstacle, and a column whose
+only cells with points hold one point each reports none instead of unknown when no plane is valid (interface
+specification, Plane and column beats). A real object that leaves only one sampled point in a cell is not reported
+either, so the sample stride should give an object of interest two points or more in its cell. Every other beat,
+and the timing of every beat, is as in release 3.1 (``make lockstep`` runs the bench on both releases' RTL and allows
+only column codes that moved as the rule allows). The change was made in metal only on release 3.1's layout, so the
+LEF abstract is byte-identical to release 3.1's (and 3.0's), and the timing models differ from 3.1's by at most
+0.01 ps, the last digit that they print. The base layers, the clock tree, the power grid and the pins are release 3.1's.
 
 Moving from release 3.0
 -----------------------
@@ -199,7 +212,7 @@ at height ``h`` above the ground and focal length ``f`` in pixels, ground at dep
 
 For example, with f = 1,000 px and h = 1.2 m, a segment from 40 to 60 m spans 10 rows, so the stride must be 5 or
 less. A segment that fails this rule is reported invalid, its cells are classified against the nearest valid plane
-in front of it, and columns whose points have no usable plane report unknown.
+in front of it, and a column whose cells with two points or more have no usable plane reports unknown.
 
 Power and IR drop
 -----------------
@@ -211,7 +224,9 @@ workload at 1.25 GHz the block draws 112.4 mW at the typical corner, of which 10
 in the standard cells. The clock gates follow the load: the standard cells draw 3.8 to 11.2 mW on six other bench runs
 (the power check of ``signoff/hosta_gpe_busy.toml`` with ``-D run=NAME``), and the workload, which keeps the front
 end busy in 89% of its cycles, is the busiest of them. A block that streams and iterates without a break would
-draw more, up to about release 3.0's 31.3 mW with every gate open.
+draw more. No bench run does that, so the figure for it is an estimate: about release 3.0's 31.3 mW with every gate
+open, which rests on release 3.0's activity on the workload (run R20) and leaves out the extra data activity of
+lanes that never idle (run record of the release 3.1 clock tree).
 
 The static drop inside the block, fed at its M9 pins, is 1.08% (7.6 mV) on VDD and 1.24% (8.7 mV) on VSS, with the
 SRAMs at the specification's estimates scaled to 1.25 GHz (3.41 mW for each point-store macro and 2.28 mW for each
