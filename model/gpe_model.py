@@ -441,7 +441,7 @@ def classify(grid, planes, valid, config):
         code = CODE_NONE
         for s in range(SEGMENTS):
             word = grid[s][column]
-            if word & 3 == 0:
+            if word & 3 < 2:
                 continue
             if usable[s] is None:
                 code = CODE_UNKNOWN
