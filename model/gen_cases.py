@@ -870,6 +870,38 @@ def case_corners():
     return case
 
 
+# 15. An obstacle one step above the threshold
+
+def case_threshold():
+    # The top of a 12 cm box at 9 m lies exactly 23/256 m above the plane's bound over each of its cells, so
+    # k = 22/256 m leaves the cells 1/256 m above the threshold and k = 23/256 m leaves them on it.
+    camera = Camera(width=256, height=128, focal=256, cx=128, cy=40, baseline=0.3, stride=2, iterations=2,
+                    huber_k=22 / 256, bounds=[4, 5, 6.5, 8, 10, 13, 17, 23, 32])
+    scene = Scene().box_on_ground(-1.5, 1.0, 9.0, 0.3, 0.12)
+    image = render(camera, scene)
+    case = Case('threshold')
+    for k in (22, 23):
+        case.add(camera.packet(huber_k=k))
+        case.add(frame_beats(image))
+    case.run()
+
+    above, level = case.frames
+    columns = box_columns(camera, scene)
+    found = obstacle_columns(above)
+    assert found and set(found) <= set(columns) and all(above.codes[col] == 3 for col in found), \
+        code_summary(above.codes)
+    assert all(code == CODE_NONE for code in level.codes), code_summary(level.codes)
+    for frame in case.frames:
+        for s in set(ground_segments(frame)) - {3}:
+            check_plane(frame, s, camera, Scene())
+    case.expect = (f'flat road with a 2.5 m wide box 0.12 m tall at 9 m (segment 3, 8 to 10 m), {camera.width} x '
+                   f'{camera.height} px at stride {camera.stride}, sent twice: with k = 22/256 m the box\'s cells lie '
+                   f'1/256 m above the threshold, columns {code_summary(above.codes)}; with k = 23/256 m they lie on '
+                   f'it and are not obstacles, every column 8; planes {plane_summary(above)}')
+    return case
+
+
+
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
 
@@ -889,6 +921,7 @@ CASES = {
     'unstored': case_unstored,
     'saturated_samples': case_saturated_samples,
     'corners': case_corners,
+    'threshold': case_threshold,
 }
 
 
