@@ -901,6 +901,32 @@ def case_threshold():
     return case
 
 
+# 16. Disparities of 1,024 px and more
+
+def case_near_wall():
+    # A long-focus camera with a wide baseline sees a wall at 3.8 m and a box at 3 m as disparities of 1,042 and
+    # 1,320 px, so bit 14 of every disparity is set.
+    camera = Camera(width=128, height=16, focal=4000, cx=64, cy=8, baseline=0.99, stride=1, iterations=2,
+                    huber_k=0.1, bounds=[1.0, 2.0, 3.0, 3.5, 4.0, 5.0, 6.0, 8.0, 10.0])
+    scene = Scene(ground=None, backdrop=3.8)
+    scene.boxes.append(Box(-0.5, 0.0, 3.0, 3.2, 0.2, -0.2))
+    image = render(camera, scene)
+    case = Case('near_wall')
+    case.add(camera.packet())
+    case.add(frame_beats(image))
+    case.run()
+
+    assert np.all((image >= 1024 * 16) & (image < 2048 * 16)), sorted(set(image.flatten()))
+    frame = case.frames[0]
+    assert frame.dropped_samples == 0 and frame.points[1] > 0 and frame.points[3] > 0, frame.points
+    assert not any(frame.valid) and all(code == CODE_UNKNOWN for code in frame.codes)
+    case.expect = (f'{camera.width} x {camera.height} px at stride 1, f = 4000 px, B = 0.99 m: a wall at 3.8 m '
+                   f'(d = 1042.1 px) and a 0.5 m wide box at 3 m (d = 1320 px), so that bit 14 of every disparity is '
+                   f'set; points per segment {frame.points}, none dropped; no plane (a wall and a box face only), '
+                   f'every column 9')
+    return case
+
+
 
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
@@ -922,6 +948,7 @@ CASES = {
     'saturated_samples': case_saturated_samples,
     'corners': case_corners,
     'threshold': case_threshold,
+    'near_wall': case_near_wall,
 }
 
 
