@@ -927,6 +927,49 @@ def case_near_wall():
     return case
 
 
+# 17. Unstored points in buffer set 1
+
+def case_unstored_set1():
+    # A one-beat frame holds set 0 while the next frame fills set 1. That frame sends every point to segment 4,
+    # which closes its slice at point 4,162,096 from N = 1, and then gets a few more points, which are unstored.
+    unstored = 100
+    small = Camera(width=8, height=1, focal=100, cx=4, cy=0, baseline=0.3, stride=1, iterations=1, huber_k=0.1,
+                   bounds=[2.5, 3.0, 3.6, 4.4, 5.5, 7.0, 9.5, 14.0, 25.0], col_scale=8192)
+    width = 2048
+    row = width // 8
+    closing = closing_count(0)
+    rows, last_length = divmod(closing + unstored, width)
+    camera = Camera(width=width, height=rows + 1, focal=1000, cx=1024, cy=1032, baseline=0.3, stride=1,
+                    iterations=2, huber_k=0.1, bounds=[2.5, 4, 6, 8, 9.5, 10.5, 14, 20, 30])
+    scene = Scene(ground=None, backdrop=10.3)
+    scene.boxes.append(Box(3.0, 60.0, 9.6, 60.0, 30.0, -30.0))
+    image = render(camera, scene)
+    assert np.all(image == image[0]) and np.all(image > 0)
+    image[rows, last_length:] = 0
+
+    case = Case('unstored_set1')
+    case.add(small.packet())
+    case.add(row_beats(np.full(8, 16 * 10), start=True))
+    case.add(camera.packet())
+    first = len(case.beats)
+    case.add(frame_beats(image))
+    case.repeats.append((first + row, row, rows - 1))
+    case.run()
+
+    held, filled = case.frames
+    assert sum(held.points) == 8 and held.unstored_points == 0
+    assert filled.points == [0, 0, 0, 0, closing + unstored, 0, 0, 0], filled.points
+    assert filled.unstored_points == unstored and filled.words[4] == 64
+    assert filled.dropped_samples == 0 and not filled.row_length_error and not filled.early_start
+    case.expect = (f'a one-beat frame of 8 x 1 px (8 points at d = 10 px), then a configuration for {width} x '
+                   f'{camera.height} px at stride 1 and a frame sent right behind it, so that it fills buffer set 1 '
+                   f'while set 0 holds the first; every row is the wall and box of the unstored case, every point '
+                   f'falls in segment 4, and the frame ends after {rows} rows and {last_length} samples: segment 4 '
+                   f'closes at point {closing} from N = 1 and the last {unstored} points are unstored, '
+                   f'unstored_points {filled.unstored_points}; in.hex holds the repeated row once and meta.hex says '
+                   f'how often the testbench sends it')
+    return case
+
 
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
@@ -949,6 +992,7 @@ CASES = {
     'corners': case_corners,
     'threshold': case_threshold,
     'near_wall': case_near_wall,
+    'unstored_set1': case_unstored_set1,
 }
 
 

@@ -1060,6 +1060,8 @@ module hosta_gpe_tb;
     foreach (stalled_before[i]) stalled_before[i] = 1'b0;
     say($sformatf("BENCH test %s seed %0d clk_core %0d ps clk_disp %0d ps phase %0.3f ns", test_name, seed,
              core_high_ps + core_low_ps, disp_high_ps + disp_low_ps, disp_phase));
+    // The saturation run ends with a frame of 4.2 million samples (3.3 ms of clk_core), so its watchdog is longer.
+    if (timeout_us == 0.0 && test_name == "saturation") timeout_us = 5000.0;
     if (timeout_us == 0.0) timeout_us = test_name == "unstored" ? 12000.0 : 1000.0;
     fork
       run_core_clock();
@@ -1318,8 +1320,10 @@ module hosta_gpe_tb;
   task automatic run_saturation();
     int c;
     int samples;
+    int unstored_case;
     load_case("config_errors", c);
     load_case("saturated_samples", samples);
+    load_case("unstored_set1", unstored_case);
     split_inputs(c);
 
     // The case's last configuration packet and the frame after it
@@ -1420,6 +1424,12 @@ module hosta_gpe_tb;
     send_repeated_case(samples, 0);
     settle();
     say($sformatf("BENCH saturation: dropped_samples done at %0.3f ns", $realtime));
+
+    // unstored_points of a frame in buffer set 1, while set 0 holds a one-beat frame
+    expect_case(unstored_case, 1'b0);
+    send_repeated_case(unstored_case, 0);
+    settle();
+    say($sformatf("BENCH saturation: unstored_points in set 1 done at %0.3f ns", $realtime));
   endtask
 
   // Minimum-length resets swept over a beat's crossing between the clocks
