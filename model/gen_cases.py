@@ -523,7 +523,7 @@ def case_dr5_far_and_edge():
                    'low 16 bits would read 44 m, segment 3) and two of d = 2.375 px at u = 0 and 2047 (Z = 126 m, '
                    '|X| > 128 m) are dropped, dropped_samples 5; d = 5.5 px at u = 2040 (X = 55 m) is kept in '
                    'segment 4, column 63, and d = 2.5 px at u = 1024 in segment 7, column 32; every plane invalid, '
-                   'and each of those cells holds one point, which counts as empty, so every column reports 8')
+                   'and each of the two is alone in its cell, which counts as empty, so every column reports 8')
     return case
 
 
@@ -947,6 +947,107 @@ def case_one_point():
     return case
 
 
+# 16. An obstacle one step above the threshold
+
+def case_threshold():
+    # The top of a 12 cm box at 9 m lies exactly 23/256 m above the plane's bound over each of its cells, so
+    # k = 22/256 m leaves the cells 1/256 m above the threshold and k = 23/256 m leaves them on it.
+    camera = Camera(width=256, height=128, focal=256, cx=128, cy=40, baseline=0.3, stride=2, iterations=2,
+                    huber_k=22 / 256, bounds=[4, 5, 6.5, 8, 10, 13, 17, 23, 32])
+    scene = Scene().box_on_ground(-1.5, 1.0, 9.0, 0.3, 0.12)
+    image = render(camera, scene)
+    case = Case('threshold')
+    for k in (22, 23):
+        case.add(camera.packet(huber_k=k))
+        case.add(frame_beats(image))
+    case.run()
+
+    above, level = case.frames
+    columns = box_columns(camera, scene)
+    found = obstacle_columns(above)
+    assert found and set(found) <= set(columns) and all(above.codes[col] == 3 for col in found), \
+        code_summary(above.codes)
+    assert all(code == CODE_NONE for code in level.codes), code_summary(level.codes)
+    for frame in case.frames:
+        for s in set(ground_segments(frame)) - {3}:
+            check_plane(frame, s, camera, Scene())
+    case.expect = (f'flat road with a 2.5 m wide box 0.12 m tall at 9 m (segment 3, 8 to 10 m), {camera.width} x '
+                   f'{camera.height} px at stride {camera.stride}, sent twice: with k = 22/256 m the box\'s cells lie '
+                   f'1/256 m above the threshold, columns {code_summary(above.codes)}; with k = 23/256 m they lie on '
+                   f'it and are not obstacles, every column 8; planes {plane_summary(above)}')
+    return case
+
+
+# 17. Disparities of 1,024 px and more
+
+def case_near_wall():
+    # A long-focus camera with a wide baseline sees a wall at 3.8 m and a box at 3 m as disparities of 1,042 and
+    # 1,320 px, so bit 14 of every disparity is set.
+    camera = Camera(width=128, height=16, focal=4000, cx=64, cy=8, baseline=0.99, stride=1, iterations=2,
+                    huber_k=0.1, bounds=[1.0, 2.0, 3.0, 3.5, 4.0, 5.0, 6.0, 8.0, 10.0])
+    scene = Scene(ground=None, backdrop=3.8)
+    scene.boxes.append(Box(-0.5, 0.0, 3.0, 3.2, 0.2, -0.2))
+    image = render(camera, scene)
+    case = Case('near_wall')
+    case.add(camera.packet())
+    case.add(frame_beats(image))
+    case.run()
+
+    assert np.all((image >= 1024 * 16) & (image < 2048 * 16)), sorted(set(image.flatten()))
+    frame = case.frames[0]
+    assert frame.dropped_samples == 0 and frame.points[1] > 0 and frame.points[3] > 0, frame.points
+    assert not any(frame.valid) and all(code == CODE_UNKNOWN for code in frame.codes)
+    case.expect = (f'{camera.width} x {camera.height} px at stride 1, f = 4000 px, B = 0.99 m: a wall at 3.8 m '
+                   f'(d = 1042.1 px) and a 0.5 m wide box at 3 m (d = 1320 px), so that bit 14 of every disparity is '
+                   f'set; points per segment {frame.points}, none dropped; no plane (a wall and a box face only), '
+                   f'every column 9')
+    return case
+
+
+# 18. Unstored points in buffer set 1
+
+def case_unstored_set1():
+    # A one-beat frame holds set 0 while the next frame fills set 1. That frame sends every point to segment 4,
+    # which closes its slice at point 4,162,096 from N = 1, and then gets a few more points, which are unstored.
+    unstored = 100
+    small = Camera(width=8, height=1, focal=100, cx=4, cy=0, baseline=0.3, stride=1, iterations=1, huber_k=0.1,
+                   bounds=[2.5, 3.0, 3.6, 4.4, 5.5, 7.0, 9.5, 14.0, 25.0], col_scale=8192)
+    width = 2048
+    row = width // 8
+    closing = closing_count(0)
+    rows, last_length = divmod(closing + unstored, width)
+    camera = Camera(width=width, height=rows + 1, focal=1000, cx=1024, cy=1032, baseline=0.3, stride=1,
+                    iterations=2, huber_k=0.1, bounds=[2.5, 4, 6, 8, 9.5, 10.5, 14, 20, 30])
+    scene = Scene(ground=None, backdrop=10.3)
+    scene.boxes.append(Box(3.0, 60.0, 9.6, 60.0, 30.0, -30.0))
+    image = render(camera, scene)
+    assert np.all(image == image[0]) and np.all(image > 0)
+    image[rows, last_length:] = 0
+
+    case = Case('unstored_set1')
+    case.add(small.packet())
+    case.add(row_beats(np.full(8, 16 * 10), start=True))
+    case.add(camera.packet())
+    first = len(case.beats)
+    case.add(frame_beats(image))
+    case.repeats.append((first + row, row, rows - 1))
+    case.run()
+
+    held, filled = case.frames
+    assert sum(held.points) == 8 and held.unstored_points == 0
+    assert filled.points == [0, 0, 0, 0, closing + unstored, 0, 0, 0], filled.points
+    assert filled.unstored_points == unstored and filled.words[4] == 64
+    assert filled.dropped_samples == 0 and not filled.row_length_error and not filled.early_start
+    case.expect = (f'a one-beat frame of 8 x 1 px (8 points at d = 10 px), then a configuration for {width} x '
+                   f'{camera.height} px at stride 1 and a frame sent right behind it, so that it fills buffer set 1 '
+                   f'while set 0 holds the first; every row is the wall and box of the unstored case, every point '
+                   f'falls in segment 4, and the frame ends after {rows} rows and {last_length} samples: segment 4 '
+                   f'closes at point {closing} from N = 1 and the last {unstored} points are unstored, '
+                   f'unstored_points {filled.unstored_points}; in.hex holds the repeated row once and meta.hex says '
+                   f'how often the testbench sends it')
+    return case
+
+
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
 
@@ -967,6 +1068,9 @@ CASES = {
     'saturated_samples': case_saturated_samples,
     'corners': case_corners,
     'one_point': case_one_point,
+    'threshold': case_threshold,
+    'near_wall': case_near_wall,
+    'unstored_set1': case_unstored_set1,
 }
 
 
