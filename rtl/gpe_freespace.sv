@@ -2,7 +2,7 @@
 // column group inner), and writes zeros behind the read. Each cell with two points or more is compared with the
 // highest value of its segment's plane over the box that holds the points, from the cell's X and Z ranges. Per
 // column the first obstacle settles the code, and with no valid plane in the set the first such cell makes it
-// unknown. A cell with one point counts as empty, so that a lone stray disparity never reads as an obstacle.
+// unknown. A cell with one point counts as empty, so that a stray point alone in its cell never reads as an obstacle.
 module gpe_freespace
   import gpe_pkg::*;
 (
@@ -241,7 +241,8 @@ module gpe_freespace
       logic signed [7:0] z_corner;
       x_corner = prep_a[15] ? $signed(cells[b][55:48]) : $signed(cells[b][63:56]);
       z_corner = prep_b[15] ? $signed({1'b0, cells[b][8:2]}) : $signed({1'b0, cells[b][15:9]});
-      prod_points[b] <= cells[b][1:0] >= 2'd2;
+      // The count saturates at 3, so bit 1 alone flags two points or more.
+      prod_points[b] <= cells[b][1];
       prod_ax[b] <= prep_a * x_corner;
       prod_bz[b] <= prep_b * z_corner;
       prod_margin[b] <= 18'($signed(cells[b][47:32])) - prep_ck;
