@@ -294,8 +294,10 @@ eco-diff: eco-final
 	  > $(ECO_DIFF_DIR)/xor.log 2>&1; test $$? -le 1 || { tail -5 $(ECO_DIFF_DIR)/xor.log; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/xor_windows.py $(ECO_DIFF_DIR)/xor.gds $(ECO_DIFF_DIR)/xor.log | tee $(ECO_DIFF_DIR)/xor_windows.txt
 
-# Timing of the ECO layout alone, with each endpoint of the paths that the change list touches
+# Timing of the ECO layout alone, with each endpoint of the paths that the change list touches and the worst paths
+# through each pin that it moves
 TIMING_ENDPOINTS ?= u_classify.prod_points*/D
+TIMING_THROUGH ?= $(shell awk '$$1 == "connect" {print $$2 "/" $$3}' $(ECO_GATES))
 .PHONY: eco-timing
 eco-timing: eco-final
 	$(MAKE) --no-print-directory rc-extract check-timing LAYOUT_RESULTS=$(ECO_RESULTS)

@@ -80,15 +80,44 @@ if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
   }
   set table [open $out_dir/${corner}_endpoints.txt w]
   puts $table [format "%-48s %10s %10s  %s" endpoint setup_ps hold_ps "setup startpoint"]
+  # A path found is freed by the next search, so each is read before the next one.
   foreach pin $pins {
-    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-    set hold [lindex [find_timing_paths -to $pin -path_delay min] 0]
-    if {$setup eq "" || $hold eq ""} {
-      utl::error CHK 61 "[get_full_name $pin] is not timed"
+    set row {}
+    foreach delay {max min} {
+      set path_end [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
+      if {$path_end eq ""} {
+        utl::error CHK 61 "[get_full_name $pin] is not timed"
+      }
+      lappend row [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]]
     }
-    puts $table [format "%-48s %10.2f %10.2f  %s" [get_full_name $pin] [get_property $setup slack] \
-      [get_property $hold slack] [get_full_name [get_property $setup startpoint]]]
+    lassign $row setup setup_start hold
+    puts $table [format "%-48s %10.2f %10.2f  %s" [get_full_name $pin] $setup $hold $setup_start]
   }
   close $table
   puts [exec cat $out_dir/${corner}_endpoints.txt]
+}
+
+# Worst paths through chosen pins, such as the input pins that an ECO moved
+if {[info exists ::env(THROUGH)] && [string trim $::env(THROUGH)] ne ""} {
+  set table [open $out_dir/${corner}_through.txt w]
+  puts $table [format "%-16s %10s %10s  %-44s %s" pin setup_ps hold_ps "setup startpoint" "setup endpoint"]
+  foreach name $::env(THROUGH) {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      utl::error CHK 62 "No pin $name"
+    }
+    set row {}
+    foreach delay {max min} {
+      set path_end [lindex [find_timing_paths -through $pin -path_delay $delay] 0]
+      if {$path_end eq ""} {
+        utl::error CHK 63 "No timed path through $name"
+      }
+      lappend row [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]
+    }
+    lassign $row setup start end hold
+    puts $table [format "%-16s %10.2f %10.2f  %-44s %s" $name $setup $hold $start $end]
+  }
+  close $table
+  puts [exec cat $out_dir/${corner}_through.txt]
 }
