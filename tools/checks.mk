@@ -129,10 +129,10 @@ check-timing: $(ROUTED_SPEF)
 	@mkdir -p $(CHECKS_DIR)/timing
 	$(call run_openroad_script,scripts/routed_timing.tcl,$(CHECKS_DIR)/timing/SS.log,\
 	  CORNER=SS SDC=$(TIMING_SDC) ROUTED_DEF=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def SPEF=$(CURDIR)/$(ROUTED_SPEF) \
-	  OUT_DIR=$(CURDIR)/$(CHECKS_DIR)/timing ENDPOINTS='$(TIMING_ENDPOINTS)')
+	  OUT_DIR=$(CURDIR)/$(CHECKS_DIR)/timing ENDPOINTS='$(TIMING_ENDPOINTS)' THROUGH='$(TIMING_THROUGH)')
 	$(call run_openroad_script,scripts/routed_timing.tcl,$(CHECKS_DIR)/timing/FF.log,\
 	  CORNER=FF SDC=$(TIMING_SDC) ROUTED_DEF=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def SPEF=$(CURDIR)/$(ROUTED_SPEF) \
-	  OUT_DIR=$(CURDIR)/$(CHECKS_DIR)/timing ENDPOINTS='$(TIMING_ENDPOINTS)')
+	  OUT_DIR=$(CURDIR)/$(CHECKS_DIR)/timing ENDPOINTS='$(TIMING_ENDPOINTS)' THROUGH='$(TIMING_THROUGH)')
 	grep -h "^corner" $(CHECKS_DIR)/timing/SS.txt $(CHECKS_DIR)/timing/FF.txt
 
 # Every check above on the routed design; -k runs the rest after a failure, and the status still fails
