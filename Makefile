@@ -217,32 +217,43 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 check-lef:
 	python3 scripts/check_lef_pins.py --positions $(VIEW).lef views/release_3.0/hosta_gpe.lef
 
-# Ports cycle for cycle against release 3.0: every bench run on release 3.0's RTL and on the current one, each
-# with a port trace bound into the design, and the traces compared
+# Ports cycle for cycle against release 3.1: the release's testbench, cases and runs, on the release's RTL and on
+# the current one, each with a port trace bound into the design. Only column codes may differ, and only as release
+# 3.2's rule for cells with one point allows.
 LOCKSTEP_DIR := build/lockstep
-LOCKSTEP_RELEASE := c54274f
+LOCKSTEP_RELEASE := f3fdf4e
+LOCKSTEP_RELEASE_NAME := release 3.1
 LOCKSTEP_TRACE := tests/lockstep/hosta_gpe_port_trace.sv
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-.PHONY: lockstep
-lockstep:
-	rm -rf $(LOCKSTEP_DIR) && mkdir -p $(LOCKSTEP_DIR)/reference $(LOCKSTEP_DIR)/current
-	git archive $(LOCKSTEP_RELEASE) rtl design.json | tar -x -C $(LOCKSTEP_DIR)/reference
-	python3 scripts/lockstep.py sources --design $(LOCKSTEP_DIR)/reference/design.json \
-	  --root $(LOCKSTEP_DIR)/reference --out $(LOCKSTEP_DIR)/reference/sources.f $(LOCKSTEP_TRACE)
-	python3 scripts/lockstep.py sources --design design.json --out $(LOCKSTEP_DIR)/current/sources.f $(LOCKSTEP_TRACE)
-	$(call build_bench,$(LOCKSTEP_DIR)/reference/obj,$(BENCH_TOP),$(LOCKSTEP_DIR)/reference/sources.f,\
+LOCKSTEP_JOBS ?= 4
+RELEASE_DIR := $(LOCKSTEP_DIR)/release
+RELEASE_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(RELEASE_DIR)/design.json"))["bench"]["top"])')
+.PHONY: lockstep lockstep-release
+
+# The release's files come first, so that the bench's top is read from its own design.json
+lockstep-release:
+	rm -rf $(LOCKSTEP_DIR) && mkdir -p $(RELEASE_DIR) $(LOCKSTEP_DIR)/reference $(LOCKSTEP_DIR)/current
+	git archive $(LOCKSTEP_RELEASE) rtl tb tests/cases design.json signoff/hosta_gpe.toml | tar -x -C $(RELEASE_DIR)
+
+lockstep: lockstep-release
+	python3 scripts/lockstep.py sources --design $(RELEASE_DIR)/design.json --root $(RELEASE_DIR) \
+	  --config $(RELEASE_DIR)/signoff/hosta_gpe.toml --bench-design $(RELEASE_DIR)/design.json \
+	  --bench-root $(RELEASE_DIR) --out $(LOCKSTEP_DIR)/reference/sources.f $(LOCKSTEP_TRACE)
+	python3 scripts/lockstep.py sources --design design.json --bench-design $(RELEASE_DIR)/design.json \
+	  --bench-root $(RELEASE_DIR) --out $(LOCKSTEP_DIR)/current/sources.f $(LOCKSTEP_TRACE)
+	$(call build_bench,$(LOCKSTEP_DIR)/reference/obj,$(RELEASE_BENCH_TOP),$(LOCKSTEP_DIR)/reference/sources.f,\
 	  $(LOCKSTEP_DIR)/reference/build.log)
-	$(call build_bench,$(LOCKSTEP_DIR)/current/obj,$(BENCH_TOP),$(LOCKSTEP_DIR)/current/sources.f,\
+	$(call build_bench,$(LOCKSTEP_DIR)/current/obj,$(RELEASE_BENCH_TOP),$(LOCKSTEP_DIR)/current/sources.f,\
 	  $(LOCKSTEP_DIR)/current/build.log)
 	python3 scripts/lockstep.py run --reference $(LOCKSTEP_DIR)/reference/obj/bench \
-	  --current $(LOCKSTEP_DIR)/current/obj/bench --reference-name "release 3.0 ($(LOCKSTEP_RELEASE))" \
-	  --current-name "this checkout" --out $(LOCKSTEP_DIR)/runs
+	  --current $(LOCKSTEP_DIR)/current/obj/bench --reference-name "$(LOCKSTEP_RELEASE_NAME) ($(LOCKSTEP_RELEASE))" \
+	  --current-name "this checkout" --design $(RELEASE_DIR)/design.json --config $(RELEASE_DIR)/signoff/hosta_gpe.toml \
+	  --cases $(RELEASE_DIR) --jobs $(LOCKSTEP_JOBS) --out $(LOCKSTEP_DIR)/runs
 
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # The project's own checks follow: the floorplan check, the four-state reset check, the lockstep of the ports
-# against release 3.0, the pin check of the LEF, and the routed checks (scan shift, SLVT share, stage margins, RC
+# against release 3.1, the pin check of the LEF, and the routed checks (scan shift, SLVT share, stage margins, RC
 # correlation, clock report, worst paths) with the routed timing on our own extraction. A failing step does not
 # stop the others.
 signoff: final views
