@@ -234,7 +234,7 @@ unchecked. A crash, a run past ten minutes, a missing trace or a trace line that
 check prints a ``PASS`` or ``FAIL`` line for each run, with the number of columns that differ, then their total and
 ``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. On release 3.2's RTL 13 columns differ, all in the ``scenes`` run. Two
 columns of the ``dr5_far_and_edge`` case turn from unknown to none, and 11 of the ``strides`` case from an obstacle
-in segment 4 or 5 to none. The check took ten minutes on two cores (``LOCKSTEP_JOBS=2``), most of it the gated
+in segment 4 or 5 to none. The check took six to ten minutes on two cores (``LOCKSTEP_JOBS=2``), most of it the gated
 build's ``unstored`` run.
 
 Note that the trace holds only the ports, so a difference inside the block that never reaches a port goes unseen,
