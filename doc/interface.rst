@@ -179,9 +179,18 @@ Plane and column beats
 
 The plane for segment ``s`` is ``Y = a X + b Z + c`` in the camera frame, with ``Y`` up, in 1/256 m.
 
-The column codes follow the free-space rule of the block specification (Free-space classifier). From release 3.2 a
-grid cell that holds a single point counts as empty, so a lone stray disparity gives its column neither an obstacle
-code nor code 9. The column beats are laid out as in release 3.1.
+The column codes follow the free-space rule of the block specification (Free-space classifier). Code 9 (unknown)
+means that the column holds a cell with two points or more while no plane of the frame is valid. From release 3.2 a
+grid cell that holds a single point counts as empty, so a stray disparity that is alone in its cell gives its column
+neither an obstacle code nor code 9. Two consequences matter to fusion:
+
+* An object is found only where its cell gets two sampled points or more. With a stride larger than half the width of
+  a grid column in pixels, that needs two sampled rows on the object, so a low or distant object can go unreported.
+  Choose the stride and column scale with this in mind.
+* When all eight plane beats are invalid, code 8 says only that no cell holds two points or more, not that the road
+  is clear, and should be read as no information.
+
+The column beats are laid out as in release 3.1.
 
 Order where requests meet
 -------------------------

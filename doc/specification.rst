@@ -11,8 +11,10 @@ cell with its segment's plane. Results, plane coefficients and status leave on a
 The block is flat, with one sign-off level (``hosta_gpe``), and is implemented on ASAP7 at 1.25 GHz with the stock
 ASAP7 cells and the platform's fakeram macros. Release 3.0 is the compact derivative of release 2.0, with the same
 function and clock in a die of at most 32,000 um2, and release 3.1 is release 3.0 with its datapath clock-gated, so
-that its standard cells draw at most 22 mW on the workload (Clock gating). Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz
-in a die of 37,923 um2. The ports, packets and ordering rules are in the interface
+that its standard cells draw at most 22 mW on the workload (Clock gating). Release 3.2 changes the classifier's rule
+for a cell with one point (Free-space classifier), made in metal only on release 3.1's routed layout with no cell
+added, removed, moved or resized. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz in a die of
+37,923 um2. The ports, packets and ordering rules are in the interface
 specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
 the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
 
@@ -301,17 +303,21 @@ valid plane, a cell with a count of 2 or more, reached before any obstacle, make
 column reports none.
 
 A cell with a count of 1 is treated as empty by both rules, because a single stray disparity back-projects to a lone
-point, which would otherwise read as an obstacle wherever it lies above the plane. Note that an object that leaves
-only one sampled point in a cell is not reported either. For example, a stray point about 1 m above the road in
-front of a box no longer hides the box, and the column reports the box's segment.
+point, which would otherwise read as an obstacle wherever it lies above the plane. For example, a stray point about
+1 m above the road, alone in its cell in front of a box, no longer hides the box, and the column reports the box's
+segment. Only a stray point that is alone in its cell is filtered: a cell that also holds a road point has a count of
+2 and is judged on its highest point as before. Note that an object that leaves only one sampled point in a cell is
+not reported either, so an object is found only where its cell gets two sampled points or more (two sampled rows, or
+a stride of at most half the column's width in pixels). With no valid plane in the set, a column whose only cells
+with points hold one point each reports none, not unknown.
 
-============ =========================================
+============ ==============================================================
 code         meaning
-============ =========================================
+============ ==============================================================
 0 to 7       nearest obstacle segment
 8            none
-9            unknown (points without a usable plane)
-============ =========================================
+9            unknown (a cell with two points or more and no usable plane)
+============ ==============================================================
 
 Corner cases
 ~~~~~~~~~~~~
