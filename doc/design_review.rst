@@ -397,3 +397,67 @@ gate's clock 60 to 100 ps early) and scan shift and its return through a core re
      - the section charges each gate and quotes about 13 to 18 mW until the sign-off's power run; the goal holds
        unless the saving falls under 9.3 mW
      - sign-off's power check and goals on the final run
+
+Review of release 3.2
+---------------------
+
+Release 3.2 changes the classifier's rule for a cell with one point, in metal only on release 3.1's routed layout.
+One reviewer who had no part in the change got the requirements, the specification and interface specification with
+the new rule, the RTL line and the change list, and worked through columns with one-point cells in front of
+obstacles, two frames in flight, the nearest-valid-plane fallback, saturating counts, the clear behind the read,
+strides that leave one sampled point per cell, the unknown rule and the ports. The reviewer traced the four changed
+cones in release 3.1's routed netlist and found them equal to the new rule in every two-valued state, with no
+scan-in, scan-enable, reset or clock-gate pin touched, and found the ports other than the column codes unchanged.
+The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - at stride 16 with 16-pixel grid columns, a 0.4 m object at 30 m covers one sampled row and leaves a count of
+       1 in its cell, so release 3.2 reports none or a farther segment where release 3.1 reported the object
+     - high
+     - no change to the design: ignoring one-point cells is the function asked of release 3.2, and the loss is its
+       stated price. The specification and the interface specification now state the detection limit (an object
+       needs two sampled points in its cell) and the interface tells fusion to set the stride with it in mind. A
+       programmable threshold would need a configuration field and flops, which a metal-only change does not have
+     - case strides, stride-12 frame (11 columns go from an obstacle to none); make lockstep
+   * - R7-2
+     - with no valid plane and one point in every cell with points, every column reports 8, which reads like a
+       clear road, where code 9 was defined as points without a usable plane
+     - medium
+     - no change to the design: the rule asked for excludes a one-point cell from the unknown rule as well. Code 9
+       is now defined as a cell with two points or more and no usable plane, and the interface specification tells
+       fusion to read code 8 as no information when all eight plane beats are invalid
+     - case one_point, frame 1; case dr5_far_and_edge
+   * - R7-3
+     - a cell that holds a road point and a stray point 1 m above it has a count of 2 and is still an obstacle, so
+       the documents overstated what the rule filters
+     - medium
+     - the specification, the interface specification and the RTL's comment now say that only a stray point alone
+       in its cell is filtered
+     - case threshold (cells of two points and more judged as before)
+   * - R7-4
+     - ``cells[b][1:0] >= 2'd2`` gives an unknown result for a count of ``1x`` in four-state simulation, where the
+       changed netlist, which no longer reads bit 0, gives 1
+     - low
+     - the RTL now reads count bit 1 alone, which is the netlist's function in every state
+     - sign-off's equiv and rtl checks; make reset-x
+   * - R7-5
+     - the rewired gates keep redundant inputs (the bank 0 NAND2 now takes one net on both inputs, and the AO221's
+       A and B terms repeat its C term), whose stuck-at faults no pattern can detect
+     - low
+     - accepted: the block has no scan-test coverage target, and removing the redundancy would need cell changes.
+       A fault list for the tester must class these faults as redundant
+     - not covered; listed in the run record of release 3.2
+   * - R7-6
+     - the specification's opening listed releases up to 3.1 and did not say how release 3.2 was built
+     - low
+     - the opening now names release 3.2 and the metal-only change
+     - none needed
