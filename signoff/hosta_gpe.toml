@@ -3,6 +3,9 @@ include = "signoff/hosta_gpe.limits.toml"
 
 design = "design.json"
 
+# The saturation run streams a 4.2-million-point frame, which takes about 10 to 13 minutes on a netlist
+patience = 3
+
 [files]
 synth = "build/flow/synth/hosta_gpe.v"
 def = "build/eco/final/hosta_gpe.def"
