@@ -63,6 +63,10 @@ R23 route, sign-off    3fc1d6e  +17.9             0          +7.9 (FF)   26 trac
     slack, power, IR
 R24 SIGNOFF PASS,      88ac557  +17.9             0          +7.9 (FF)   26 tracks  0        75850 12,223 cells
     release bars
+E4  ECO, logic and     59f447f  +17.9             0          +7.9 (FF)   n/a        0        75850 12,223 cells
+    timing checks
+R25 SIGNOFF PASS,      11b1bd4  +17.9             0          +7.9 (FF)   26 tracks  0        75850 12,223 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -99,3 +103,8 @@ The hold buffers, clock gates and SRAM clocks of R24, and R22's setup loss from 
 traced in ``clock_tree_3.1.rst``, on R24's layout and on rebuilds of R22 and release 3.0. That record is a reading of
 existing layouts and adds no run to the table.
 
+E4 and R25 are release 3.2, a metal-only change on R24's routed database (``release_3.2.rst``). E4 ran the change
+list in the working checkout, on release 3.1 rebuilt from its commit, and was timed by the sign-off command's timing,
+frozen, equivalence and rtl checks and by our own extraction. R25 is release 3.2 from a clean checkout, which
+rebuilt E4's DEF byte for byte. Their global-route overflow is R24's, since an ECO routes only its own nets, and
+their DRC column counts the router's violations and the markers of every draw.
