@@ -866,13 +866,15 @@ which they are valid (``make lockstep``).
 Release 3.2 (2026-12-24) changes the classifier's rule for cells with one point. A single stray disparity
 back-projects to a lone point, and a lone point above the plane was reported as an obstacle. The classifier now
 treats a cell with a count of 1 as empty, both for the obstacle test and for the unknown column (Free-space
-classifier). In the RTL the cell's points flag compares the count with 2 instead of 0. Binning, the 2-bit count, the
+classifier). In the RTL the cell's points flag is count bit 1 instead of the OR of both bits, since the count saturates at 3. Binning, the 2-bit count, the
 point store, the fit, the status beat and the result format are as in release 3.1. The reference model follows, and
 the expected columns change in two cases. In ``dr5_far_and_edge`` the two kept points, one per cell with no valid
 plane, no longer make columns 32 and 63 unknown. In the stride-12 frame of ``strides`` every segment but segment 2
 is invalid, and each cell above segment 2's plane holds one road point, so eleven columns that reported segment 4 or
 5 now report none. The new case ``one_point`` covers the rule with one-point, two-point and saturated cells, with
-and without a valid plane, and runs in ``test=scenes``.
+and without a valid plane, and runs in ``test=scenes``. The change was made in metal only on release 3.1's routed
+database, as eight input pins moved from count bit 0 to bit 1 in the cones of the classifier's points flags, with no
+cell added, removed, moved or resized (flow description, ECO on the routed database).
 
 Scan
 ----
