@@ -20,14 +20,14 @@ input was the OR of the two count bits of the bank's word in the set that ``swee
 Release 3.1's routed netlist builds each cone from the inverted outputs of the read-data flops (the scan flops have
 QN only), with bit 0 entering once for each set, always beside bit 1 in an OR or its inverted form:
 
-========= ===================================================== ==========================================
-bank      gates into ``prod_points[b]``                         where bit 0 enters
-========= ===================================================== ==========================================
-0         NAND2 of the two bits per set, into an AO32 set mux   ``_072042_`` A (set 0), ``_072043_`` A
-1, 3      an inverter of bit 0 per set into an AO221, whose C   ``_071667_``, ``_071665_`` (bank 1),
-          term is an OAI22 of bit 1 and the set select         ``_071666_``, ``_071664_`` (bank 3), pin A
-2         OAI21 and OA21 of bit 0, over an OA22 of bit 1        ``_097230_`` A1 (set 0), ``_097231_`` A1
-========= ===================================================== ==========================================
+========= ====================================================== ==========================================
+bank      gates into ``prod_points[b]``                          where bit 0 enters
+========= ====================================================== ==========================================
+0         NAND2 of the two bits per set, into an AO32 set mux    ``_072042_`` A (set 0), ``_072043_`` A
+1, 3      an inverter of bit 0 per set into an AO221, whose C    ``_071667_``, ``_071665_`` (bank 1),
+          term is an OAI22 of bit 1 and the set select           ``_071666_``, ``_071664_`` (bank 3), pin A
+2         OAI21 and OA21 of bit 0, over an OA22 of bit 1         ``_097230_`` A1 (set 0), ``_097231_`` A1
+========= ====================================================== ==========================================
 
 Moving each of those eight input pins from the bit 0 net to the bit 1 net of the same register gives exactly the
 new function: the OR becomes bit 1 ORed with itself. We evaluated each cone from the cells' Boolean functions over
@@ -126,7 +126,18 @@ R24's, path for path and to the tenth of a picosecond:
 
 .. code-block:: text
 
-R25_PATHS
+   rank    slack depth  startpoint                                   endpoint
+   1       17.9    20  u_backproj.off_quotient[18]$_DFF_P_          u_backproj.u_product_x.part_q[2][22]$_DFF_P_/D
+   2       21.4    26  u_lane[0].y_minus_c_sum[1]$_DFF_P_           u_lane[0].magnitude_triple[15]$_DFF_P_/D
+   3       21.4    22  u_backproj.off_quotient[18]$_DFF_P_          u_backproj.u_product_x.part_q[2][25]$_DFF_P_/D
+   4       21.6    22  u_backproj.off_quotient[18]$_DFF_P_          u_backproj.u_product_x.part_q[2][24]$_DFF_P_/D
+   5       22.8    26  u_backproj.off_quotient[10]$_DFF_P_          u_backproj.u_product_x.part_q[1][25]$_DFF_P_/D
+
+   1        7.9     0  u_solver.u_multiplier.high_sum_q[28]$_DFF_P_ u_solver.u_multiplier.high_sum_q[27]$_DFF_P_/SI
+   2        8.0     0  u_solver.u_adder.total[64]$_DFF_P_           u_solver.u_adder.total[63]$_DFF_P_/SI
+   3        8.1     0  u_solver.u_multiplier.low_carry_q[22]$_DFF_P_ u_solver.u_multiplier.high_sum_q[5]$_DFF_P_/SI
+   4        8.3     0  u_grid_ram_g1_b1.rdata_q[50]$_DFF_P_         u_grid_ram_g1_b1.rdata_q[41]$_DFF_P_/SI
+   5        8.3     0  u_backproj.off_dy[1]$_DFF_P_                 u_backproj.off_dx[12]$_DFF_P_/SI
 
 What the change touched
 -----------------------
@@ -209,34 +220,42 @@ print. ``signoff run signoff/hosta_gpe.toml --release`` ran first on that build 
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS hosta_gpe: 32 passed; not applicable: antenna, levels
 
-R25_RECORD_RUN
+On the same build, ``make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 12"`` then ran the whole sign-off again,
+without the release bars, and the own checks. It ended ``SIGNOFF PASS hosta_gpe: 31 passed; not applicable:
+antenna, levels, record`` and wrote the figures into ``runs/signoff.csv`` (the synthesized cells, the wire length and
+the standard cells' power changed in the last digits). Every own check passed: the floorplan check of the kept
+placement, the LEF check (``byte-identical to releases 3.0 and 3.1``), ``RESET-X PASS``, ``LOCKSTEP PASS`` (13 of 13
+runs, 13 columns moved as the rule allows, all in the scenes run), the scan shift through all 8 chains, the SLVT
+share, the stage margins, the RC correlation (100% within 15 ps, mean -2.72 ps), the clock and gate reports, the
+worst paths and the routed timing (+17.89 ps setup at SS, +7.89 ps hold at FF). CI's ``.ci/run`` on a clean clone
+of the same commit passed, 5 of 5, in 21.7 minutes on five cores.
 
-===================================== ====================== ======================
-figure                                R24 (release 3.1)      R25 (release 3.2)
-===================================== ====================== ======================
-whole sign-off, release bars          PASS, 31 passed        PASS, 32 passed
-not applicable                        frozen, antenna, levels antenna, levels
-frozen: cells added, removed,         n/a                    0, 0, 0, 0, 17
+===================================== ======================== ========================
+figure                                R24 (release 3.1)        R25 (release 3.2)
+===================================== ======================== ========================
+whole sign-off, release bars          PASS, 31 passed          PASS, 32 passed
+not applicable                        frozen, antenna, levels  antenna, levels
+frozen: cells added, removed,         n/a                      0, 0, 0, 0, 17
 resized, moved; nets routed again
-clk_core setup at SS (func, shift)    +17.89, +440.38 ps     +17.89, +440.38 ps
-hold at SS, TT, FF                    +17.42, +11.69, +7.89  +17.42, +11.69, +7.89
-port skew, clock skew, clock slew     9.2, 38.3 ps, 34.0 ps  9.2, 38.3 ps, 34.0 ps
-standard-cell power on the workload   11.64 mW               11.64 mW
-total power (SRAM estimate)           112.35 (100.70) mW     112.35 (100.70) mW
-static IR drop, VDD and VSS           1.08%, 1.24%           1.08%, 1.24%
-SLVT share placed, tree, routed       15.3, 14.8, 14.5%      15.3, 14.8, 14.5%
-RC correlation, mean offset           100%, -2.72 ps         100%, -2.72 ps
-stage losses, setup                   12.5, 3.3, -0.9 ps     12.5, 3.3, -0.9 ps
-synthesized cells, placed cells       65,067, 75,850         64,673, 75,850
-cell area, wire length                12,223 um2, 424,859 um 12,223 um2, 424,852 um
-router violations, DRC markers        0, 0                   0, 0
-spares left, all seven kinds         700 of 700             700 of 700
-mutants, all and control (release     86.7%, 90.0%           96.7%, 95.0%
+clk_core setup at SS (func, shift)    +17.89, +440.38 ps       +17.89, +440.38 ps
+hold at SS, TT, FF                    +17.42, +11.69, +7.89    +17.42, +11.69, +7.89
+port skew, clock skew, clock slew     9.2, 38.3 ps, 34.0 ps    9.2, 38.3 ps, 34.0 ps
+standard-cell power on the workload   11.64 mW                 11.64 mW
+total power (SRAM estimate)           112.35 (100.70) mW       112.35 (100.70) mW
+static IR drop, VDD and VSS           1.08%, 1.24%             1.08%, 1.24%
+SLVT share placed, tree, routed       15.3, 14.8, 14.5%        15.3, 14.8, 14.5%
+RC correlation, mean offset           100%, -2.72 ps           100%, -2.72 ps
+stage losses, setup                   12.5, 3.3, -0.9 ps       12.5, 3.3, -0.9 ps
+synthesized cells, placed cells       65,067, 75,850           64,673, 75,850
+cell area, wire length                12,223 um2, 424,859 um   12,223 um2, 424,852 um
+router violations, DRC markers        0, 0                     0, 0
+spares left, all seven kinds          700 of 700               700 of 700
+mutants, all and control (release     86.7%, 90.0%             96.7%, 95.0%
 bench)
-coverage, lines and branches          99.8%, 99.0%           COVERAGE_WHOLE
-(whole run; release bench)            (99.6%, 98.5%)         (99.8%, 98.8%)
-bench processor time                  15.6 s                 61.1 s
-===================================== ====================== ======================
+coverage, lines and branches          99.8%, 99.0%             99.8%, 99.0%
+(whole run; release bench)            (99.6%, 98.5%)           (99.8%, 98.8%)
+bench processor time                  15.6 s                   61.1 s
+===================================== ======================== ========================
 
 The synthesized count fell by 394 cells, the logic of count bit 0 that the 3.2 RTL no longer needs; the routed
 netlist keeps those cells, which now drive the same function twice (design review, R7-5). Every other figure is

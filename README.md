@@ -10,16 +10,16 @@ and 12 SRAM macros on ASAP7.
 
 **Release 3.2, a metal-only change of release 3.1, signed off.** Release 3.2 changes one rule of the classifier: a
 grid cell that holds a single point now counts as empty, so a stray disparity alone in its cell no longer reports an
-obstacle or makes its column unknown (specification, Free-space classifier). The change was made as after tape-out,
+obstacle or makes its column unknown (specification, Free-space classifier). The change was made as one made after tape-out,
 in metal only, on release 3.1's routed database: eight input pins in the classifier's count cones moved from count
 bit 0 to count bit 1 of the same read-data registers, with no cell added, removed, moved or resized, 17 nets routed
 again, and no spare gate needed. Die, pins, LEF (byte-identical), base layers, clock tree and power grid are release
 3.1's. The figures come from run R25, a clean checkout of commit 11b1bd4 with an empty build folder, which rebuilt
 release 3.1's routed DEF byte for byte from its own commit and the ECO layout byte for byte as in E4. There
-`signoff run signoff/hosta_gpe.toml --release` ended `SIGNOFF PASS hosta_gpe: R25_RELEASE_COUNT`, and `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` then ended `SIGNOFF PASS hosta_gpe: R25_RECORD_COUNT` with every own check
-passing. Later commits change only the documents, the run records and the recorded figures. Release 3.1 is commit
-f3fdf4e, release 3.0 is commit c54274f, and releases 1.0 (1.1 GHz, commit d45dc35), 1.1 (commit 7fed808) and 2.0
+`signoff run signoff/hosta_gpe.toml --release` ended `SIGNOFF PASS hosta_gpe: 32 passed; not applicable: antenna,
+levels`, and `make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 12"` then ended `SIGNOFF PASS hosta_gpe: 31 passed`
+(record not applicable while recording) with every own check passing. Later commits change only the documents, the
+run records and the recorded figures. Release 3.1 is commit f3fdf4e, release 3.0 is commit c54274f, and releases 1.0 (1.1 GHz, commit d45dc35), 1.1 (commit 7fed808) and 2.0
 (1.25 GHz in the larger die, commit f27e473) are built from their own commits with the same `make` commands.
 
 What changed since 3.1:
@@ -58,10 +58,10 @@ What changed since 3.1:
 | spares | counted again | 700 gates in 100 groups, all unused (the change needed none) |
 | back-projection throughput | 1,024 cycles for 1,024 samples | 1,024 |
 | iteration over a full buffer x lanes | at most 1,024 cycles | 1,024 x 1 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; mutant bars | 12 of 12 runs; COVERAGE_README; 96.7% and 95.0% by the release bench alone, against bars of 26 of 30 and 14 of 20 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; mutant bars | 12 of 12 runs; 99.8% lines, 99.0% branches (99.8% and 98.8% by the release bench alone); 96.7% and 95.0% by the release bench alone, against bars of 26 of 30 and 14 of 20 |
 | routing, DRC, LVS | no violation | 0 router violations; DRC passed in every draw, and every window with a changed wire was drawn (seeds 20, 22 and 23); LVS passed |
 | equivalence with the 3.2 RTL, gate-level bench, crossings | pass | passed |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 passed; RECORD_README |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 32 passed; without them, 31 passed, with the figures recorded |
 
 SRAM timing, power and the IR figure rest on the macros' abstract, typical-only views and are estimates. The run
 records are in [runs/](runs/README.rst); release 3.2's are in `runs/release_3.2.rst`.
