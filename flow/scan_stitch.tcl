@@ -63,6 +63,28 @@ foreach pin [get_fanout -from [get_ports {rst_core_n rst_disp_n}] -endpoints_onl
   }
 }
 
+# Clock source of a flop: the clock gate whose output reaches its clock pin, or the clock port itself
+# Before the tree a gate's output net drives its registers directly, but buffers are followed in case repair put one
+# there.
+proc clock_source {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return "port:[[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::error FLW 934 "No clock gate or clock port drives [$flop getName]"
+}
+
 # Order by location: bands of 5 um, each run in the opposite direction of the one before
 proc snake {insts} {
   set band [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -75,16 +97,49 @@ proc snake {insts} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# Chain 0 on clk_disp; the clk_core flops cut into vertical stripes of equal count
-set chains [list [snake [dict get $domains clk_disp]]]
-set core_flops [lmap item [lsort -integer -index 0 [lmap inst [dict get $domains clk_core] {
-  list [lindex [center $inst] 0] $inst
-}]] { lindex $item 1 }]
+proc distance {a b} {
+  lassign [center $a] xa ya
+  lassign [center $b] xb yb
+  expr {abs($xa - $xb) + abs($ya - $yb)}
+}
+
+# One clock domain in gate order: the flops of each clock gate (or of the clock port) stay together, snaked by
+# location inside their group, so that a scan hop crosses from one gate's subtree to another only where one group
+# ends. The groups follow each other from west to east by their centre, and each group runs from whichever of its
+# ends lies nearer the last flop of the group before it.
+proc gate_order {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_source $flop] $flop
+  }
+  set keyed {}
+  dict for {source members} $groups {
+    set x 0
+    foreach flop $members {
+      incr x [lindex [center $flop] 0]
+    }
+    lappend keyed [list [expr {$x / [llength $members]}] $source]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    set members [snake [dict get $groups [lindex $item 1]]]
+    if {[llength $order] && [distance [lindex $order end] [lindex $members end]] < [distance [lindex $order end] [lindex $members 0]]} {
+      set members [lreverse $members]
+    }
+    lappend order {*}$members
+  }
+  return [list $order [dict size $groups]]
+}
+
+# Chain 0 on clk_disp; the clk_core flops in gate order, cut into chains of equal count
+lassign [gate_order [dict get $domains clk_disp]] disp_order disp_groups
+set chains [list $disp_order]
+lassign [gate_order [dict get $domains clk_core]] core_flops core_groups
 set core_chains [expr {$chain_count - 1}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * [llength $core_flops] / $core_chains}]
   set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-  lappend chains [snake [lrange $core_flops $first $last]]
+  lappend chains [lrange $core_flops $first $last]
 }
 
 # The last flop of a chain is never a synchronizer's first stage
@@ -198,4 +253,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 global_connect
 
 set lengths [lmap chain $chains { llength $chain }]
+set crossings 0
+foreach chain $chains {
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    if {[clock_source [lindex $chain $index]] ne [clock_source [lindex $chain [expr {$index - 1}]]]} {
+      incr crossings
+    }
+  }
+}
 utl::info FLW 933 "Scan chains stitched, lengths $lengths, [dict size $first_stages] crossing registers kept off the chain ends"
+utl::info FLW 935 "Clock sources: $disp_groups on clk_disp, $core_groups on clk_core; $crossings hops between sources"
