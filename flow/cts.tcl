@@ -38,15 +38,45 @@ proc leaf_buffers {root_net} {
   return $leaves
 }
 
+# Constraints for the built tree
+# scan_en is left free here, so that the flow also repairs hold on the shift paths. Sign-off holds it in each mode.
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
 # SRAM clocks on the register tree
-# Each SRAM gets a buffer of its nearest leaf buffer's size, fed by that leaf's own input net, so that it sits at
-# the same depth of the tree as the registers around it.
+# Each SRAM's clock pins should land with the latest register at the slow corner: earlier would cost setup into the
+# macro, later costs hold buffers on every macro input and setup out of it. A buffer placed at the pins is fed from
+# the net at the input of the leaf buffer nearest them, or from the net one or two levels above, and every clock
+# buffer size is timed on every feed. Each SRAM keeps the pair whose arrival comes nearest the aim.
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival > $latest} {
+    set latest $arrival
+  }
+}
+set aim $latest
+
 set macro_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   dict lappend macro_pins $inst_name [list $pin_name $net_name]
 }
+
+proc driver_buffer {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
 set leaves_by_net {}
+set buffers {}
+set feeds {}
 set index 0
 dict for {inst_name pins} $macro_pins {
   set macro [$block findInst $inst_name]
@@ -69,28 +99,72 @@ dict for {inst_name pins} $macro_pins {
       set best $distance
     }
   }
+
+  # Feeds from the leaf's input upwards, as far as the tree has buffers
+  set feed_nets [list [[$nearest findITerm A] getNet]]
+  for {set level 1} {$level < 3} {incr level} {
+    set upper [driver_buffer [lindex $feed_nets end]]
+    if {$upper eq ""} break
+    lappend feed_nets [[$upper findITerm A] getNet]
+  }
+  dict set feeds $inst_name $feed_nets
+
   set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [lindex $feed_nets 0]
   set sram_net [odb::dbNet_create $block sram_clock_$index]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   foreach pin $pins {
     [$macro findITerm [lindex $pin 0]] connect $sram_net
   }
+  dict set buffers $inst_name $buffer
   incr index
+}
+
+proc sram_arrival {macro pins} {
+  set arrival 0.0
+  foreach pin $pins {
+    set value [get_property [get_pins "[$macro getName]/[lindex $pin 0]"] arrival_max_rise]
+    set arrival [expr {max($arrival, $value)}]
+  }
+  return $arrival
+}
+
+# One timing of all SRAMs for each feed level and size; an SRAM whose tree is shallower keeps its top feed
+set sizes [lmap name $::env(CTS_BUF_LIST) { [ord::get_db] findMaster $name }]
+set tries {}
+for {set level 0} {$level < 3} {incr level} {
+  foreach size $sizes {
+    dict for {inst_name buffer} $buffers {
+      set feed_nets [dict get $feeds $inst_name]
+      set feed [lindex $feed_nets [expr {min($level, [llength $feed_nets] - 1)}]]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      $buffer swapMaster $size
+    }
+    estimate_parasitics -placement
+    dict for {inst_name buffer} $buffers {
+      set arrival [sram_arrival [$block findInst $inst_name] [dict get $macro_pins $inst_name]]
+      dict lappend tries $inst_name [list [expr {abs($arrival - $aim)}] $level [$size getName] $arrival]
+    }
+  }
+}
+
+dict for {inst_name buffer} $buffers {
+  lassign [lindex [lsort -real -index 0 [dict get $tries $inst_name]] 0] miss level size arrival
+  set feed_nets [dict get $feeds $inst_name]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $feed_nets [expr {min($level, [llength $feed_nets] - 1)}]]
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  utl::info FLW 954 [format "%s: %s on the net %d levels above its leaf's input, clock pins at %.1f ps, latest register %.1f ps" \
+    $inst_name $size $level $arrival $aim]
 }
 global_connect
 detailed_placement
-utl::info FLW 952 "[dict size $macro_pins] SRAMs hung on the register tree"
-
-# Constraints for the built tree
-# scan_en is left free here, so that the flow also repairs hold on the shift paths. Sign-off holds it in each mode.
-set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+utl::info FLW 952 "[dict size $macro_pins] SRAMs hung on the register tree"
 
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 write_stage_summary 4_cts_before_repair
