@@ -45,7 +45,7 @@ define endpoint_slack
 endef
 
 .PHONY: check-scan-place check-scan-routed check-slvt-place check-slvt check-margins rc-extract rc-fit check-rc \
-  check-clocks check-paths check-timing checks-routed check-gates
+  check-clocks check-paths check-timing checks-routed check-gates check-hold-buffers
 
 # Scan shift
 check-scan-place:
@@ -137,10 +137,36 @@ check-timing: $(ROUTED_SPEF)
 
 # Every check above on the routed design; -k runs the rest after a failure, and the status still fails
 checks-routed:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-routed check-slvt check-margins check-rc check-clocks check-paths check-gates
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-routed check-slvt check-margins check-rc check-clocks check-paths check-gates \
+	  check-hold-buffers
 
 # Clock gates of the routed design against their registers, and gated against ungated insertion delay
 check-gates: $(ROUTED_SPEF)
 	$(call run_check_script,scripts/gate_report.tcl,$(CHECKS_DIR)/gates_routed.log,\
 	  STAGE=$(ROUTED_STAGE) PARASITICS=extracted RC_FILE=$(FLOW_RC) SPEF=$(CURDIR)/$(ROUTED_SPEF) \
 	  GATE_OUT=$(CHECKS_DIR)/gates_routed.txt)
+
+# Hold buffers of the routed design by path class, scan hops by clock relation and the SRAM clock pins, in
+# $(HOLD_DIR)/hold_buffers.txt. The count must stay below HOLD_BUFFER_LIMIT, release 3.0's count. The saved stages
+# of the clock tree and global route tell when each buffer was inserted. They are tested, not prerequisites,
+# because their rules would run the layout again.
+HOLD_BUFFER_LIMIT ?= 1660
+HOLD_DIR := $(CHECKS_DIR)/hold
+
+# $(1) log, $(2) environment
+define hold_buffer_step
+	( $(call run_check_script,scripts/hold_buffers.tcl,$(HOLD_DIR)/$(1).log,$(2) OUT_DIR=$(CURDIR)/$(HOLD_DIR)) ) \
+	  || { echo "FAIL: hold_buffers.tcl ended in an error, see $(HOLD_DIR)/$(1).log"; exit 1; }
+endef
+
+check-hold-buffers: $(ROUTED_SPEF)
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@for stage in 4_cts 5_1_grt; do test -f $(LAYOUT_RESULTS)/$$stage.odb \
+	  || { echo "FAIL: no stage $(LAYOUT_RESULTS)/$$stage.odb"; exit 1; }; done
+	$(call hold_buffer_step,4_cts,STAGE=4_cts)
+	$(call hold_buffer_step,5_1_grt,STAGE=5_1_grt)
+	$(call hold_buffer_step,SS,STAGE=$(ROUTED_STAGE) CORNER=SS SPEF=$(CURDIR)/$(ROUTED_SPEF))
+	$(call hold_buffer_step,FF,STAGE=$(ROUTED_STAGE) CORNER=FF SPEF=$(CURDIR)/$(ROUTED_SPEF))
+	python3 scripts/hold_buffers.py table $(HOLD_DIR) --stage $(ROUTED_STAGE) --earlier 4_cts 5_1_grt \
+	  --spef $(ROUTED_SPEF) --out $(HOLD_DIR)/hold_buffers.txt
+	python3 scripts/hold_buffers.py check $(HOLD_DIR)/hold_buffers.txt --limit $(HOLD_BUFFER_LIMIT)
