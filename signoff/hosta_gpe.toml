@@ -164,3 +164,13 @@ patch = "tests/faults/drc_clip_off_grid.patch"
 command = "make drc-windows-trial"
 says = "FAIL: build/checks/drc_trial/draw/drc/window2.gds: no window clearly holds the most of its 324 small shapes (81 occupied squares in one, 81 in the next)"
 needs = ["build/eco/final/hosta_gpe.def"]
+
+# The layout keeps release 3.1's 3,920 hold buffers, above the next release's limit, so the fault is judged against
+# a limit of 4,000, which the clean layout meets.
+[[fault]]
+name = "extra_hold_buffers"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/extra_hold_buffers.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+command = "make check-hold-buffers LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco HOLD_BUFFER_LIMIT=4000"
+says = "hold buffers, not below the limit of 4000"
+needs = ["build/flow/results/asap7/hosta_gpe/eco/4_cts.odb", "build/flow/results/asap7/hosta_gpe/eco/5_1_grt.odb",
+  "build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
