@@ -159,3 +159,11 @@ patch = "tests/faults/drc_clip_off_grid.patch"
 command = "make drc-windows-trial"
 says = "FAIL: build/checks/drc_trial/draw/drc/window2.gds: no window clearly holds the most of its 324 small shapes (81 occupied squares in one, 81 in the next)"
 needs = ["build/flow/final/hosta_gpe.def"]
+
+[[fault]]
+name = "extra_hold_buffers"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/extra_hold_buffers.tcl"
+command = "make check-hold-buffers"
+says = "hold buffers, not below the limit of 1660"
+needs = ["build/flow/results/asap7/hosta_gpe/base/4_cts.odb", "build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb",
+  "build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
