@@ -240,12 +240,12 @@ check-lef:
 	@cmp $(VIEW).lef views/release_3.0/hosta_gpe.lef && echo "PASS: $(VIEW).lef is byte-identical to releases 3.0 and 3.1" \
 	  || { echo "FAIL: $(VIEW).lef differs from the abstract of releases 3.0 and 3.1"; exit 1; }
 
-# Ports cycle for cycle against release 3.1: the release's testbench, cases and runs, on the release's RTL and on
-# the current one, each with a port trace bound into the design. Only column codes may differ, and only as release
-# 3.2's rule for cells with one point allows.
+# Ports cycle for cycle against release 3.2: the release's testbench, cases and runs, on the release's RTL and on
+# the current one, each with a port trace bound into the design. Release 3.3 changes no RTL, so every trace line
+# must be equal.
 LOCKSTEP_DIR := build/lockstep
-LOCKSTEP_RELEASE := f3fdf4e
-LOCKSTEP_RELEASE_NAME := release 3.1
+LOCKSTEP_RELEASE := a04ae53
+LOCKSTEP_RELEASE_NAME := release 3.2
 LOCKSTEP_TRACE := tests/lockstep/hosta_gpe_port_trace.sv
 LOCKSTEP_JOBS ?= 4
 RELEASE_DIR := $(LOCKSTEP_DIR)/release
@@ -276,7 +276,7 @@ lockstep: lockstep-release
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # The project's own checks follow: the floorplan check of the placement that the ECO keeps, the four-state reset
-# check, the lockstep of the ports against release 3.1, the pin check of the LEF, and the routed checks of the ECO
+# check, the lockstep of the ports against release 3.2, the pin check of the LEF, and the routed checks of the ECO
 # layout (scan shift, SLVT share, stage margins, RC correlation, clock report, worst paths, clock gates) with its
 # timing on our own extraction. A failing step does not stop the others.
 signoff: final views synth

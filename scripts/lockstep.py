@@ -51,43 +51,6 @@ def random_start(plusargs):
     return False
 
 
-# Column codes of a frame result, four to a column beat (block interface, Plane and column beats)
-FRAME_RESULT = 0
-FIRST_COLUMN_BEAT = 9
-LAST_COLUMN_BEAT = 24
-CODE_BITS = 0x000F000F000F000F
-NO_OBSTACLE = 8
-UNKNOWN = 9
-
-
-# Release 3.2 counts a cell with one point as empty. A column can then only lose its obstacle to a farther segment
-# or to none, and an unknown column can only become none.
-def rule_allows(reference, current):
-    if reference == current:
-        return True
-    if reference < NO_OBSTACLE:
-        return reference < current <= NO_OBSTACLE
-    return reference == UNKNOWN and current == NO_OBSTACLE
-
-
-# The columns of one column beat that moved, as (column, reference code, current code), and why the move breaks the
-# rule, if it does
-def column_changes(beat, reference_data, current_data):
-    if (reference_data ^ current_data) & ~CODE_BITS:
-        return [], "bits outside the column codes differ"
-    changes = []
-    for i in range(4):
-        reference_code = (reference_data >> (16 * i)) & 0xF
-        current_code = (current_data >> (16 * i)) & 0xF
-        if reference_code != current_code:
-            changes.append((4 * (beat - FIRST_COLUMN_BEAT) + i, reference_code, current_code))
-    for column, reference_code, current_code in changes:
-        if not rule_allows(reference_code, current_code):
-            return changes, (f"column {column} moved from code {reference_code} to {current_code}, "
-                             "which the one-point rule does not allow")
-    return changes, None
-
-
 # One run of one build, in the folder that holds the release's cases: what went wrong, if anything, the trace where
 # there is one, and the log
 def run_bench(binary, plusargs, folder, timeout, cases):
@@ -110,42 +73,17 @@ def run_bench(binary, plusargs, folder, timeout, cases):
     return problem, trace, log
 
 
-BENCH_COLUMN_ERROR = re.compile(
-    r"BENCH ERROR at [0-9.]+ ns: case \S+ packet \d+ \(frame result\) beat (\d+): "
-    r"expected tuser 00 tlast ([01]) tdata ([0-9a-f]{16}), got tuser 00 tlast \2 tdata ([0-9a-f]{16})$")
-
-
-# The bench's verdict. The reference must pass. The current build may fail only on column codes that the rule
-# explains, and then the count of such beats is returned.
-def bench_verdict(log, column_errors_allowed):
+# The bench's verdict: its last line must be BENCH PASS, with no BENCH FAIL before it
+def bench_verdict(log):
     # The simulator's own end report starts with '- ' and follows the bench's verdict
     with open(log, errors="replace") as file:
         printed = [line.rstrip("\n") for line in file if line.strip() and not line.startswith("- ")]
     last = printed[-1] if printed else "nothing"
     if "BENCH error limit reached" in printed:
-        return f"the bench stopped at its error limit, so the rest of the run went unchecked ({log})", 0
-    if not column_errors_allowed:
-        if last != "BENCH PASS" or "BENCH FAIL" in printed:
-            return f"the bench did not end in BENCH PASS but in '{last}' ({log})", 0
-        return None, 0
-
-    if last not in ("BENCH PASS", "BENCH FAIL") or printed.count(last) != 1:
-        return f"the bench did not end in one verdict but in '{last}' ({log})", 0
-    reported = 0
-    for line in printed:
-        if not line.startswith("BENCH ERROR"):
-            continue
-        match = BENCH_COLUMN_ERROR.match(line)
-        beat = int(match.group(1)) if match else -1
-        if not FIRST_COLUMN_BEAT <= beat <= LAST_COLUMN_BEAT:
-            return f"the bench reports an error other than a column code: '{line}'", 0
-        _, reason = column_changes(beat, int(match.group(3), 16), int(match.group(4), 16))
-        if reason:
-            return f"the bench reports a column beat in which {reason}: '{line}'", 0
-        reported += 1
-    if last == "BENCH FAIL" and reported == 0:
-        return f"the bench failed without an error line ({log})", 0
-    return None, reported
+        return f"the bench stopped at its error limit, so the rest of the run went unchecked ({log})"
+    if last != "BENCH PASS" or "BENCH FAIL" in printed:
+        return f"the bench did not end in BENCH PASS but in '{last}' ({log})"
+    return None
 
 
 # The lines of one trace, by clock domain. From a random start state, each domain's lines are skipped up to the
@@ -172,8 +110,7 @@ class TraceReader:
             return None
         self.number += 1
         line = line.rstrip("\n")
-        match = parse(line)
-        if match is None:
+        if parse(line) is None:
             self.unreadable = (self.number, line)
             self.ended = True
             return None
@@ -186,67 +123,31 @@ class TraceReader:
                 self.skipped[domain] = self.skipped.get(domain, 0) + 1
                 return domain
             self.started.add(domain)
-        self.queue(domain).append((self.number, line, match))
+        self.queue(domain).append((self.number, line))
         return domain
 
 
-# Groups: cycle, rst_n, tvalid, tdata, tuser, tlast, tready
+# Trace lines of each clock domain
 CORE_LINE = re.compile(r"core (\d+) rst_n ([01]) tvalid (0|1 tdata ([0-9a-f]{16}) tuser ([01]{2}) tlast ([01])) "
                        r"tready ([01])$")
 DISP_LINE = re.compile(r"disp (\d+) rst_n ([01]) tready ([01])$")
-
-
-# Place of each result beat in its packet, followed on the reference trace
-class ResultPackets:
-    def __init__(self):
-        self.kind = None
-        self.position = 0
-
-    # The beat number that a line shows within a frame result, or None outside one. A beat that moves advances
-    # the packet.
-    def step(self, match):
-        if match.group(4) is None:
-            return None
-        status = match.group(5) == "11"
-        kind = int(match.group(4), 16) & 3 if status else self.kind
-        beat = 0 if status else self.position + 1
-        if match.group(7) == "1":
-            self.kind, self.position = kind, beat
-            if match.group(6) == "1":
-                self.kind = None
-        return beat if kind == FRAME_RESULT else None
-
-
-# Why two trace lines of one cycle differ, unless the rule explains it: only the tdata of a frame result's column
-# beat may differ
-def line_difference(reference, current, beat):
-    if current.re is not CORE_LINE or beat is None or not FIRST_COLUMN_BEAT <= beat <= LAST_COLUMN_BEAT:
-        return [], ""
-    if any(reference.group(g) != current.group(g) for g in (1, 2, 5, 6, 7)) or current.group(4) is None:
-        return [], ""
-    return column_changes(beat, int(reference.group(4), 16), int(current.group(4), 16))
 
 
 def parse(line):
     return CORE_LINE.match(line) or DISP_LINE.match(line)
 
 
-# What a comparison found: lines compared and skipped, lines that differ, and of those the column beats that moved
-# and their columns that differ
+# What a comparison found: lines compared, and lines skipped before the first reset release
 class Tally:
     def __init__(self):
         self.compared = 0
         self.skipped = 0
-        self.differing = 0
-        self.beats = 0
-        self.columns = 0
 
 
-# Compares the two traces domain by domain, up to the first difference that the rule does not explain
+# Compares the two traces domain by domain, up to the first line that differs
 def compare(reference_path, current_path, from_release):
     reference = TraceReader(reference_path, from_release)
     current = TraceReader(current_path, from_release)
-    packets = ResultPackets()
     tally = Tally()
     while not (reference.ended and current.ended):
         domains = {reference.read(), current.read()} - {None}
@@ -262,18 +163,10 @@ def compare(reference_path, current_path, from_release):
             left = reference.queue(domain)
             right = current.queue(domain)
             while left and right:
-                (_, left_line, left_match), (number, right_line, right_match) = left.popleft(), right.popleft()
-                beat = packets.step(left_match) if left_match.re is CORE_LINE else None
+                (_, left_line), (number, right_line) = left.popleft(), right.popleft()
                 tally.compared += 1
-                if left_line == right_line:
-                    continue
-                changes, reason = line_difference(left_match, right_match, beat)
-                if reason is not None:
-                    return tally, (number, left_line, right_line, reason)
-                tally.differing += 1
-                if left_match.group(7) == "1":
-                    tally.beats += 1
-                    tally.columns += len(changes)
+                if left_line != right_line:
+                    return tally, (number, left_line, right_line, "")
             if left and current.ended:
                 return tally, (left[0][0], left[0][1], "(end of trace)", "")
             if right and reference.ended:
@@ -300,23 +193,17 @@ def run_pair(name, plusargs, args):
             where = f"line {number}, {reason}" if reason else f"line {number}"
             verdicts.append(f"FAIL: run {name} differs at {where}: reference '{left}', current '{right}'")
 
-    reported = 0
-    for label, column_errors_allowed in (("reference", False), ("current", True)):
+    for label in ("reference", "current"):
         problem, _, log = outcomes[label]
         if problem is None:
-            problem, reported_here = bench_verdict(log, column_errors_allowed)
-            reported += reported_here
+            problem = bench_verdict(log)
         if problem:
             verdicts.append(f"FAIL: run {name} on the {label} build: {problem}")
     if verdicts:
-        return verdicts, 0
+        return verdicts
 
     note = f" ({tally.skipped} lines before the first reset release skipped)" if random_start(plusargs) else ""
-    if tally.differing == 0:
-        return [f"PASS run {name}: {tally.compared} lines equal{note}, no column differs"], 0
-    return [f"PASS run {name}: {tally.compared} lines compared{note}, {tally.columns} columns differ in "
-            f"{tally.beats} column beats, each as the one-point rule allows, and the current build's bench "
-            f"reports {reported} such beats"], tally.columns
+    return [f"PASS run {name}: {tally.compared} lines equal{note}"]
 
 
 def run_all(args):
@@ -334,12 +221,10 @@ def run_all(args):
         order = sorted(range(len(runs)), key=lambda index: "test=unstored" not in runs[index][0])
         futures = {index: pool.submit(run_pair, runs[index][0], runs[index][1], args) for index in order}
     verdicts = [futures[index].result() for index in range(len(runs))]
-    for lines, _ in verdicts:
+    for lines in verdicts:
         print("\n".join(lines))
-    failed = sum(not lines[0].startswith("PASS") for lines, _ in verdicts)
-    columns = sum(count for _, count in verdicts)
-    print(f"{len(runs) - failed} of {len(runs)} runs pass, {columns} columns differ in all, "
-          f"in {time.monotonic() - started:.0f} s")
+    failed = sum(not lines[0].startswith("PASS") for lines in verdicts)
+    print(f"{len(runs) - failed} of {len(runs)} runs pass, in {time.monotonic() - started:.0f} s")
     print("LOCKSTEP FAIL" if failed or not runs else "LOCKSTEP PASS")
     return 1 if failed or not runs else 0
 
