@@ -219,7 +219,7 @@ Own checks
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
 design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
-against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.1, below) and ``make
+against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.2, below) and ``make
 checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
 margins, the RC correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every
 landing.
@@ -236,36 +236,28 @@ cannot be read, has no macro or holds a statement that the script does not read 
 ``--positions`` the script compares names, layers, edges and order only, as release 3.0 was held to release 2.0's
 abstract in ``views/release_2.0``.
 
-Release 3.2 changes one rule of the classifier, the one-point rule. A grid cell with one point counts as empty, so it
-is neither an obstacle nor a cell with points that makes a column unknown (block specification, Free-space
-classifier). The ports must otherwise behave exactly as release 3.1's in every cycle. ``make lockstep`` takes release
-3.1's RTL, testbench, cases and list of runs from commit ``f3fdf4e`` and builds that testbench twice, once on release
-3.1's RTL and once on the RTL that ``design.json`` names now, as the sign-off builds it. Both builds run release 3.1's
-bench and cases, so they see the same stimulus cycle for cycle, whatever our own bench and cases become. A port trace
-from ``tests/lockstep`` is bound into ``hosta_gpe`` in both builds. It writes one line for each ``clk_core`` cycle
-with ``m_axis_res_tvalid`` and ``m_axis_res_tready``, plus tdata, tuser and tlast while tvalid is high, and one line
-for each ``clk_disp`` cycle with ``s_axis_disp_tready``. Each line also carries its domain's reset input and cycle
-number. Every run of the bench in release 3.1's ``design.json`` and the long ``unstored`` run go on both builds, four
-simulations at a time (``LOCKSTEP_JOBS``), and the traces are compared line by line for each clock domain. The two
-runs that start from a random state are compared from the first cycle after each domain's reset was released, since
-the builds may differ before that.
+Release 3.3 lays out release 3.2's function again and changes no RTL, so the ports must behave exactly as release
+3.2's in every cycle. ``make lockstep`` takes release 3.2's RTL, testbench, cases and list of runs from commit
+``a04ae53`` and builds that testbench twice, once on release 3.2's RTL and once on the RTL that ``design.json`` names
+now, as the sign-off builds it. Both builds run release 3.2's bench and cases, so they see the same stimulus cycle for
+cycle, whatever our own bench and cases become. A port trace from ``tests/lockstep`` is bound into ``hosta_gpe`` in
+both builds. It writes one line for each ``clk_core`` cycle with ``m_axis_res_tvalid`` and ``m_axis_res_tready``,
+plus tdata, tuser and tlast while tvalid is high, and one line for each ``clk_disp`` cycle with
+``s_axis_disp_tready``. Each line also carries its domain's reset input and cycle number. Every run of the bench in
+release 3.2's ``design.json`` and the long ``unstored`` run go on both builds, four simulations at a time
+(``LOCKSTEP_JOBS``), and the traces are compared line by line for each clock domain. The two runs that start from a
+random state are compared from the first cycle after each domain's reset was released, since the builds may differ
+before that.
 
-Every trace line must agree, except the tdata of a frame result's column beats. There each column code may move only
-as the one-point rule allows: from an obstacle segment to a farther segment or to none, or from unknown to none.
-Every other bit of the beat must agree. For example, a column whose nearest obstacle was a cell with one point now
-reports the next obstacle behind it, or none, and with no valid plane a column whose cells each held one point turns
-from unknown to none. The cycle, tvalid, tready, tuser and tlast of every beat, the status and plane beats, and
-``s_axis_disp_tready`` must agree everywhere.
+Every trace line must be equal, column codes included, and both benches must end in ``BENCH PASS``. A bench that
+stops at its error limit of 20 fails the run, because the rest of the run went unchecked. A crash, a run past ten
+minutes, a missing trace or a trace line that cannot be read fails as well. The check prints a ``PASS`` or ``FAIL``
+line for each run, then the number of runs that pass and ``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. On this checkout
+all 13 runs are equal. The check took about ten minutes on two cores (``LOCKSTEP_JOBS=2``), most of it the
+``unstored`` run (about four minutes) and release 3.2's ``saturation`` run (about three).
 
-The reference build must end in ``BENCH PASS``. The current build's bench holds it to release 3.1's expected
-results, so it may end in ``BENCH FAIL``, but only if every ``BENCH ERROR`` line is a column beat whose codes moved as
-the rule allows. A bench that stops at its error limit of 20 fails the run, because the rest of the run went
-unchecked. A crash, a run past ten minutes, a missing trace or a trace line that cannot be read fails as well. The
-check prints a ``PASS`` or ``FAIL`` line for each run, with the number of columns that differ, then their total and
-``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. On release 3.2's RTL 13 columns differ, all in the ``scenes`` run. Two
-columns of the ``dr5_far_and_edge`` case turn from unknown to none, and 11 of the ``strides`` case from an obstacle
-in segment 4 or 5 to none. The check took six to ten minutes on two cores (``LOCKSTEP_JOBS=2``), most of it the gated
-build's ``unstored`` run.
+Against release 3.1 the check let the column codes of a frame result move as release 3.2's one-point rule allows.
+Release 3.3 needs no such allowance, and the run record of release 3.2 gives what that comparison found.
 
 Note that the trace holds only the ports, so a difference inside the block that never reaches a port goes unseen,
 and so does a difference that no bench run provokes. Data on the result stream is compared only while tvalid is
@@ -292,13 +284,13 @@ moved_lef_pin                   m_axis_res_tdata[5] moved 0.144 um east   LEF pi
                                 in release 3.0's abstract
 drc_clip_off_grid               one clip of a synthetic draw half a       DRC window reader (below)
                                 window off the grid
-lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.1
+lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.2
                                 early, before the edge that clears
                                 ls_valid
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they
-have no fault. With the lane fault, every run of the lockstep fails on a difference that is no column code, and
+have no fault. With the lane fault, every run of the lockstep fails on a trace line that differs, and
 twelve of the thirteen also fail in the bench itself, but the corners case of ``config_errors`` passes there and only
 the lockstep sees it. In release 3.0 the registers behind the six gates (the configuration's holding registers and
 copies, and the FIFO words) had no reset of their own, so the reset check could not see the gates' reset forcing,
