@@ -133,7 +133,7 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves RTL, synthesized and placed netlists equal |
 | `make reset-x` | four-state simulation: no control output unknown after reset |
-| `make lockstep` | release 3.1's bench runs on its RTL and on this one, with the ports compared cycle for cycle and column codes free to move only as the one-point rule allows |
+| `make lockstep` | release 3.2's bench runs on its RTL and on this one, with the ports required to be equal in every cycle |
 | `make checks-routed` | scan shift, SLVT share, stage margins, RC correlation, clocks, worst paths and clock gates on the routed design |
 | `make check-gates` | each clock gate of the routed design against its registers, and gated against ungated insertion delay |
 | `make check-timing` | setup and hold of the routed design at SS and FF on our own extraction, for ECOs |
