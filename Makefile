@@ -258,9 +258,9 @@ lockstep: lockstep-release
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # The project's own checks follow: the floorplan check of the placed design, the four-state reset check, the
-# lockstep of the ports against release 3.2, the pin check of the LEF, and the routed checks (scan shift, SLVT share, stage margins, RC
-# correlation, clock report, worst paths, clock gates, hold buffers) with the timing on our own extraction. A failing
-# step does not stop the others.
+# lockstep of the ports against release 3.2, the pin check of the LEF, and the routed checks (scan shift, SLVT
+# share, stage margins, RC correlation, clock report, worst paths, clock gates, hold buffers) with the timing on our
+# own extraction. A failing step does not stop the others.
 signoff: final views synth
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

@@ -71,11 +71,15 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree to global routing lost 4.5 ps (R1) and 2.7 ps (R10) with one ungated tree, and 12.9 ps (R21) once
-# the datapath sits behind 120 gates.
+# The tree builder bounds its skew only when asked. With 116 gated subtrees its own figure reached 23.7 ps in E1,
+# and sign-off read 27.9 ps from the earliest to the latest register; release 3.0's single tree gave 21.6 ps.
+export CTS_MAX_SKEW_PS = 16
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW_PS)
+# The tree to global routing lost 4.5 ps (R1) and 2.7 ps (R10) with one ungated tree, and 12.9 ps (R22) once
+# the datapath sits behind 123 gates.
 export SETUP_SLACK_MARGIN = 13
 # Global routing to the extracted design gained 12.6 ps (R1), 6.6 ps (R2) and 2.7 ps (R10), and lost 1.0 ps with
-# the gated tree (R21), so repair at global route aims at 1 ps (flow/grt_pre.tcl).
+# the gated tree (R22), so repair at global route aims at 1 ps (flow/grt_pre.tcl).
 export GRT_SETUP_MARGIN_PS = 1
 # Hold at the fast corner fell from the global-route estimate to sign-off by 7.7 ps (R1) and 2.3 ps (R2).
 export HOLD_SLACK_MARGIN = 8
