@@ -1,19 +1,21 @@
-# Power of hosta_gpe on another run of the bench, beside the sign-off's figure on the workload
-# It is run alone (--only power) and binds nothing: the sign-off is signoff/hosta_gpe.toml. Of the bench's runs the
-# workload itself draws the most standard-cell power, and back-pressure the most after it (runs, release 3.1).
+# Power of hosta_gpe on a block that streams and iterates without a break, beside the sign-off's figure on the workload
+# It is run alone (--only power) and binds nothing: the sign-off is signoff/hosta_gpe.toml. The busy bench sends
+# frames back to back at the full input rate with eight iterations over full buffers, and the power is read over
+# its steady window, which the bench prints.
 include = "signoff/hosta_gpe.limits.toml"
 name = "hosta_gpe_busy"
 
-design = "design.json"
+design = "signoff/hosta_gpe_busy.json"
 
-# The run to measure; -D run=NAME measures another
+# The run to measure, and the layout: -D layout=DIR measures another layout's hosta_gpe.def and .gds
 [vars]
-run = "test=backpressure,seed=1"
+run = "frames=12"
+layout = "build/flow/final"
 
 [files]
 synth = "build/flow/synth/hosta_gpe.v"
-def = "build/flow/final/hosta_gpe.def"
-gds = "build/flow/final/hosta_gpe.gds"
+def = "$layout/hosta_gpe.def"
+gds = "$layout/hosta_gpe.gds"
 
 # Macros: the kit's views, our own behavioural models
 [[macro]]
@@ -35,3 +37,5 @@ sdc = ["constraints/shift.sdc"]
 
 [power]
 workload = "$run"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
