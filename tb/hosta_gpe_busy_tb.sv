@@ -6,17 +6,17 @@ module hosta_gpe_busy_tb;
   // The design's default LANES, which this bench leaves unchanged
   localparam int LANES = 1;
 
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 12;
   localparam int ERROR_LIMIT = 20;
 
   // Camera and configuration
-  // The 28 rows above the horizon see the backdrop, beyond the last bound. They bring a frame to about 8,000
-  // samples, which the block back-projects while it solves the frame before (8,323 cycles); two rows more and the
-  // lanes would wait for the fill.
+  // The frame is a window of the image that starts just above the horizon (cy = 4 rows), so that most samples fall
+  // into the segments. It holds about 8,000 samples, which the block back-projects while it solves the frame before
+  // (8,323 cycles). With one row more the lanes begin to wait for the fill.
   localparam int WIDTH = 128;
   localparam int HEIGHT = 72;
   localparam int BEATS_PER_ROW = WIDTH / 8;
-  localparam int HORIZON_ROW = 28;
+  localparam int HORIZON_ROW = 4;
   localparam real FOCAL = 100.0;
   localparam real CENTRE_U = 64.0;
   localparam int BASELINE_RAW = 9830;
@@ -30,13 +30,14 @@ module hosta_gpe_busy_tb;
   localparam int ITERATIONS = 8;
   localparam int HUBER_K = 26;
 
-  // Each segment gets five ground rows, and every frame is trimmed to exactly 512 points in each segment. The
-  // store then starts every frame after the first with e = 2, keeps one point in four and fills the 128-point
-  // slice with the frame's last point, so that every iteration runs over a full buffer.
+  // The six near segments get nine ground rows and the two far ones five, a row more than they need, and every
+  // frame is trimmed to exactly 1,024 or 512 points a segment. The store then starts every frame after the first
+  // with e = 3 or 2 and fills the 128-point slice with the frame's last point, so that every iteration runs over a
+  // full buffer.
   localparam int SEGMENTS = 8;
   localparam int COLUMNS = 64;
-  localparam int SEGMENT_ROWS = 5;
-  localparam int SEGMENT_POINTS = 512;
+  localparam int SEGMENT_ROWS [SEGMENTS] = '{9, 9, 9, 9, 9, 9, 5, 5};
+  localparam int SEGMENT_POINTS [SEGMENTS] = '{1024, 1024, 1024, 1024, 1024, 1024, 512, 512};
   localparam int ITERATION_CYCLES = 1024 / LANES;
 
   // A solve takes 106 cycles from its start to the plane write, by the solver's fixed schedule
@@ -240,11 +241,16 @@ module hosta_gpe_busy_tb;
     return int'((longint'(FOCAL_RAW) * q) >>> 23);
   endfunction
 
-  // Segment s holds ground rows HEIGHT - 1 - 5s down to HEIGHT - 5 - 5s. The rows above them, up to the horizon,
-  // and the backdrop lie beyond bound[8].
+  // The segments take their rows in turn from the bottom of the image up. The ground rows above them, up to the
+  // horizon, and the backdrop lie beyond bound[8].
   function automatic void set_bounds();
-    for (int s = 0; s < SEGMENTS; s++) bounds[s] = 16'(ground_depth(HEIGHT - 1 - SEGMENT_ROWS * s));
-    bounds[8] = 16'(ground_depth(HEIGHT - SEGMENT_ROWS * SEGMENTS) + 1);
+    int row;
+    row = HEIGHT - 1;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      bounds[s] = 16'(ground_depth(row));
+      row -= SEGMENT_ROWS[s];
+    end
+    bounds[8] = 16'(ground_depth(row + 1) + 1);
     for (int s = 0; s < SEGMENTS; s++)
       if (bounds[s] >= bounds[s + 1] || bounds[s] < 0)
         fatal($sformatf("bounds %0d and %0d are not increasing", s, s + 1));
@@ -298,8 +304,8 @@ module hosta_gpe_busy_tb;
         if (segment[v][u] >= 0) count[segment[v][u]]++;
       end
     for (int s = 0; s < SEGMENTS; s++)
-      if (count[s] < SEGMENT_POINTS)
-        fatal($sformatf("frame %0d: segment %0d has only %0d points, %0d needed", f, s, count[s], SEGMENT_POINTS));
+      if (count[s] < SEGMENT_POINTS[s])
+        fatal($sformatf("frame %0d: segment %0d has only %0d points, %0d needed", f, s, count[s], SEGMENT_POINTS[s]));
 
     for (int v = 0; v < HEIGHT; v++)
       for (int u = 0; u < WIDTH; u++) begin
@@ -307,7 +313,7 @@ module hosta_gpe_busy_tb;
         int surplus;
         s = segment[v][u];
         if (s < 0) continue;
-        surplus = count[s] - SEGMENT_POINTS;
+        surplus = count[s] - SEGMENT_POINTS[s];
         if (cleared[s] < surplus && seen[s] == (cleared[s] * count[s]) / surplus) begin
           image[v][u] = 16'd0;
           cleared[s]++;
@@ -339,7 +345,8 @@ module hosta_gpe_busy_tb;
         end
       end
     foreach (count[s])
-      if (count[s] != SEGMENT_POINTS) fatal($sformatf("frame %0d: segment %0d trimmed to %0d points", f, s, count[s]));
+      if (count[s] != SEGMENT_POINTS[s])
+        fatal($sformatf("frame %0d: segment %0d trimmed to %0d points", f, s, count[s]));
 
     for (int v = 0; v < HEIGHT; v++)
       for (int b = 0; b < BEATS_PER_ROW; b++) begin
@@ -540,8 +547,8 @@ module hosta_gpe_busy_tb;
     for (int f = WINDOW_FIRST + 2; f <= last + 1; f++) samples += frame_samples[f];
     $display("BENCH window: frame results %0d to %0d, %0.3f to %0.3f ns, %0.1f clk_core cycles a frame, %0.1f of them beyond the iterations",
              WINDOW_FIRST, last, start_ns, end_ns, interval, tail);
-    $display("BENCH input: %0d beats, %0d clk_disp cycles with tvalid high, tready low in %0d of them; %0d pixels cleared to keep %0d points a segment",
-             beats_moved, disp_cycles_offered, disp_cycles_waited, trimmed_total, SEGMENT_POINTS);
+    $display("BENCH input: %0d beats, %0d clk_disp cycles with tvalid high, tready low in %0d of them; %0d pixels cleared",
+             beats_moved, disp_cycles_offered, disp_cycles_waited, trimmed_total);
     $display("FIGURE frames %0d", frames);
     $display("FIGURE result_packets %0d", results_got);
     $display("FIGURE window_start_ns %0d", longint'($ceil(start_ns)));
