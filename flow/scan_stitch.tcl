@@ -207,8 +207,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $load connect $previous
     }
   }
+  # A port that the tie drove directly gets a buffer of its own, since sign-off wants one at every port and the
+  # last flop may stand near the pin, where repair adds none (scan_out[2] in run R27)
   foreach load [$load_net getBTerms] {
-    $load connect $previous
+    set out_buffer [new_buffer scan_out_buffer_$chain BUFx2$vt_suffix [center [lindex $flops end]]]
+    [$out_buffer findITerm A] connect $previous
+    set out_net [new_net scan_out_buffered_$chain]
+    [$out_buffer findITerm Y] connect $out_net
+    $load connect $out_net
   }
   odb::dbInst_destroy $tie
   odb::dbNet_destroy $load_net
