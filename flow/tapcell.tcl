@@ -11,7 +11,7 @@ source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 
 # Channel mouths
 # Under each macro cluster's lowest row the channels' wires turn east and west along the macros' bottom edge, where
-# global routing overflowed on M2, M4 and M6 (run E1). A band under the row keeps global placement out, so that
+# global routing overflowed on M2, M4 and M6 (run R26). A band under the row keeps global placement out, so that
 # local nets leave those tracks to the channel wires. It is laid after the spare gates, which keep their places.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
