@@ -59,30 +59,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = 8
-# Setup and hold margins, each the largest slack loss measured for its step over the recorded routed runs, rounded up
-# to a whole ps, and none where every run gained (derivation in the specification, Stage margins). At 800 ps the
-# placement to the built tree lost 31.6 ps (R10), against 24.0 to 28.0 ps at 909 ps (R1 to R5).
-export PLACE_SETUP_MARGIN_PS = 32
+# Setup and hold margins, each the largest slack loss measured for its step over the routed runs of this flow (R26
+# on), rounded up to a whole ps, and none where every run gained (derivation in the specification, Stage margins).
+# The scan stitching by gate and the SRAM clocks of release 3.3 changed what the tree and the repairs do, so the
+# losses of earlier releases no longer apply. Placement to the built tree lost 25.1 ps (R26) and 28.5 ps (R27).
+export PLACE_SETUP_MARGIN_PS = 29
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The SRAM clock pins come off the tree before it is built and go on the register tree after it. The repair after
-# the tree runs in cts.tcl, once the constraints have been read again for the built tree.
+# Each SRAM's clock pins get a buffer at the macro before the tree is built (flow/cts_pre.tcl). The repair after the
+# tree runs in cts.tcl, once the constraints have been read again for the built tree.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree builder bounds its skew only when asked. With 116 gated subtrees its own figure reached 23.7 ps in E1,
-# and sign-off read 27.9 ps from the earliest to the latest register; release 3.0's single tree gave 21.6 ps.
+# The tree builder bounds its skew only when asked. With 116 gated subtrees its own figure reached 23.7 ps in R26,
+# and the sign-off's clock skew read 27.9 ps; release 3.0's single tree gave 21.6 ps.
 export CTS_MAX_SKEW_PS = 16
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW_PS)
-# The tree to global routing lost 4.5 ps (R1) and 2.7 ps (R10) with one ungated tree, and 12.9 ps (R22) once
-# the datapath sits behind 123 gates.
-export SETUP_SLACK_MARGIN = 13
-# Global routing to the extracted design gained 12.6 ps (R1), 6.6 ps (R2) and 2.7 ps (R10), and lost 1.0 ps with
-# the gated tree (R22), so repair at global route aims at 1 ps (flow/grt_pre.tcl).
-export GRT_SETUP_MARGIN_PS = 1
-# Hold at the fast corner fell from the global-route estimate to sign-off by 7.7 ps (R1) and 2.3 ps (R2).
-export HOLD_SLACK_MARGIN = 8
+# The tree to global routing lost 2.5 ps (R26) and 3.7 ps (R27).
+export SETUP_SLACK_MARGIN = 4
+# Global routing to the extracted design gained 2.8 ps (R26) and 6.7 ps (R27), so repair at global route aims at
+# 0 ps (flow/grt_pre.tcl).
+export GRT_SETUP_MARGIN_PS = 0
+# Hold at the fast corner fell from the global-route estimate to sign-off by 0.7 ps (R26) and 0.2 ps (R27).
+export HOLD_SLACK_MARGIN = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
