@@ -13,7 +13,9 @@ ASAP7 cells and the platform's fakeram macros. Release 3.0 is the compact deriva
 function and clock in a die of at most 32,000 um2, and release 3.1 is release 3.0 with its datapath clock-gated, so
 that its standard cells draw at most 22 mW on the workload (Clock gating). Release 3.2 changes the classifier's rule
 for a cell with one point (Free-space classifier), made in metal only on release 3.1's routed layout with no cell
-added, removed, moved or resized. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz in a die of
+added, removed, moved or resized. Release 3.3 lays release 3.2's RTL out again with the scan chains stitched by
+clock gate and the SRAM clocks balanced with the registers by the tree builder (Scan, and the implementation flow),
+in the same die and pins. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz in a die of
 37,923 um2. The ports, packets and ordering rules are in the interface
 specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
 the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
@@ -409,7 +411,8 @@ update and the FIFO's full and empty flags are the one-cycle loops.
 
 The macros give read data 218 ps after the clock edge in their typical view, 240 ps with the 10% derate, and it is
 registered at the macro, which leaves more than 450 ps for the wire and the register's setup. The tree clocks the
-SRAMs up to 90 ps after the flops (Clock tree in the implementation flow), which that slack absorbs.
+SRAMs within about 10 ps of the latest flop at the slow corner (implementation flow, Clock tree), which that
+slack absorbs.
 
 Port budgets count from the mean clock arrival at the registers, so the clock's insertion delay (about 200 ps at the
 flops at the slow corner) does not eat into them. A result output leaves 800 - 365 - 27 = 408 ps for the port
@@ -876,13 +879,26 @@ and without a valid plane, and runs in ``test=scenes``. The change was made in m
 database, as eight input pins moved from count bit 0 to bit 1 in the cones of the classifier's points flags, with no
 cell added, removed, moved or resized (flow description, ECO on the routed database).
 
+Release 3.3 (2026-12-25) changes no RTL. Its layout is built again from release 3.2's RTL with the scan chains
+stitched by clock gate and the SRAM clocks put on the tree before it is built (Scan, and the implementation flow).
+The run record of release 3.1's clock tree proposed splitting the moment lane's single gate into one gate for each
+cluster of its registers. On the new layout (run R33) no hold buffer stands on a path between two of the lane's
+registers, since they all share one gate's subtree, and the lane takes part in 83 of the 316 buffers on functional
+paths between gated trees, all of them paths to or from another unit (39 into the solver's queue entries and 44
+from the point store). A split would turn paths inside the lane into paths between gates, and none of those 83
+would become a path under one gate. The sign-off's clock skew met release 3.0's 21.6 ps without it. The gate is
+therefore kept as it is, and the RTL stays release 3.2's.
+
 Scan
 ----
 
 Every flop is a scan flop (SDFH, whose output is inverted), swapped in after the floorplan and stitched by placement
 after the first global placement. Chain 0 holds the 1,071 ``clk_disp`` flops and chains 1 to 7 the ``clk_core`` flops,
-2,096 or 2,097 each. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first
-stage. ``scan_en`` has its own buffer tree, and the clock gates open while it is high. Shift runs at 100 MHz.
+2,104 or 2,105 each. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first
+stage. From release 3.3 on, each domain's flops are stitched one clock source at a time, the registers of one clock
+gate (or of the clock port) together and ordered by location inside the group, so that a scan hop crosses between
+two gates' subtrees only where one group ends. Of the 15,792 hops, 123 cross between sources, against about 6,250
+in release 3.1's layout, where the chains ran by location alone and 37% of the hops crossed. ``scan_en`` has its own buffer tree, and the clock gates open while it is high. Shift runs at 100 MHz.
 
 Spare gates
 -----------
