@@ -334,6 +334,13 @@ picture: $(FINAL_DIR)/$(TOP).gds
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	ls -la $(FINAL_DIR)/route.png
 
+# Picture of the clock tree's wiring, with the clock gates and the SRAM clock buffers highlighted
+.PHONY: clock-picture
+clock-picture: $(FINAL_DIR)/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(CURDIR)/$(FINAL_DIR)/clock_tree.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/clock_tree_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1
+	ls -la $(FINAL_DIR)/clock_tree.png
+
 # Routing congestion map of a saved layout stage for runs/
 # The stage is not a prerequisite, so that drawing the map never rebuilds the layout.
 CONGESTION_DIR := $(CHECKS_DIR)/congestion
