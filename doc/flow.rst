@@ -9,22 +9,19 @@ commands and versions are in ``tools/README.rst``; the design and its floorplan 
 Running it
 ----------
 
-``make final`` builds the routed layout of the current release and its GDS under ``build/eco``. ``make views``
-writes the hand-off views into ``build/views``, and ``make signoff`` runs the sign-off command and the project's own
+``make final`` builds this checkout's routed layout and its GDS under ``build/flow/final``. ``make views`` writes
+the hand-off views into ``build/views``, and ``make signoff`` runs the sign-off command and the project's own
 checks on the result. A stage runs again only when the content of its inputs changes (the stamps under
 ``build/flow/stamps`` hold their hashes), so a fresh checkout with an old build folder redoes just what changed. The
 layout repeats exactly at a fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the
 default).
 
-This is release 3.2, a metal-only change of release 3.1. Its layout is not built from its own RTL: ``make final``
-rebuilds release 3.1's layout from commit ``f3fdf4e`` in ``build/release_3.1`` and puts the change list
-``eco/classifier_count.txt`` onto that routed database (ECO on the routed database, below). The stages described
-from here to the routed design are those of release 3.1's commit, which are the same as this checkout's. They still
-run in this checkout on the current RTL (``make place``, ``make flow-final``), and CI takes the current RTL through
-placement with them. Releases 1.0 and 1.1, at 909 ps, release 2.0, at 800 ps in the larger die, and releases 3.0
-and 3.1 are built from their own commits (``d45dc35``, ``7fed808``, ``f27e473``, ``c54274f`` and ``f3fdf4e``) with
-the same commands. Release 1.1 was an ECO on the routed 1.0 database, and that build is described in the flow
-description of its commit.
+This is release 3.3, a new layout of release 3.2's RTL with the scan chains stitched by clock gate and the SRAM
+clocks balanced by the tree builder (Clock tree and scan, below), in the same die and pins. Releases 1.0 and 1.1, at
+909 ps, release 2.0, at 800 ps in the larger die, and releases 3.0, 3.1 and 3.2 are built from their own commits
+(``d45dc35``, ``7fed808``, ``f27e473``, ``c54274f``, ``f3fdf4e`` and ``a04ae53``) with the same commands. Releases
+1.1 and 3.2 were ECOs on the routed databases of 1.0 and 3.1, and those builds are described in the flow
+descriptions of their commits.
 
 Technology set-up
 -----------------
@@ -80,18 +77,20 @@ floorplan           ``flow/floorplan.tcl``       sizes the core from the frozen 
                                                  north-east, in face-to-face pairs around 14 um pin channels,
                                                  the grid stepped west so that no M5 track crosses a bank pin
                     ``flow/tapcell.tcl``         taps and end caps every 25 um, then the spare gates
-                                                 (``flow/spare_cells.tcl``), fixed in the rows
+                                                 (``flow/spare_cells.tcl``), fixed in the rows, and a band
+                                                 under each macro cluster kept free of global placement
                     ``flow/pdn.tcl``             M1 and M2 rails, M5 and M6 straps, M7 to an M8 (10 um) and M9
                                                  (20 um) mesh, supply pins on M9, and macro grids over the SRAMs
-placement           ``flow/scan_stitch.tcl``     after the first global placement: eight chains by location
+placement           ``flow/scan_stitch.tcl``     after the first global placement: eight chains stitched one
+                                                 clock gate's registers at a time, a buffer on every scan port,
                                                  and the ``scan_en`` buffer tree
                     ``flow/port_buffers.tcl``    puts back an input buffer that timing-driven placement took
                                                  away, and keeps repair off the stream and reset port nets
                     ``flow/place_repair.tcl``    setup repair with the placement margin, and the placement
                                                  reports (slack, thresholds, density by region)
-clock tree          ``flow/cts_pre.tcl``         takes the SRAM clock pins off the clock nets
-                    ``flow/cts.tcl``             hangs the SRAM clocks on the register tree, reads the SDC again
-                                                 for the built tree, and repairs setup and hold
+clock tree          ``flow/cts_pre.tcl``         puts a buffer at each SRAM's clock pins, ahead of the tree
+                    ``flow/cts.tcl``             reads the SDC again for the built tree, reports the SRAM clock
+                                                 arrivals, and repairs setup and hold
 global route        ``flow/grt_pre.tcl``         gives the repair at global route its own setup margin
                     ``flow/route.tcl``           stage summary after repair
 final               ``flow/final.tcl``           reads the extracted parasitics for each corner and writes the
@@ -100,6 +99,45 @@ final               ``flow/final.tcl``           reads the extracted parasitics 
 
 ``flow/layer_rc.tcl`` gives every stage the wire parasitics for its estimates: it sources the fitted table
 ``flow/rc_table.tcl`` and adds resistance for M8 and M9, which the platform leaves out.
+
+Clock tree and scan
+-------------------
+
+Release 3.1 put the datapath behind 123 clock gates, and the tree builder balances each gate's subtree on its own.
+A path between two gates' registers then shares only the trunk above the gates, so it keeps the on-chip variation
+of everything below, and release 3.1's repair padded such paths with hold buffers (run record of release 3.1's
+clock tree). Release 3.3 arranges the scan chains and the SRAM clocks for that tree.
+
+The chains are stitched after the first global placement, when each gate's output still drives its registers'
+clock net directly. ``flow/scan_stitch.tcl`` finds each flop's clock source by walking from its clock pin up to the
+nearest clock gate, or to the clock port for an ungated flop, and groups the flops by source. Inside a group the
+flops are ordered by location in bands 5 um tall, each band run in the opposite direction of the one before. The
+groups follow each other from west to east by their centre, and each one starts from whichever of its ends lies
+nearer the last flop of the group before. The ``clk_core`` order is then cut into seven chains of equal count, and
+the ``clk_disp`` flops (the FIFO, under 8 gates and the clock port) form chain 0 in the same way. A hop crosses
+between two sources only where a group ends: 123 of the 15,792 hops, against about 6,250 in release 3.1. The price
+is wire. A gate's registers are spread over its unit, so its snake takes longer steps than one over all flops, and
+the scan wiring at placement grew from 30.6 to 43.7 mm (run R26, measured from the chain order and the placed
+cells). Every ``scan_out`` port gets a buffer of its own at the chain's last flop.
+
+Each SRAM's clock pins get a ``BUFx12f`` at the macro before the tree is built (``flow/cts_pre.tcl``). The tree
+builder takes that buffer's input as a sink and counts the time behind it, so it lands the macro pins with the
+registers: after the tree they read 0.5 to 11 ps before the latest register at SS, where release 3.1 hung a buffer
+of its nearest leaf's size on the built tree and its pins came 25 to 36 ps after the latest register at FF. Hanging
+sized buffers on the built tree's upper nets was tried first (runs R26 to R30). It landed the pins within 7 ps, but
+the buffers and their wires loaded those nets, and the registers beneath them spread so far that the sign-off's clock
+skew read 27.1 ps. The tree is built with ``-max_skew`` 16 ps (``CTS_MAX_SKEW_PS``), since without a bound the
+tree builder's own skew reached 23.7 ps (R26).
+
+Two figures of the sign-off's clock check follow from this. The clock skew between registers is 21.43 ps, against
+21.6 ps in release 3.0 and 38.3 ps in release 3.1. The mean insertion at SS rose from 244 to 269 ps, because the
+tree now delays the near branches to meet the far ones in the grid's corner, so the SoC's tree must take the new
+timing models' insertion (integration notes, Clocks).
+
+``make check-hold-buffers`` counts the hold buffers of the routed design by the class of the path behind them, and
+the scan hops by clock relation, on our own extraction at FF, and lists each SRAM clock pin against the registers'
+arrival at SS and FF (``scripts/hold_buffers.tcl`` and ``scripts/hold_buffers.py``). It fails at 1,660 buffers or
+more, release 3.0's count. The release's figures are in its run record.
 
 RC table
 --------
@@ -118,19 +156,25 @@ offset -3.61 ps).
 Margins
 -------
 
-Each setup margin is the largest slack loss measured for its step over the recorded routed runs, rounded up to a
+Each setup margin is the largest slack loss measured for its step over the routed runs of this flow, rounded up to a
 whole picosecond, and zero where every run gained. The hold margin follows the same rule with the fast corner's
 hold slack lost from global route to sign-off. ``make check-margins`` measures the setup losses on a routed build.
-The block specification (Stage margins) holds the figures of every run.
+Release 3.3 changed what the tree and the repairs do, so its margins were measured again from its first layouts
+(R26 and R27) rather than carried over from releases 1.0 to 3.2, and the released layout (R33) lost less than each
+of them. The block specification (Stage margins) holds the figures of every run.
 
-=================== ======== ================================================ ========================
-margin              value    largest measured loss (run)                      flow setting
-=================== ======== ================================================ ========================
-placement           32 ps    31.8 ps (R19), 31.6 ps (R10)                     PLACE_SETUP_MARGIN_PS
-clock tree          13 ps    12.9 ps (R22, the first gated layout)            SETUP_SLACK_MARGIN
-global route        1 ps     1.0 ps (R22); every earlier run gained           GRT_SETUP_MARGIN_PS
-hold                8 ps     7.7 ps (R1)                                      HOLD_SLACK_MARGIN
-=================== ======== ================================================ ========================
+=================== ======== ===================================== ================= ========================
+margin              value    largest measured loss (run)           R33               flow setting
+=================== ======== ===================================== ================= ========================
+placement           29 ps    28.5 ps (R27), 25.1 ps (R26)          25.6 ps           PLACE_SETUP_MARGIN_PS
+clock tree          4 ps     3.7 ps (R27), 2.5 ps (R26)            1.9 ps            SETUP_SLACK_MARGIN
+global route        0 ps     every run gained (2.8 and 6.7 ps)     gained 1.7 ps     GRT_SETUP_MARGIN_PS
+hold                1 ps     0.7 ps (R26), 0.2 ps (R27)            gained 0.1 ps     HOLD_SLACK_MARGIN
+=================== ======== ===================================== ================= ========================
+
+Releases 3.1 and 3.2 ran with 32, 13, 1 and 8 ps, set from R1 to R23. With those margins and this release's tree
+and stitching, R34 took 1,457 hold buffers where R33 took 918, and read +17.3 ps of setup and +6.4 ps of hold at
+sign-off against R33's +19.0 and +3.5 ps.
 
 Timing of the routed design
 ---------------------------
@@ -163,16 +207,12 @@ ECO on the routed database
 A change after hand-off is made on the routed database, so that every other cell keeps its master and its place and
 only the nets that the change touches are routed again. The change list is a text file of gates, each with its kind,
 output net and input nets, and ``drive`` and ``connect`` lines that move an existing input pin onto another net.
-``make final`` runs it for the current release, with ``ECO_GATES`` naming the list (``eco/classifier_count.txt`` by
-default):
+``make eco ECO_GATES=FILE`` runs it on this checkout's routed layout:
 
-1. ``make base-final`` writes release 3.1's tree from its commit into ``build/release_3.1`` with ``git archive`` and
-   runs ``make final`` there, in a make of its own that takes none of this make's command-line variables. The
-   rebuilt DEF must have the sha256 of the signed-off one (run R24), or the stage stops.
-2. ``make eco-start`` copies the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and hard-links
-   3.1's placement, clock tree, global route and scan chains beside it, so that the routed checks read the ECO layout
-   as they read the base one.
-3. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
+1. ``make eco-start`` copies the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and hard-links the
+   placement, clock tree, global route and scan chains beside it, so that the routed checks read the ECO layout
+   as they read the flow's own.
+2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
    ``or4``, ``ao21`` or ``buf``) goes onto the nearest unused spare of that kind, found by query (every input on a
    tie-low net and the output open), and the inputs are moved off the tie net. A four-input spare that needs fewer
    inputs gets one of its nets again on the others. A gate whose kind is a cell name is a new cell, put in the nearest
@@ -183,35 +223,26 @@ default):
    a gate) get new guides, and detailed routing then wires those nets and leaves the others as they are. The stage
    writes ``eco_map.txt``: each gate's spare or new instance and place, each moved pin with its old and new net, each
    touched net's wire length, and the spares left.
-4. ``make eco-final`` (also ``make final``) runs ``flow/eco_final.tcl``, which writes the database, DEF and netlist,
-   and the flow's merge step streams the GDS into ``build/eco/final``. ``make views`` takes the views from there.
-5. ``make checks-eco`` runs the routed checks on the ECO layout, and ``make eco-timing`` extracts it with our own
-   extraction and times it at SS and FF (Timing of the routed design, above), with each endpoint that
-   ``TIMING_ENDPOINTS`` names listed with its setup and hold slack. A hold or slew miss that the change causes is fixed
-   by more lines in the change list, with spare buffers first.
+3. ``make eco-final`` runs ``flow/eco_final.tcl``, which writes the database, DEF and netlist, and the flow's merge
+   step streams the GDS into ``build/eco/final``. ``make views VIEWS_FROM=build/eco`` takes the views from there.
+4. ``make eco-timing`` extracts the ECO layout with our own extraction and times it at SS and FF (Timing of the
+   routed design, above), with each endpoint that ``TIMING_ENDPOINTS`` names listed with its setup and hold slack. A
+   hold or slew miss that the change causes is fixed by more lines in the change list, with spare buffers first.
+   ``make eco-diff`` lists the nets whose wiring the change altered and XORs the two GDS files, each with the DRC
+   windows that it touches.
 
-The sign-off configuration points at ``build/eco/final`` and its ``[frozen]`` table compares the layout with release
-3.1's rebuilt DEF: ports, pins, pin order, outline, placement, clock tree and, for a metal-only change, the base
-layers. ``files.synth`` is the current RTL synthesized, which the ECO netlist is proved equal to. The nets of a change
-are named as the routed netlist names them. A port name in the change list stands for the register bit that drives
-it, and ``~`` for that register's inverted output. ``scripts/route_diff.py`` lists the nets whose wiring differs
-between two routed DEFs, compared element by element whatever their order, and the DRC windows that the changed
-wires cross.
+A release made this way points its sign-off configuration at ``build/eco/final`` and adds a ``[frozen]`` table that
+holds the layout to the base's ports, pins, pin order, outline, placement, clock tree and, for a metal-only change,
+base layers. The nets of a change are named as the routed netlist names them. A port name in the change list stands
+for the register bit that drives it, and ``~`` for that register's inverted output. ``scripts/route_diff.py`` lists
+the nets whose wiring differs between two routed DEFs, compared element by element whatever their order, and the DRC
+windows that the changed wires cross.
 
-Release 3.2 changes the classifier's rule for a cell with one point. The flag that a cell has points,
-``u_classify.prod_points[b]``, was the OR of the two count bits of the read word of bank ``b`` in the set that
-``sweep_set`` selects, and becomes count bit 1 alone. In release 3.1's netlist each bank's cone takes bit 0 once for
-each set, beside bit 1 of the same word, in an OR or its inverted form. Moving those eight input pins from the bit 0
-net to the bit 1 net of the same read-data register gives exactly the new function with no new gate, so the change
-list holds eight ``connect`` lines and uses no spare. Each cone's function before and after was evaluated from the
-cells' Boolean functions over all 32 input values and the sign-off's equivalence check proves the result (run
-record of release 3.2).
-
-Release 1.1 used this stage for its saturation flag and two fixes, and its run records keep what it found: the flag
-on x1 two-input spares alone missed the result port's budget by 42 ps, which set the spare mix of release 2.0
-(block specification, Spare gates). Release 1.1 also kept the frozen design's RTL unchanged and applied its RTL
-change as patches to a copy. Release 3.2 takes release 3.1 from its commit instead, so the RTL in ``rtl/`` is 3.2's
-and release 3.1 stays buildable from ``f3fdf4e``.
+Releases 1.1 and 3.2 were made with this stage. Release 1.1 put its saturation flag and two fixes on spares and new
+cells of the 1.0 layout, and its run records keep what it found: the flag on x1 two-input spares alone missed the
+result port's budget by 42 ps, which set the spare mix of release 2.0 (block specification, Spare gates). Release 3.2
+moved eight input pins of the classifier from count bit 0 to count bit 1 on release 3.1's layout, with no cell added.
+Release 3.3 lays that RTL out again, so its change list is no longer applied, and it stays in commit ``a04ae53``.
 
 Own checks
 ----------
@@ -221,10 +252,10 @@ check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains 
 design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
 against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.2, below) and ``make
 checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
-margins, the RC correlation, the clock report and the worst-path report). ``make ci`` runs what CI runs on every
-landing.
+margins, the RC correlation, the clock report, the worst-path report, the clock gates and the hold buffers). ``make
+ci`` runs what CI runs on every landing.
 
-Release 3.1 must be a drop-in for release 3.0, so ``make check-lef`` holds ``build/views/hosta_gpe.lef`` to
+Every release since 3.1 must be a drop-in for release 3.0, so ``make check-lef`` holds ``build/views/hosta_gpe.lef`` to
 release 3.0's abstract, kept in ``views/release_3.0``. The macro must keep its SIZE and ORIGIN, and every pin its
 name, direction, use and exact shapes (layer and rectangle), the supply pins' straps included. The check also
 reports the edge of each signal pin, found from the macro's size, and the order along each edge, so that a pin
@@ -287,6 +318,9 @@ drc_clip_off_grid               one clip of a synthetic draw half a       DRC wi
 lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.2
                                 early, before the edge that clears
                                 ls_valid
+extra_hold_buffers              a buffer named as the repair names hold   hold-buffer check
+                                buffers in front of every scan flop's D
+                                input of the routed database
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they

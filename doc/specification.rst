@@ -759,6 +759,14 @@ two steps). R23, with the new margins, lost 12.5, 3.3 and -0.9 ps, each within i
 stands at 32 ps. Hold at the fast corner fell from +8.2 to +6.3 ps (R22) and from +8.1 to +7.9 ps (R23) between global
 route and sign-off, within the 8 ps hold margin.
 
+Release 3.3 stitches the scan chains by clock gate and lets the tree builder balance the SRAM clocks, which changes
+what the tree and the repairs after it do. Its margins were therefore measured again on its own first layouts, and
+by the same rule they are the largest loss of R26 and R27: 29 ps at placement (R27 lost 28.5 ps), 4 ps after the
+tree (3.7 ps), none at global route (both gained, by 2.8 and 6.7 ps) and 1 ps for hold (R26's fast-corner hold fell
+from +8.1 ps at global route to +7.4 ps at sign-off, R27's from +8.0 to +7.8 ps). The released layout, R33, lost
+25.6 ps, 1.9 ps and -1.7 ps, and its hold rose from +3.4 ps at global route to +3.5 ps at sign-off, each within its
+margin, so the margins stand.
+
 Parasitics before extraction
 ----------------------------
 
