@@ -2,16 +2,34 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification. They describe release 3.2,
-a metal-only change of release 3.1: the same pins, die of 252.72 x 126.36 um (31,934 um2), clk_core at 1.25 GHz
-(800 ps) and clock-gated datapath, with one rule of the classifier changed. Its figures are from run R25, the
-sign-off of the release from a clean checkout, and equal release 3.1's (run R24) where the change does not reach.
-Releases 1.0 and 1.1 (1.1 GHz), 2.0, 3.0 and 3.1 have their own views in their own commits.
+packets are in the interface specification, and the function in the block specification. They describe release 3.3,
+a new layout of release 3.2's RTL: the same pins, die of 252.72 x 126.36 um (31,934 um2), clk_core at 1.25 GHz
+(800 ps) and clock-gated datapath, with the scan chains and the clock tree laid out again. Its figures are from run
+R37, the sign-off of the release from a clean checkout. Releases 1.0 and 1.1 (1.1 GHz), 2.0, 3.0, 3.1 and 3.2 have
+their own views in their own commits.
+
+Moving from release 3.2
+-----------------------
+
+Release 3.3 is a drop-in for release 3.2 at the LEF and the ports. Its LEF abstract is byte-identical to releases
+3.0 to 3.2 (``make check-lef``), and the ports show exactly release 3.2's values in every cycle of every bench run,
+column codes included (``make lockstep``). Three things change for the SoC:
+
+* The clock insertion. The tree now balances the gated subtrees and the SRAMs against the registers in the grid's
+  corner, so the mean arrival at the registers rose from 244 to 269 ps on ``clk_core`` and from 158 to 178 ps on
+  ``clk_disp`` at SS (Clocks, below). The timing models carry it. An SoC whose tree was balanced to release 3.2's
+  models must take the new ones, or its port paths to the block lose the difference.
+* The scan chains. Each chain now runs through one clock gate's registers at a time, so a chain's flops are no
+  longer a stripe of the die. Chain 0 still holds the 1,071 ``clk_disp`` flops and chains 1 to 7 the ``clk_core``
+  flops, 2,104 each but chain 7 with 2,105, and every ``scan_out`` has its own output buffer. A tester's patterns
+  must be generated again from the new netlist.
+* The power. The standard cells draw 11.78 mW on the workload (11.64 mW in release 3.2) and 22.65 mW on a
+  stream that never pauses (Power and IR drop, below).
 
 Moving from release 3.1
 -----------------------
 
-Release 3.2 is a drop-in for release 3.1 in every view but the column codes. A grid cell that holds a single point
+Release 3.2 was a drop-in for release 3.1 in every view but the column codes. A grid cell that holds a single point
 now counts as empty in the classifier, so a lone stray disparity no longer reports an obstacle, and a column whose
 only cells with points hold one point each reports none instead of unknown when no plane is valid (interface
 specification, Plane and column beats). A real object that leaves only one sampled point in a cell is not reported
@@ -77,9 +95,10 @@ Each timing model was written in a session with only its own corner loaded, from
 without the input driver, and it holds the clock insertion of both clocks. Time the models with propagated clocks
 and one corner in each session. With ideal clocks the timer drops the model's clock tree path from its arcs, and
 with both models loaded at once it took the slow model's clock tree path at the fast corner too. A model's arcs
-agree with the routed block within 0.6 ps, except ``m_axis_res_tready``, whose hold the model states 5.4 ps (slow)
-and 2.6 ps (fast) and whose slow setup 0.9 ps more pessimistic (the views' read-back of run R23, equal in R24). The models cover mode func only; shift is given by its
-SDC.
+agree with the routed block within 0.4 ps, except ``m_axis_res_tready``, whose hold the model states 6.0 ps (slow)
+and 3.4 ps (fast) and whose setup 3.1 ps (slow) and 2.8 ps (fast) more pessimistic (the views' read-back of run
+R37). Release 3.2's models differed there by 5.4, 2.6 and 0.9 ps. The models cover mode func only; shift is given
+by its SDC.
 
 Clocks
 ------
@@ -101,16 +120,15 @@ the clock pin with the sign-off's extracted parasitics, and it is what the port 
 ========== ============== ============== ==============
 clock      SS             TT             FF
 ========== ============== ============== ==============
-clk_core   244 ps         183 ps         150 ps
-clk_disp   158 ps         120 ps         99 ps
+clk_core   269 ps         204 ps         168 ps
+clk_disp   178 ps         137 ps         114 ps
 ========== ============== ============== ==============
 
-No port register's clock arrival lies more than 9.2 ps from its clock's mean (the limits are 40 ps on clk_core and
-62.5 ps on clk_disp). The sign-off's clock skew between launching and capturing registers is 38.3 ps at worst,
-against 21.6 ps in release 3.0, because the tree balances each clock gate's subtree on its own. On clk_core the
-14,741 clock pins are reached between 239.3 and 345.7 ps at SS, the latest at the SRAMs (the clock report on our
-own extraction, ``make check-clocks``), and the 14,314 registers behind gates between 239.3 and 267.5 ps
-(``make check-gates``).
+No port register's clock arrival lies more than 6.0 ps from its clock's mean (the limits are 40 ps on clk_core and
+62.5 ps on clk_disp). The sign-off's clock skew between registers is 21.43 ps, against 21.6 ps in release 3.0 and
+38.3 ps in releases 3.1 and 3.2. On our own extraction at SS the clk_core registers are reached between 269.9 and
+291.5 ps without derates, and the SRAM clock pins between 270.1 and 288.9 ps, with the latest register
+(``make check-hold-buffers``).
 
 The SoC's tree must deliver each clock pin early by the block's mean insertion, so that the block's port registers
 are clocked together with the SoC's own registers on the other side of each stream.
@@ -167,16 +185,17 @@ sign-off's parasitics, is:
 =========================================== ================ ===============
 ports                                       setup, SS        hold, FF
 =========================================== ================ ===============
-s_axis_disp_tdata, tuser, tlast, tvalid     +229.9 ps        +10.4 ps
-s_axis_disp_tready                          +363.2 ps        +90.7 ps
-m_axis_res_tdata, tuser, tlast, tvalid      +178.5 ps        +60.4 ps
-m_axis_res_tready                           +99.1 ps         +21.0 ps
+s_axis_disp_tdata, tuser, tlast, tvalid     +235.7 ps        +3.5 ps
+s_axis_disp_tready                          +415.3 ps        +73.9 ps
+m_axis_res_tdata, tuser, tlast, tvalid      +146.2 ps        +55.7 ps
+m_axis_res_tready                           +40.5 ps         +39.6 ps
 =========================================== ================ ===============
 
-The disparity inputs' worst setup is now at a FIFO entry's clock gate, whose enable ``s_axis_disp_tvalid`` reaches.
-Inside the block the worst hold slack at the fast corner is +7.9 ps (setup +17.9 ps at the slow corner). The SoC
-must not eat into it: the block's clocks must arrive with the skew and slew that the block was signed off with,
-so the SoC's tree should end at the clock pins with a slew no worse than a BUFx2 driver gives.
+The disparity inputs' worst setup is at a FIFO entry's clock gate, whose enable ``s_axis_disp_tvalid`` reaches, and
+their worst hold is the block's worst, on ``s_axis_disp_tdata[114]`` into a FIFO entry. Inside the block the worst
+hold slack at the fast corner is +3.5 ps (setup +19.0 ps at the slow corner). The SoC must not eat into it: the
+block's clocks must arrive with the skew and slew that the block was signed off with, so the SoC's tree should end
+at the clock pins with a slew no worse than a BUFx2 driver gives.
 
 Resets
 ------
@@ -219,22 +238,23 @@ Power and IR drop
 
 VDD and VSS enter the block on M9, each as 13 straps 1.6 um wide at a 20 um pitch across the whole height, with
 12 M8 straps of each net at a 10 um pitch below them. The SoC's mesh connects to the M9 straps. On the signed-off
-workload at 1.25 GHz the block draws 112.4 mW at the typical corner, of which 100.7 mW is the SRAM estimate and
-11.6 mW the standard cells, so the top must deliver about 161 mA at 0.7 V. Release 3.0 drew 132.0 mW, with 31.3 mW
-in the standard cells. The clock gates follow the load: the standard cells draw 3.8 to 11.2 mW on six other bench runs
-(the power check of ``signoff/hosta_gpe_busy.toml`` with ``-D run=NAME``), and the workload, which keeps the front
-end busy in 89% of its cycles, is the busiest of them. A block that streams and iterates without a break would
-draw more. No bench run does that, so the figure for it is an estimate: about release 3.0's 31.3 mW with every gate
-open, which rests on release 3.0's activity on the workload (run R20) and leaves out the extra data activity of
-lanes that never idle (run record of the release 3.1 clock tree).
+workload at 1.25 GHz the block draws 112.5 mW at the typical corner, of which 100.7 mW is the SRAM estimate and
+11.78 mW the standard cells. Release 3.0 drew 132.0 mW, with 31.3 mW in the standard cells. The clock gates
+follow the load, and the workload keeps the front end busy in 89% of its cycles but the lanes in only 19%.
 
-The static drop inside the block, fed at its M9 pins, is 1.08% (7.6 mV) on VDD and 1.24% (8.7 mV) on VSS, with the
+A block that streams and iterates without a break draws more. The busy bench (``tb/hosta_gpe_busy_tb.sv``,
+measured by ``signoff/hosta_gpe_busy.toml``) sends disparities at the full rate with every iteration over a full
+buffer, so that the lanes are busy in 98.4% of the cycles, back-projection in 96.8% and the solver in 81.5%. Over
+its steady window the standard cells draw 22.65 mW (123.4 mW in all), against 22.39 mW on release 3.2's layout
+(run record of the busy power). The top must therefore plan for about 124 mW, or 177 mA at 0.7 V, when the block
+runs without a break. This replaces the earlier estimate of up to about 31.3 mW, which assumed every gate open.
+
+The static drop inside the block, fed at its M9 pins, is 1.21% (8.5 mV) on VDD and 0.99% (6.9 mV) on VSS, with the
 SRAMs at the specification's estimates scaled to 1.25 GHz (3.41 mW for each point-store macro and 2.28 mW for each
-grid bank). In release 3.0 the worst point on VDD was grid bank 1 of set 0 and on VSS a cell beside the grid; the
-worst points of release 3.1 were not read again. The drops of the
-levels add, so the SoC's grid up to the block's pins may drop at most 1.92% (13.4 mV) on VDD and 1.76% (12.3 mV) on
-VSS. The block is designed to keep its own drop within 1.5% (block specification, Power), so an SoC grid planned to
-1.5% stays within the limit with any later layout of the block. Release 2.0 dropped 1.67% and left the SoC 1.33%.
+grid bank). The worst point on VDD is an SRAM clock buffer of grid bank 0 of set 0 and on VSS grid bank 1 of set 0.
+The drops of the levels add, so the SoC's grid up to the block's pins may drop at most 1.79% (12.5 mV) on VDD and
+2.01% (14.1 mV) on VSS. The block is designed to keep its own drop within 1.5% (block specification, Power), so an
+SoC grid planned to 1.5% stays within the limit with any later layout of the block.
 
 SRAM views
 ----------

@@ -67,6 +67,28 @@ E4  ECO, logic and     59f447f  +17.9             0          +7.9 (FF)   n/a    
     timing checks
 R25 SIGNOFF PASS,      11b1bd4  +17.9             0          +7.9 (FF)   26 tracks  0        75850 12,223 cells
     release bars
+B0  route, sign-off    3b824b1  +14.3             0          +6.5 (FF)   3 tracks   0        75570 12,243 (flow)
+    slack and clocks
+R26 route, sign-off    trial    +18.1             0          +7.4 (FF)   1 track    0        72828 12,002 (flow)
+    slack and clocks
+R27 route, sign-off    trial    +19.9             0          +7.8 (FF)   none       0        72828 12,070 (flow)
+    slack and clocks
+R28 route, flow        trial    +14.4 (flow)      0          +7.6 (FF,   not read   0        72791 12,028 (flow)
+    report                                                   flow)
+R29 tree, stopped      trial    n/a               n/a        n/a         n/a        n/a      n/a   n/a
+R30 route, flow        trial    +8.7 (flow)       0          +0.8 (FF,   20 tracks  0        73136 not kept
+    report                                                   flow)
+R31 route, flow        trial    +19.1 (flow)      0          +7.4 (FF,   1 track    0        72921 not kept
+    report                                                   flow)
+R32 tree, as R30       trial    as R30            as R30     as R30      as R30     as R30   73136 as R30
+R33 route, sign-off    884470e, +19.0             0          +3.5 (FF)   11 tracks  0        72034 11,987 (flow)
+    slack and clocks   4c4ebd9
+R34 route, sign-off    trial    +17.3             0          +6.4 (FF)   2 tracks   0        73085 12,063 (flow)
+    slack and clocks
+R35 global route       trial    not read          not read   not read    13 tracks  not run  n/a   n/a
+R36 route, flow        trial    +10.5 (flow)      0          +0.5 (FF,   22 tracks  0        72277 11,996 (flow)
+    report                                                   flow)
+R37 SIGNOFF PASS       de819e0  +19.0             0          +3.5 (FF)   11 tracks  0        72034 CELLAREA
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -108,3 +130,12 @@ list in the working checkout, on release 3.1 rebuilt from its commit, and was ti
 frozen, equivalence and rtl checks and by our own extraction. R25 is release 3.2 from a clean checkout, which
 rebuilt E4's DEF byte for byte. Their global-route overflow is R24's, since an ECO routes only its own nets, and
 their DRC column counts the router's violations and the markers of every draw.
+
+B0 and R26 to R37 are release 3.3, the clock tree and scan stitching laid out for the clock gates
+(``release_3.3.rst``). B0 is this checkout's flow before any change, on release 3.2's RTL, and the trials R26 to R36
+were built in working trees between the commits, each from the stage that changed. B0, R26, R27, R33 and R34 were
+timed by the sign-off command's slack, electrical and clock checks, and the others by the flow's own final report,
+R35 only at global route. R29 stopped at the tree, and R32 gave R30's database again. Their area is the flow's
+report of the standard cells, the sign-off's for R37. R37 is release 3.3 from a clean checkout, which rebuilt R33's
+DEF byte for byte. The DRC column counts the router's violations, and for R37 the markers of every draw as well.
+

@@ -168,32 +168,42 @@ block that streams and iterates without a break draws 22.39 mW, 0.39 mW above th
 Release 3.3
 -----------
 
-**Not measured yet.** Release 3.3's layout is to be measured with the same command, with ``layout`` set to the
-folder that holds its ``hosta_gpe.def`` and ``hosta_gpe.gds`` (by default ``build/flow/final`` of the checkout):
+Release 3.3's layout (R33, rebuilt byte for byte by R37) was measured with the same command, with ``layout`` left at
+this checkout's ``build/flow/final``, and its workload by R37's sign-off run:
 
 .. code-block:: sh
 
    signoff run signoff/hosta_gpe_busy.toml -D layout=build/flow/final --only power --out build/signoff/busy_3.3
-   signoff run signoff/hosta_gpe.toml --only power --out build/signoff/workload_3.3
 
-====================================== ============== ==============
-figure (mW)                            workload       busy
-====================================== ============== ==============
-total (power_mw)                       (to be read)   (to be read)
-SRAM estimate (macro_power_mw)         (to be read)   (to be read)
-standard cells (power less macro)      (to be read)   (to be read)
-  sequential                           (to be read)   (to be read)
-  clock network                        (to be read)   (to be read)
-  combinational                        (to be read)   (to be read)
-bench activity (FIGURE lines)          n/a            (to be read)
-====================================== ============== ==============
+The bench printed the same activity on the routed netlist as on release 3.2's (the same ``FIGURE`` lines), since
+the RTL is release 3.2's.
+
+====================================== ============== ============== ============== ==============
+figure (mW)                            3.2 workload   3.3 workload   3.2 busy       3.3 busy
+====================================== ============== ============== ============== ==============
+total (power_mw)                       112.35         WTOT           123.14         123.41
+SRAM estimate (macro_power_mw)         100.70         WMAC           100.75         100.75
+standard cells (power less macro)      11.64          WLOG           22.39          22.65
+  sequential                           6.37           WSEQ           12.43          12.46
+  clock network                        3.97           WCLK           6.03           6.32
+  combinational                        1.30           WCOM           3.93           3.88
+hold buffers (918 in 3.3, 3,920 in     0.069          0.024          0.163          0.055
+3.2)
+====================================== ============== ============== ============== ==============
+
+The hold buffers' own power is the sum over the instances that the repair named ``hold`` in each run's
+``power/instances.tsv``. Removing 3,000 of them saves about 0.1 mW on the busy stream, but the clock network draws
+0.29 mW more, because the tree that balances the gated subtrees and the SRAMs is larger and later (mean insertion
+269 ps at SS against 244 ps). Busy power therefore rose by 0.26 mW. The lane (5.61 mW) and the clock tree buffers
+(5.59 mW) are the largest groups, as on release 3.2.
 
 Run times
 ---------
 
-On four cores, beside other jobs: the bench on the RTL (``--only design,bench``) 20 s, of which the simulation
-takes 2 s; the busy power check 457 s (7 min 39 s for the command), of which the routed netlist's simulation takes
-56 s; the earlier busy version 542 s (9 min 4 s); the workload's power check 373 s (6 min 15 s).
+On four cores, beside other jobs: the bench on the RTL (``--only design,bench``) 20 s, of which the simulation takes
+2 s; the busy power check 457 s (7 min 39 s for the command), of which the routed netlist's simulation takes 56 s;
+the earlier busy version 542 s (9 min 4 s); the workload's power check 373 s (6 min 15 s). Release 3.3's busy check
+took 532 s on two cores beside the sign-off run.
 
 What went unchecked
 -------------------
@@ -210,5 +220,4 @@ What went unchecked
   reads 80.7% against the bench's 81.5%.
 * The bench is not part of the sign-off configuration, so coverage, mutants and the netlist simulations of the
   sign-off do not run it. Its run on the routed netlist inside the power check passed.
-* IR drop was not checked at this power (``--only power``). The limit of 22 mW was not applied to this run, and the
-  integration notes still carry the earlier estimate.
+* IR drop was not checked at this power (``--only power``), and the limit of 22 mW was not applied to this run.
