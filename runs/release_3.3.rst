@@ -369,6 +369,18 @@ Pictures
 ``route.png`` and ``route_small.png`` show R33's routed layout, ``clock_tree_3.3.png`` its clock wiring with the 125
 clock gates (green) and the 12 SRAM clock buffers (yellow), and ``congestion_r33.png`` its global-route congestion.
 
+Left for the next revision
+--------------------------
+
+* The skew bound and the power target pull against each other with this tree builder. R34 met the skew with
+  20.83 ps on other margins, so a bound looser than 16 ps may still meet 21.6 ps with a smaller tree. Its power was
+  not read, and no layout between the two was made.
+* The grid's west edge carries the wires between the banks' channels and the logic beside the grid. Keeping the
+  grid's logic under the grid, as the plan places binning and the classifier, is the untried remedy for the
+  overflow.
+* The point store's clock pins come 12.5 to 14.6 ps before the latest register at FF, which costs setup into the
+  point store (still +167.9 ps at worst) and saves hold buffers.
+
 What went unchecked
 -------------------
 
