@@ -88,7 +88,8 @@ R34 route, sign-off    trial    +17.3             0          +6.4 (FF)   2 track
 R35 global route       trial    not read          not read   not read    13 tracks  not run  n/a   n/a
 R36 route, flow        trial    +10.5 (flow)      0          +0.5 (FF,   22 tracks  0        72277 11,996 (flow)
     report                                                   flow)
-R37 SIGNOFF PASS       de819e0  +19.0             0          +3.5 (FF)   11 tracks  0        72034 CELLAREA
+R37 SIGNOFF PASS,      de819e0, +19.0             0          +3.5 (FF)   11 tracks  0        72034 11,987 cells
+    release bars       60a1d6c
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -137,5 +138,5 @@ were built in working trees between the commits, each from the stage that change
 timed by the sign-off command's slack, electrical and clock checks, and the others by the flow's own final report,
 R35 only at global route. R29 stopped at the tree, and R32 gave R30's database again. Their area is the flow's
 report of the standard cells, the sign-off's for R37. R37 is release 3.3 from a clean checkout, which rebuilt R33's
-DEF byte for byte. The DRC column counts the router's violations, and for R37 the markers of every draw as well.
+DEF byte for byte, recorded its figures at ``de819e0`` and passed with the release bars at ``60a1d6c``. The DRC column counts the router's violations, and for R37 the markers of every draw as well.
 

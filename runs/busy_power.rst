@@ -181,12 +181,12 @@ the RTL is release 3.2's.
 ====================================== ============== ============== ============== ==============
 figure (mW)                            3.2 workload   3.3 workload   3.2 busy       3.3 busy
 ====================================== ============== ============== ============== ==============
-total (power_mw)                       112.35         WTOT           123.14         123.41
-SRAM estimate (macro_power_mw)         100.70         WMAC           100.75         100.75
-standard cells (power less macro)      11.64          WLOG           22.39          22.65
-  sequential                           6.37           WSEQ           12.43          12.46
-  clock network                        3.97           WCLK           6.03           6.32
-  combinational                        1.30           WCOM           3.93           3.88
+total (power_mw)                       112.35         112.49         123.14         123.41
+SRAM estimate (macro_power_mw)         100.70         100.70         100.75         100.75
+standard cells (power less macro)      11.64          11.78          22.39          22.65
+  sequential                           6.37           6.36           12.43          12.46
+  clock network                        3.97           4.17           6.03           6.32
+  combinational                        1.30           1.26           3.93           3.88
 hold buffers (918 in 3.3, 3,920 in     0.069          0.024          0.163          0.055
 3.2)
 ====================================== ============== ============== ============== ==============

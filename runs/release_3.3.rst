@@ -304,6 +304,19 @@ and the project's own checks all passed:
    corner SS setup_wns_ps 19.03 setup_tns_ps 0.00 hold_wns_ps 17.68 hold_tns_ps 0.00
    corner FF setup_wns_ps 209.03 setup_tns_ps 0.00 hold_wns_ps 3.50 hold_tns_ps 0.00
 
+The recorded figures (``runs/signoff.csv``) and the open items (``signoff/pending``) were then committed as
+``60a1d6c``, pulled into the same checkout, and ``signoff run signoff/hosta_gpe.toml --release`` read the same build
+in 55 minutes:
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 516 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hosta_gpe: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff lock`` passes, and ``.ci/run`` on a clean clone of ``0bc4b1f``, with an empty home folder and the lock
+beside it, passed 5 of 5 steps in 16.7 minutes, beside the release run.
+
 =============================================== ================== ==================
 figure                                          R25 (3.2)          R37 (3.3)
 =============================================== ================== ==================
