@@ -722,7 +722,8 @@ One rule gives every margin: it is the largest loss measured for its step over t
 to a whole picosecond, and zero where every run gained slack. The repair at global route takes its own margin
 (``flow/grt_pre.tcl``), since the flow would otherwise reuse the clock tree's. The margins were set from R1 and R2
 at 909 ps, and measured again at 800 ps on R10 and R11. At 800 ps the placement loss grew to 31.6 ps (R10), so the
-placement margin rose from 28 to 32 ps for R11. The other three stand.
+placement margin rose from 28 to 32 ps for R11. The other three stood until release 3.3, which measured all four
+again on its own layouts (below). The table holds the runs of releases 1.0 to 3.0 and the margins they set.
 
 =================== ======== ======== ======== ======== ======== ======== ======== ======== ======== =====================
 margin              value    R1       R2       R4       R5       R10      R11      R18      R19      flow setting
