@@ -1,6 +1,6 @@
-# Hosta-GPE sign-off limits, from the block implementation specification, for release 3.3, a base revision of
-# release 3.2 with the clock tree and scan stitching redone: clk_core at 800 ps in the die of release 3.0, every other
-# target as at 1.1 GHz, and the standard cells' power on the workload as bounded for release 3.1
+# Hosta-GPE sign-off limits, from the block implementation specification, for release 3.4, a metal-only change of
+# the classifier on release 3.3's base layers: clk_core at 800 ps in the die of release 3.0, every other target as at
+# 1.1 GHz, and the standard cells' power on the workload as bounded for release 3.1
 kind = "block"
 kit = "asap7"
 cells = 100000
