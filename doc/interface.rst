@@ -179,16 +179,31 @@ Plane and column beats
 
 The plane for segment ``s`` is ``Y = a X + b Z + c`` in the camera frame, with ``Y`` up, in 1/256 m.
 
-The column codes follow the free-space rule of the block specification (Free-space classifier). Code 9 (unknown)
-means that the column holds a cell with two points or more while no plane of the frame is valid. From release 3.2 a
-grid cell that holds a single point counts as empty, so a stray disparity that is alone in its cell gives its column
-neither an obstacle code nor code 9. Two consequences matter to fusion:
+The column codes follow the free-space rule of the block specification (Free-space classifier). A grid cell has
+points when its count is 2 or more in segments 0 to 3 and when its count is 1 or more in segments 4 to 7. Code 9
+(unknown) means that the column holds a cell with points, ahead of any obstacle, while no plane of the frame is
+valid. Release 3.2 counted a cell that holds a single point as empty in every segment, and from release 3.4 that
+holds in segments 0 to 3 only:
 
-* An object is found only where its cell gets two sampled points or more. With a stride larger than half the width of
-  a grid column in pixels, that needs two sampled rows on the object, so a low or distant object can go unreported.
-  Choose the stride and column scale with this in mind.
-* When all eight plane beats are invalid, code 8 says only that no cell holds two points or more, not that the road
-  is clear, and should be read as no information.
+==================================================== ==================== ====================
+cell, alone in its column                            segments 0 to 3      segments 4 to 7
+==================================================== ==================== ====================
+one point above the plane's bound                    8 (none)             its segment
+two points or more above the plane's bound           its segment          its segment
+one point, no valid plane in the frame               8 (none)             9 (unknown)
+two points or more, no valid plane in the frame      9 (unknown)          9 (unknown)
+==================================================== ==================== ====================
+
+Three consequences matter to fusion:
+
+* A stray disparity that is alone in its cell in segments 0 to 3 gives its column neither an obstacle code nor code
+  9, so it never hides an object behind it. A column with a near one-point stray in front of a far one-point object
+  reports the far segment.
+* In segments 0 to 3 an object is found only where its cell gets two sampled points or more. With a stride larger
+  than half the width of a grid column in pixels, that needs two sampled rows on the object. In segments 4 to 7 a
+  single sampled point is enough, so a lone far stray above the plane reads as an obstacle there.
+* When all eight plane beats are invalid, code 8 says only that no near cell holds two points or more and no far
+  cell holds any, not that the road is clear, and should be read as no information.
 
 The column beats are laid out as in release 3.1.
 

@@ -15,7 +15,8 @@ that its standard cells draw at most 22 mW on the workload (Clock gating). Relea
 for a cell with one point (Free-space classifier), made in metal only on release 3.1's routed layout with no cell
 added, removed, moved or resized. Release 3.3 lays release 3.2's RTL out again with the scan chains stitched by
 clock gate and the SRAM clocks balanced with the registers by the tree builder (Scan, and the implementation flow),
-in the same die and pins. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz in a die of
+in the same die and pins. Release 3.4 keeps the one-point rule in segments 0 to 3 only (Free-space classifier), made
+in metal only on release 3.3's routed layout with spare gates. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz in a die of
 37,923 um2. The ports, packets and ordering rules are in the interface
 specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
 the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
@@ -286,8 +287,9 @@ The classifier reads the classifying set's four banks in parallel at words ``16s
 writes zeros back to the same words. It uses the set's plane copy and configuration copy.
 
 The plane for segment ``s`` is its own if valid, else that of the nearest valid segment in front of it (lower
-index), else that of the nearest valid segment behind it. For a cell with a count of 2 or more and a plane, the
-plane's highest value over the box that holds the cell's points is
+index), else that of the nearest valid segment behind it. A cell has points when its count is 2 or more in
+segments 0 to 3, and when its count is 1 or more in segments 4 to 7. For a cell with points and a plane, the plane's
+highest value over the box that holds the cell's points is
 
 .. code-block:: text
 
@@ -301,24 +303,27 @@ at a corner, and every point of the cell lies in the box, so a point on the plan
 own X range replaces the plan's cell-centre bound, which failed on a banked road (a slanted cell's far outer corner).
 
 Each column reports the first segment, nearest first, whose cell is an obstacle. When no segment of the set has a
-valid plane, a cell with a count of 2 or more, reached before any obstacle, makes the column unknown. Otherwise the
-column reports none.
+valid plane, a cell with points, reached before any obstacle, makes the column unknown. Otherwise the column reports
+none.
 
-A cell with a count of 1 is treated as empty by both rules, because a single stray disparity back-projects to a lone
-point, which would otherwise read as an obstacle wherever it lies above the plane. For example, a stray point about
-1 m above the road, alone in its cell in front of a box, no longer hides the box, and the column reports the box's
-segment. Only a stray point that is alone in its cell is filtered: a cell that also holds a road point has a count of
-2 and is judged on its highest point as before. Note that an object that leaves only one sampled point in a cell is
-not reported either, so an object is found only where its cell gets two sampled points or more (two sampled rows, or
-a stride of at most half the column's width in pixels). With no valid plane in the set, a column whose only cells
-with points hold one point each reports none, not unknown.
+In the near half (segments 0 to 3) a cell with a count of 1 is treated as empty by both rules, because a single
+stray disparity back-projects to a lone point, which would otherwise read as an obstacle wherever it lies above the
+plane. For example, a stray point about 1 m above the road, alone in its cell in front of a box, does not hide the
+box, and the column reports the box's segment. Only a stray point that is alone in its cell is filtered: a cell
+that also holds a road point has a count of 2 and is judged on its highest point as before.
+
+In the far half (segments 4 to 7, with the bounds in ascending order) a cell spans several metres of depth over few
+sampled rows, so a real object there often leaves a single sampled point. There a cell with a count of 1 counts as
+a cell with points, as before release 3.2. A lone far point above the plane is therefore an obstacle, and with no
+valid plane it makes its column unknown. A near one-point stray in front of a far one-point object is ignored, so
+the column reports the far segment. The rule depends only on the segment index, whatever the bounds are in metres.
 
 ============ ==============================================================
 code         meaning
 ============ ==============================================================
 0 to 7       nearest obstacle segment
 8            none
-9            unknown (a cell with two points or more and no usable plane)
+9            unknown (a cell with points and no usable plane)
 ============ ==============================================================
 
 Corner cases
@@ -897,6 +902,17 @@ paths between gated trees, all of them paths to or from another unit (39 into th
 from the point store). A split would turn paths inside the lane into paths between gates, and none of those 83
 would become a path under one gate. The sign-off's clock skew met release 3.0's 21.6 ps without it. The gate is
 therefore kept as it is, and the RTL stays release 3.2's.
+
+Release 3.4 (2026-12-25) keeps the one-point rule of release 3.2 in segments 0 to 3 only. In the far segments a
+cell spans several metres of depth over few sampled rows, so a real object there often left a single sampled point
+and was lost, and the far-and-edge case of the design review (DR-5) had stopped showing where a far point was
+binned. In segments 4 to 7 a cell with a count of 1 or more has points again, for the obstacle test and for the
+unknown column, as in release 3.1 (Free-space classifier). In the RTL the cell's points flag is count bit 1 ORed with
+count bit 0 gated by bit 2 of the segment index that travels with the read data (``prep_seg``). Binning, the 2-bit
+count, the point store, the fit, the status beat and the result format are as in release 3.3. No register is added
+or removed, because the layout has no spare flop. The change was made in metal only on release 3.3's routed
+database, with spare gates in the cones of the classifier's four points flags (flow description, ECO on the routed
+database). The reference model follows, and the record of release 3.4 lists the expected results that changed.
 
 Scan
 ----
