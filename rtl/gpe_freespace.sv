@@ -1,8 +1,9 @@
 // Free-space classifier. It reads the set's four grid banks together, one word address a cycle (segment outer,
-// column group inner), and writes zeros behind the read. Each cell with two points or more is compared with the
-// highest value of its segment's plane over the box that holds the points, from the cell's X and Z ranges. Per
-// column the first obstacle settles the code, and with no valid plane in the set the first such cell makes it
-// unknown. A cell with one point counts as empty, so that a stray point alone in its cell never reads as an obstacle.
+// column group inner), and writes zeros behind the read. Each cell with points is compared with the highest value
+// of its segment's plane over the box that holds the points, from the cell's X and Z ranges. Per column the first
+// obstacle settles the code, and with no valid plane in the set the first cell with points makes it unknown. In
+// segments 0 to 3 a cell with one point counts as empty, so that a near stray point alone in its cell never reads as
+// an obstacle, while in segments 4 to 7 a single point is enough.
 module gpe_freespace
   import gpe_pkg::*;
 (
@@ -241,8 +242,8 @@ module gpe_freespace
       logic signed [7:0] z_corner;
       x_corner = prep_a[15] ? $signed(cells[b][55:48]) : $signed(cells[b][63:56]);
       z_corner = prep_b[15] ? $signed({1'b0, cells[b][8:2]}) : $signed({1'b0, cells[b][15:9]});
-      // The count saturates at 3, so bit 1 alone flags two points or more.
-      prod_points[b] <= cells[b][1];
+      // The count saturates at 3, so bit 1 alone flags two points or more. Far segments take one point.
+      prod_points[b] <= cells[b][1] | (cells[b][0] & prep_seg[2]);
       prod_ax[b] <= prep_a * x_corner;
       prod_bz[b] <= prep_b * z_corner;
       prod_margin[b] <= 18'($signed(cells[b][47:32])) - prep_ck;
