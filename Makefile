@@ -92,10 +92,11 @@ $(STAMPS)/route: FORCE $(LAYOUT_RESULTS)/5_1_grt.odb
 $(LAYOUT_RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final: extraction, reports and GDS, copied to build/flow/final, which the views and sign-off read
+# Final of this checkout's own flow: extraction, reports and GDS
+# Release 3.4 is not laid out anew: its layout is the ECO below on release 3.3's routed database.
 FINAL_DIR := $(FLOW_DIR)/final
 .PHONY: flow-final
-final flow-final: $(FINAL_DIR)/$(TOP).gds
+flow-final: $(FINAL_DIR)/$(TOP).gds
 $(STAMPS)/final: FORCE $(LAYOUT_RESULTS)/5_route.odb
 	$(call content_stamp,$(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl flow/rc_table.tcl flow/final.tcl flow/stage_report.tcl,)
 $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
@@ -107,23 +108,42 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-# ECO on the routed database (doc/flow.rst, ECO on the routed database)
-# A change list goes onto existing gates and unused spares, and only the touched nets are routed again. The earlier
-# stages are hard-linked beside the ECO database, so that the routed checks read it as they read the flow's own.
-# Its final database, DEF and GDS go to build/eco.
+# Release 3.3, the frozen base
+# Its layout is rebuilt from its own commit, in a tree of its own with its own build folder, and must come out byte
+# for byte as signed off (run R37). The sub-make gets none of this make's command-line variables.
+BASE_COMMIT := 9fa9153
+BASE_NAME := release 3.3
+BASE_DEF_SHA256 := 44cac68d6a94c859dc029c79b9cf54c241cd090b4625ac9f4aa951d5ce0d2873
+BASE_DIR := build/release_3.3
+BASE_RESULTS := $(BASE_DIR)/$(LAYOUT_RESULTS)
+BASE_DEF := $(BASE_DIR)/$(FINAL_DIR)/$(TOP).def
+.PHONY: base-final
+base-final:
+	mkdir -p $(BASE_DIR)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+	MAKEFLAGS= MAKEOVERRIDES= $(MAKE) --no-print-directory -C $(BASE_DIR) final THREADS=$(THREADS)
+	@echo "$(BASE_DEF_SHA256)  $(BASE_DEF)" | sha256sum --check --quiet - \
+	  || { echo "the rebuilt $(BASE_NAME) layout differs from $(BASE_NAME): $(BASE_DEF)"; exit 1; }
+	@echo "$(BASE_NAME) rebuilt: $(BASE_DEF) has sha256 $(BASE_DEF_SHA256)"
+
+# Release 3.4: a metal-only change on the routed 3.3 database (doc/flow.rst, ECO on the routed database)
+# The change list goes onto unused spares and existing gates, and only the touched nets are routed again. The earlier
+# stages of 3.3 are hard-linked beside the ECO database, so that the routed checks read it as they read the base one.
+# Its final database, DEF and GDS go to build/eco, which the views and sign-off read.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/eco
 ECO_LAYOUT = $(LAYOUT) FLOW_VARIANT=eco
 ECO_DIR := build/eco
+ECO_GATES ?= eco/far_one_point.txt
 ECO_LINKED := 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc scan_chains.txt
-.PHONY: eco-start eco eco-final
+.PHONY: eco-start eco eco-final final
 eco-start: $(ECO_RESULTS)/6_0_start.odb
-$(STAMPS)/eco_start: FORCE $(FINAL_DIR)/$(TOP).gds
-	$(call content_stamp,$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc,)
+$(STAMPS)/eco_start: FORCE base-final
+	$(call content_stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_DEF),)
 $(ECO_RESULTS)/6_0_start.odb: $(STAMPS)/eco_start
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	for stage in $(ECO_LINKED); do ln -f $(LAYOUT_RESULTS)/$$stage $(ECO_RESULTS)/$$stage; done
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	cp $(LAYOUT_RESULTS)/6_final.odb $@
+	for stage in $(ECO_LINKED); do ln -f $(BASE_RESULTS)/$$stage $(ECO_RESULTS)/$$stage; done
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(BASE_RESULTS)/6_final.odb $@
 
 eco: $(ECO_RESULTS)/6_1_eco.odb
 $(STAMPS)/eco: FORCE $(ECO_RESULTS)/6_0_start.odb $(TECH_DIR)/dont_use.txt
@@ -133,7 +153,7 @@ $(ECO_RESULTS)/6_1_eco.odb: $(STAMPS)/eco
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco ECO_CHANGES=$(abspath $(ECO_GATES))
 	test -f $@
 
-eco-final: $(ECO_DIR)/final/$(TOP).gds
+final eco-final: $(ECO_DIR)/final/$(TOP).gds
 $(STAMPS)/eco_final: FORCE $(ECO_RESULTS)/6_1_eco.odb
 	$(call content_stamp,$(ECO_RESULTS)/6_1_eco.odb flow/eco_final.tcl,)
 $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
@@ -148,10 +168,10 @@ $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Hand-off views of the routed block, built from the layout that VIEWS_FROM names, laid out as results/ (6_final.odb),
-# final/ (DEF and GDS) and constraints/. That is the flow's own layout unless the command line names another.
+# final/ (DEF and GDS) and constraints/. That is release 3.4's ECO layout unless the command line names another.
 # The LEF and both timing models are committed in views/ (make update-views copies them there).
 VIEWS_DIR ?= build/views
-VIEWS_FROM ?=
+VIEWS_FROM ?= $(ECO_DIR)
 VIEWS_RESULTS = $(if $(VIEWS_FROM),$(VIEWS_FROM)/results,$(LAYOUT_RESULTS))
 VIEWS_FINAL = $(if $(VIEWS_FROM),$(VIEWS_FROM)/final,$(FINAL_DIR))
 VIEWS_SDC = $(if $(VIEWS_FROM),$(VIEWS_FROM)/constraints,constraints)
@@ -216,11 +236,11 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 # then the whole file byte for byte
 # It reads the LEF as it stands and never builds it, so that a copy of the project without the layout can run it.
 .PHONY: check-lef
-# Releases 3.1 and 3.2 kept release 3.0's abstract byte for byte, and a drop-in release must keep it so.
+# Releases 3.1 to 3.3 kept release 3.0's abstract byte for byte, and a metal-only release must keep it so.
 check-lef:
 	python3 scripts/check_lef_pins.py --positions $(VIEW).lef views/release_3.0/hosta_gpe.lef
-	@cmp $(VIEW).lef views/release_3.0/hosta_gpe.lef && echo "PASS: $(VIEW).lef is byte-identical to releases 3.0 to 3.2" \
-	  || { echo "FAIL: $(VIEW).lef differs from the abstract of releases 3.0 to 3.2"; exit 1; }
+	@cmp $(VIEW).lef views/release_3.0/hosta_gpe.lef && echo "PASS: $(VIEW).lef is byte-identical to releases 3.0 to 3.3" \
+	  || { echo "FAIL: $(VIEW).lef differs from the abstract of releases 3.0 to 3.3"; exit 1; }
 
 # Ports cycle for cycle against release 3.2: the release's testbench, cases and runs, on the release's RTL and on
 # the current one, each with a port trace bound into the design. Release 3.3 changes no RTL, so every trace line
@@ -257,40 +277,40 @@ lockstep: lockstep-release
 # Whole sign-off run on the routed layout and its GDS
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
-# The project's own checks follow: the floorplan check of the placed design, the four-state reset check, the
-# lockstep of the ports against release 3.2, the pin check of the LEF, and the routed checks (scan shift, SLVT
-# share, stage margins, RC correlation, clock report, worst paths, clock gates, hold buffers) with the timing on our
-# own extraction. A failing step does not stop the others.
+# The project's own checks follow: the floorplan check of the placement that the ECO keeps, the pin check of the
+# LEF, the four-state reset check, the lockstep of the ports against release 3.3, and the routed checks of the ECO
+# layout (scan shift, SLVT share, stage margins, RC correlation, clock report, worst paths, clock gates, hold buffers)
+# with its timing on our own extraction. A failing step does not stop the others.
 signoff: final views synth
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -o $(LAYOUT_RESULTS)/3_place.odb check-floorplan || status=1; \
+	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/3_place.odb check-floorplan LAYOUT_RESULTS=$(ECO_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
-	$(MAKE) --no-print-directory checks-final || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
-# Routed checks of the final layout, and its timing on our own extraction, which an ECO is closed on
-.PHONY: checks-final
-checks-final: final
-	$(MAKE) --no-print-directory rc-extract checks-routed check-timing
+# Routed checks of the ECO layout, and its timing on our own extraction, which the ECO is closed on
+.PHONY: checks-eco
+checks-eco: final
+	$(MAKE) --no-print-directory rc-extract checks-routed check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
 
-# What an ECO changed against the flow's own layout: nets whose wiring differs in the DEF, and a geometric XOR of the
-# two GDS files, each with the DRC windows that it touches. The XOR takes about 12 minutes on one thread.
+# What the ECO changed against release 3.3: nets whose wiring differs in the DEF, and a geometric XOR of the two GDS
+# files, each with the DRC windows that it touches. The XOR takes about 12 minutes on one thread.
 ECO_DIFF_DIR := $(ECO_DIR)/diff
 .PHONY: eco-diff
 eco-diff: eco-final
 	rm -rf $(ECO_DIFF_DIR) && mkdir -p $(ECO_DIFF_DIR)
-	python3 scripts/route_diff.py $(FINAL_DIR)/$(TOP).def $(ECO_DIR)/final/$(TOP).def | tee $(ECO_DIFF_DIR)/route_diff.txt
-	strmxor -n $(THREADS) $(FINAL_DIR)/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds $(ECO_DIFF_DIR)/xor.gds \
+	python3 scripts/route_diff.py $(BASE_DEF) $(ECO_DIR)/final/$(TOP).def | tee $(ECO_DIFF_DIR)/route_diff.txt
+	strmxor -n $(THREADS) $(BASE_DIR)/$(FINAL_DIR)/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds $(ECO_DIFF_DIR)/xor.gds \
 	  > $(ECO_DIFF_DIR)/xor.log 2>&1; test $$? -le 1 || { tail -5 $(ECO_DIFF_DIR)/xor.log; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/xor_windows.py $(ECO_DIFF_DIR)/xor.gds $(ECO_DIFF_DIR)/xor.log | tee $(ECO_DIFF_DIR)/xor_windows.txt
 
-# Timing of an ECO layout alone, with each endpoint of the paths that the change list touches and the worst paths
+# Timing of the ECO layout alone, with each endpoint of the paths that the change list touches and the worst paths
 # through each pin that it moves
-TIMING_ENDPOINTS ?=
-TIMING_THROUGH ?= $(if $(ECO_GATES),$(shell awk '$$1 == "connect" {print $$2 "/" $$3}' $(ECO_GATES)))
+TIMING_ENDPOINTS ?= u_classify.prod_points*/D
+TIMING_THROUGH ?= $(shell awk '$$1 == "connect" {print $$2 "/" $$3}' $(ECO_GATES))
 .PHONY: eco-timing
 eco-timing: eco-final
 	$(MAKE) --no-print-directory rc-extract check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
@@ -329,17 +349,17 @@ eco-picture: eco-final
 
 # Picture of the routed layout for runs/ and the README
 .PHONY: picture
-picture: $(FINAL_DIR)/$(TOP).gds
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(CURDIR)/$(FINAL_DIR)/route.png \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	ls -la $(FINAL_DIR)/route.png
+picture: $(ECO_DIR)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def PICTURE=$(CURDIR)/$(ECO_DIR)/route.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	ls -la $(ECO_DIR)/route.png
 
 # Picture of the clock tree's wiring, with the clock gates and the SRAM clock buffers highlighted
 .PHONY: clock-picture
-clock-picture: $(FINAL_DIR)/$(TOP).gds
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(CURDIR)/$(FINAL_DIR)/clock_tree.png \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/clock_tree_picture.tcl > $(FINAL_DIR)/clock_picture.log 2>&1
-	ls -la $(FINAL_DIR)/clock_tree.png
+clock-picture: $(ECO_DIR)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def PICTURE=$(CURDIR)/$(ECO_DIR)/clock_tree.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init scripts/clock_tree_picture.tcl > $(ECO_DIR)/clock_picture.log 2>&1
+	ls -la $(ECO_DIR)/clock_tree.png
 
 # Routing congestion map of a saved layout stage for runs/
 # The stage is not a prerequisite, so that drawing the map never rebuilds the layout.
@@ -361,7 +381,7 @@ congestion-picture:
 # DRC_RUNS lists the runs' output folders in draw order. The routed DEF tells SRAM windows from standard-cell ones.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_RUNS ?= $(SIGNOFF_OUT)
-DRC_DEF ?= $(FINAL_DIR)/$(TOP).def
+DRC_DEF ?= $(ECO_DIR)/final/$(TOP).def
 DRC_WINDOWS_CSV ?= $(CHECKS_DIR)/drc_windows.csv
 .PHONY: drc-windows drc-windows-trial
 drc-windows:
