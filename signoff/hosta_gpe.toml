@@ -8,8 +8,13 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/hosta_gpe.v"
-def = "build/flow/final/hosta_gpe.def"
-gds = "build/flow/final/hosta_gpe.gds"
+def = "build/eco/final/hosta_gpe.def"
+gds = "build/eco/final/hosta_gpe.gds"
+
+# Release 3.4 is a metal-only change on release 3.3's routed database, rebuilt from 3.3's commit
+[frozen]
+start = "build/release_3.3/build/flow/final/hosta_gpe.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
 # Macros: the kit's views, our own behavioural models
 [[macro]]
@@ -106,10 +111,10 @@ built = "build/flow/tech/*.txt"
 [[fault]]
 name = "south_pin_order"
 patch = "tests/faults/pin_order.patch"
-# The floorplan check reads the saved placement, never rebuilding it
-command = "make -o build/flow/results/asap7/hosta_gpe/base/3_place.odb check-floorplan LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
+# The floorplan check reads the placement that the ECO keeps, hard-linked beside the ECO database
+command = "make -o build/flow/results/asap7/hosta_gpe/eco/3_place.odb check-floorplan LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "FAIL: the south pins"
-needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb", "build/flow/results/asap7/hosta_gpe/base/3_place.sdc"]
+needs = ["build/flow/results/asap7/hosta_gpe/eco/3_place.odb", "build/flow/results/asap7/hosta_gpe/eco/3_place.sdc"]
 
 [[fault]]
 name = "control_register_without_reset"
@@ -125,25 +130,25 @@ says = "FAIL: run test=config_errors,case=corners differs at line 10045: referen
 
 [[fault]]
 name = "broken_scan_chain"
-build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
-command = "make check-scan-routed LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+command = "make check-scan-routed LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "flops in"
-needs = ["build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
+needs = ["build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
 
 [[fault]]
 name = "slvt_over_share"
-build = "make fault-edit FAULT_SCRIPT=tests/faults/slvt_swap.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
-command = "make check-slvt LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/slvt_swap.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+command = "make check-slvt LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "FAIL: 6_final"
-needs = ["build/flow/results/asap7/hosta_gpe/base/3_place.odb", "build/flow/results/asap7/hosta_gpe/base/4_cts.odb",
-  "build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
+needs = ["build/flow/results/asap7/hosta_gpe/eco/3_place.odb", "build/flow/results/asap7/hosta_gpe/eco/4_cts.odb",
+  "build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
 
 [[fault]]
 name = "wrong_rc_table"
 patch = "tests/faults/rc_table.patch"
-command = "make -o build/flow/results/asap7/hosta_gpe/base/6_final.odb check-rc LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/base"
+command = "make -o build/flow/results/asap7/hosta_gpe/eco/6_final.odb check-rc LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "FAIL:"
-needs = ["build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/base/6_final.odb",
+needs = ["build/flow/results/asap7/hosta_gpe/eco/5_1_grt.odb", "build/flow/results/asap7/hosta_gpe/eco/6_final.odb",
   "build/checks/rc/routed.spef", "build/checks/rc/routed.def"]
 
 [[fault]]
@@ -158,12 +163,12 @@ name = "drc_clip_off_grid"
 patch = "tests/faults/drc_clip_off_grid.patch"
 command = "make drc-windows-trial"
 says = "FAIL: build/checks/drc_trial/draw/drc/window2.gds: no window clearly holds the most of its 324 small shapes (81 occupied squares in one, 81 in the next)"
-needs = ["build/flow/final/hosta_gpe.def"]
+needs = ["build/eco/final/hosta_gpe.def"]
 
 [[fault]]
 name = "extra_hold_buffers"
-build = "make fault-edit FAULT_SCRIPT=tests/faults/extra_hold_buffers.tcl"
-command = "make check-hold-buffers"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/extra_hold_buffers.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+command = "make check-hold-buffers LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 says = "hold buffers, not below the limit of 1660"
-needs = ["build/flow/results/asap7/hosta_gpe/base/4_cts.odb", "build/flow/results/asap7/hosta_gpe/base/5_1_grt.odb",
-  "build/flow/results/asap7/hosta_gpe/base/6_final.odb"]
+needs = ["build/flow/results/asap7/hosta_gpe/eco/4_cts.odb", "build/flow/results/asap7/hosta_gpe/eco/5_1_grt.odb",
+  "build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]

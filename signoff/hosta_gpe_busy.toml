@@ -10,7 +10,7 @@ design = "signoff/hosta_gpe_busy.json"
 # The run to measure, and the layout: -D layout=DIR measures another layout's hosta_gpe.def and .gds
 [vars]
 run = "frames=12"
-layout = "build/flow/final"
+layout = "build/eco/final"
 
 [files]
 synth = "build/flow/synth/hosta_gpe.v"
