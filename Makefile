@@ -308,9 +308,9 @@ eco-diff: eco-final
 	$(KLAYOUT_PYTHON) scripts/xor_windows.py $(ECO_DIFF_DIR)/xor.gds $(ECO_DIFF_DIR)/xor.log | tee $(ECO_DIFF_DIR)/xor_windows.txt
 
 # Timing of the ECO layout alone, with each endpoint of the paths that the change list touches and the worst paths
-# through each pin that it moves
+# through each input of its gates that a net of the design drives
 TIMING_ENDPOINTS ?= u_classify.prod_points*/D
-TIMING_THROUGH ?= $(shell awk '$$1 == "connect" {print $$2 "/" $$3}' $(ECO_GATES))
+TIMING_THROUGH ?= $(shell awk -f scripts/eco_inputs.awk $(ECO_RESULTS)/eco_map.txt $(ECO_GATES) 2>/dev/null)
 .PHONY: eco-timing
 eco-timing: eco-final
 	$(MAKE) --no-print-directory rc-extract check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
