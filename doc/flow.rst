@@ -9,19 +9,22 @@ commands and versions are in ``tools/README.rst``; the design and its floorplan 
 Running it
 ----------
 
-``make final`` builds this checkout's routed layout and its GDS under ``build/flow/final``. ``make views`` writes
-the hand-off views into ``build/views``, and ``make signoff`` runs the sign-off command and the project's own
-checks on the result. A stage runs again only when the content of its inputs changes (the stamps under
+``make final`` builds release 3.4's routed layout and its GDS under ``build/eco/final``: it rebuilds release 3.3's
+layout from that release's commit and applies the change list on it (ECO on the routed database, below). ``make
+flow-final`` lays this checkout's RTL out from synthesis under ``build/flow/final``, and CI runs that flow through
+placement. ``make views`` writes the hand-off views into ``build/views``, and ``make signoff`` runs the sign-off
+command and the project's own checks on the result. A stage runs again only when the content of its inputs changes (the stamps under
 ``build/flow/stamps`` hold their hashes), so a fresh checkout with an old build folder redoes just what changed. The
 layout repeats exactly at a fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the
 default).
 
-This is release 3.3, a new layout of release 3.2's RTL with the scan chains stitched by clock gate and the SRAM
-clocks balanced by the tree builder (Clock tree and scan, below), in the same die and pins. Releases 1.0 and 1.1, at
-909 ps, release 2.0, at 800 ps in the larger die, and releases 3.0, 3.1 and 3.2 are built from their own commits
-(``d45dc35``, ``7fed808``, ``f27e473``, ``c54274f``, ``f3fdf4e`` and ``a04ae53``) with the same commands. Releases
-1.1 and 3.2 were ECOs on the routed databases of 1.0 and 3.1, and those builds are described in the flow
-descriptions of their commits.
+This is release 3.4, a metal-only change of the classifier on release 3.3's routed layout, made with spare gates.
+Release 3.3 is the new layout of release 3.2's RTL with the scan chains stitched by clock gate and the SRAM clocks
+balanced by the tree builder (Clock tree and scan, below). Releases 1.0 and 1.1, at 909 ps, release 2.0, at 800 ps in
+the larger die, and releases 3.0 to 3.3 are built from their own commits (``d45dc35``, ``7fed808``, ``f27e473``,
+``c54274f``, ``f3fdf4e``, ``a04ae53`` and ``9fa9153``) with the same commands. Releases 1.1, 3.2 and 3.4 are ECOs on
+the routed databases of 1.0, 3.1 and 3.3, and the first two builds are described in the flow descriptions of their
+commits.
 
 Technology set-up
 -----------------
@@ -207,11 +210,14 @@ ECO on the routed database
 A change after hand-off is made on the routed database, so that every other cell keeps its master and its place and
 only the nets that the change touches are routed again. The change list is a text file of gates, each with its kind,
 output net and input nets, and ``drive`` and ``connect`` lines that move an existing input pin onto another net.
-``make eco ECO_GATES=FILE`` runs it on this checkout's routed layout:
+``make eco`` runs the change list that ``ECO_GATES`` names (``eco/far_one_point.txt`` by default) on the frozen base,
+release 3.3's routed layout:
 
-1. ``make eco-start`` copies the routed database into ``build/flow/results/asap7/hosta_gpe/eco`` and hard-links the
-   placement, clock tree, global route and scan chains beside it, so that the routed checks read the ECO layout
-   as they read the flow's own.
+1. ``make base-final`` extracts release 3.3's commit (``9fa9153``) into ``build/release_3.3`` and runs ``make final``
+   there with its own build folder, so that the frozen sources stay exactly as released. The stage stops unless the
+   rebuilt DEF has the sha256 of run R37's (``44cac68d...``). ``make eco-start`` then copies the routed database into
+   ``build/flow/results/asap7/hosta_gpe/eco`` and hard-links the placement, clock tree, global route and scan chains
+   beside it, so that the routed checks read the ECO layout as they read the base's.
 2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
    ``or4``, ``ao21`` or ``buf``) goes onto the nearest unused spare of that kind, found by query (every input on a
    tie-low net and the output open), and the inputs are moved off the tie net. A four-input spare that needs fewer
@@ -224,10 +230,12 @@ output net and input nets, and ``drive`` and ``connect`` lines that move an exis
    writes ``eco_map.txt``: each gate's spare or new instance and place, each moved pin with its old and new net, each
    touched net's wire length, and the spares left.
 3. ``make eco-final`` runs ``flow/eco_final.tcl``, which writes the database, DEF and netlist, and the flow's merge
-   step streams the GDS into ``build/eco/final``. ``make views VIEWS_FROM=build/eco`` takes the views from there.
+   step streams the GDS into ``build/eco/final``, which ``make final``, ``make views`` and the sign-off read.
 4. ``make eco-timing`` extracts the ECO layout with our own extraction and times it at SS and FF (Timing of the
-   routed design, above), with each endpoint that ``TIMING_ENDPOINTS`` names listed with its setup and hold slack. A
-   hold or slew miss that the change causes is fixed by more lines in the change list, with spare buffers first.
+   routed design, above), with each endpoint that ``TIMING_ENDPOINTS`` names listed with its setup and hold slack,
+   and the worst path through each input of the change list's gates that a net of the design drives
+   (``scripts/eco_inputs.awk`` finds them from ``eco_map.txt``). A hold or slew miss that the change causes is fixed
+   by more lines in the change list, with spare buffers, never with new cells.
    ``make eco-diff`` lists the nets whose wiring the change altered and XORs the two GDS files, each with the DRC
    windows that it touches.
 
@@ -238,11 +246,24 @@ for the register bit that drives it, and ``~`` for that register's inverted outp
 the nets whose wiring differs between two routed DEFs, compared element by element whatever their order, and the DRC
 windows that the changed wires cross.
 
-Releases 1.1 and 3.2 were made with this stage. Release 1.1 put its saturation flag and two fixes on spares and new
-cells of the 1.0 layout, and its run records keep what it found: the flag on x1 two-input spares alone missed the
+Releases 1.1, 3.2 and 3.4 were made with this stage. Release 1.1 put its saturation flag and two fixes on spares and
+new cells of the 1.0 layout, and its run records keep what it found: the flag on x1 two-input spares alone missed the
 result port's budget by 42 ps, which set the spare mix of release 2.0 (block specification, Spare gates). Release 3.2
 moved eight input pins of the classifier from count bit 0 to count bit 1 on release 3.1's layout, with no cell added.
-Release 3.3 lays that RTL out again, so its change list is no longer applied, and it stays in commit ``a04ae53``.
+Release 3.3 laid that RTL out again, so its change list stays in commit ``a04ae53``.
+
+Release 3.4 is the first change that the spares carry. Its rule needs count bit 0 again in the far segments, ANDed
+with bit 2 of ``prep_seg``, the segment index that travels with the read data, and ORed into each of the four points
+flags. There is no spare flop, and the flag's D input is the last place where count bit 0 and the segment index meet,
+so the new logic goes into the four flags' input cones. Release 3.3's routed timing left at least 421 ps of setup
+at those D pins at SS, against about 100 ps for four gate levels and their wires. Each bank takes one gate of four
+spare kinds (``eco/far_one_point.txt``): an AND4 and an AO21 select count bit 0 of the set that ``sweep_set`` picks,
+from the read-data flops' inverted outputs, a NOR2 gates it with ``prep_seg[2]``, and an OR4 joins it to the old flag
+ahead of the flop. One ``connect`` line per bank moves the flop's D pin onto the OR4. The stage put the 16 gates on
+the spares of eight groups west and north of the classifier's flops, and the router wired 39 nets (the 16 new ones,
+the old flags, the eight count bit 0 nets, the segment and set nets, and the eight spare groups' tie nets). No cell
+was added, removed, moved or resized. The mapping, the wire lengths and the timing of every changed path are in the
+run record of release 3.4.
 
 Own checks
 ----------
