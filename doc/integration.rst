@@ -2,11 +2,34 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification. They describe release 3.3,
-a new layout of release 3.2's RTL: the same pins, die of 252.72 x 126.36 um (31,934 um2), clk_core at 1.25 GHz
-(800 ps) and clock-gated datapath, with the scan chains and the clock tree laid out again. Its figures are from run
-R37, the sign-off of the release from a clean checkout. Releases 1.0 and 1.1 (1.1 GHz), 2.0, 3.0, 3.1 and 3.2 have
-their own views in their own commits.
+packets are in the interface specification, and the function in the block specification. They describe release 3.4,
+a metal-only change of the classifier on release 3.3's layout: the same pins, die of 252.72 x 126.36 um (31,934
+um2), clk_core at 1.25 GHz (800 ps), clock-gated datapath, scan chains and clock tree. The clock, port and power
+figures below are release 3.3's (run R37), read again on release 3.4's layout where the run record of release 3.4
+says so. Releases 1.0 and 1.1 (1.1 GHz), 2.0 and 3.0 to 3.3 have their own views in their own commits.
+
+Moving from release 3.3
+-----------------------
+
+Release 3.4 is a drop-in for release 3.3 in every view but the column codes. A far grid cell (segments 4 to 7) that
+holds a single point counts as a cell with points again, as in release 3.1, while the near segments keep release
+3.2's rule (interface specification, Plane and column beats). Fusion sees two kinds of change:
+
+* A far object that leaves one sampled point in its cell is reported, and with no valid plane in the frame such a
+  cell makes its column unknown (code 9), where release 3.3 reported none.
+* A lone far point above the plane's bound is an obstacle, even where it lies on the road. This is most likely where
+  a far segment has no valid plane of its own and is judged against a nearer segment's plane, which need not fit
+  the road that far out. For example, in a frame at stride 12 where only segment 2 has a valid plane (b = -1.058,
+  so the borrowed plane falls 1.06 m for every metre of depth), a single road point 1.2 m below the camera in
+  segment 4 lies 0.75 m above the obstacle threshold (the bound plus k) and reports segment 4, where release 3.3
+  reported none (the stride-12 frame of the test case ``strides``, eleven columns). Choose the
+  stride and the bounds so that the far segments get planes of their own (Sample stride and segment bounds, below).
+
+Every other beat, and the timing of every beat, is as in release 3.3 (``make lockstep`` runs release 3.3's bench on
+both releases' RTL and allows only column codes that a far one-point cell decides). The change was made in metal
+only on release 3.3's layout, with 16 spare gates, so the LEF abstract is byte-identical to releases 3.0 to 3.3,
+and the timing models differ from release 3.3's by at most 0.07 ps. The base layers, the clock tree, the power grid,
+the scan chains and the pins are release 3.3's.
 
 Moving from release 3.2
 -----------------------
@@ -230,8 +253,10 @@ at height ``h`` above the ground and focal length ``f`` in pixels, ground at dep
    f x h x (1 / bound[s] - 1 / bound[s+1]) >= 2 x stride        (pixels)
 
 For example, with f = 1,000 px and h = 1.2 m, a segment from 40 to 60 m spans 10 rows, so the stride must be 5 or
-less. A segment that fails this rule is reported invalid, its cells are classified against the nearest valid plane
-in front of it, and a column whose cells with two points or more have no usable plane reports unknown.
+less. A segment that fails this rule is reported invalid, and its cells are classified against the nearest valid
+plane in front of it. When no plane of the frame is valid, a column whose cells hold points reports unknown, where a
+cell holds points with two or more in segments 0 to 3 and with one or more in segments 4 to 7. The near segments
+need two sampled points on an object in its cell (block specification, Free-space classifier), and the far ones one.
 
 Power and IR drop
 -----------------
