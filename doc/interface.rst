@@ -203,7 +203,7 @@ Three consequences matter to fusion:
   than half the width of a grid column in pixels, that needs two sampled rows on the object. In segments 4 to 7 a
   single sampled point is enough, so a lone far stray above the plane reads as an obstacle there. So does a lone
   road point in a far segment that has no valid plane of its own and is judged against a nearer segment's plane
-  that rises above the road.
+  that runs below the road out there.
 * When all eight plane beats are invalid, code 8 says only that no near cell holds two points or more and no far
   cell holds any, not that the road is clear, and should be read as no information.
 
