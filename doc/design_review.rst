@@ -461,3 +461,71 @@ The findings:
      - low
      - the opening now names release 3.2 and the metal-only change
      - none needed
+
+Review of release 3.4
+---------------------
+
+Release 3.4 keeps the one-point rule in segments 0 to 3 only, in metal only with spare gates on release 3.3's routed
+layout. One reviewer who had no part in the change got the requirements, the specification and interface
+specification with the new rule, the RTL line, the change list and its mapping onto spares, and release 3.3's and
+the ECO's routed netlists. The reviewer worked through columns with near and far one-point cells in every order, the
+unknown rule with and without a valid plane, the nearest-valid-plane fallback, saturating counts, the segment index
+in step with the read data at the first and last word of a sweep, both buffer sets and the clear behind the read. The
+reviewer traced every net of the change list to its register in release 3.3's netlist and evaluated the four cones
+against the RTL line in all 64 two-valued states of their inputs (equal) and in all 729 states over 0, 1 and X (the
+netlist is never unknown where the RTL is known). Only the 16 spare gates and the four flops' D pins differ from
+release 3.3's netlist, and no scan, clock or clock-gate pin was touched. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R8-1
+     - the reference model and the generated cases still held release 3.2's rule, so the RTL of release 3.4 failed
+       the bench on ``dr5_far_and_edge`` (columns 32 and 63 read 9, not 8) and on the stride-12 frame of
+       ``strides`` (eleven columns read 4 or 5, not 8), and the lockstep against release 3.3 required equal column
+       codes
+     - high
+     - the model takes the new rule, every case is generated again and the record of release 3.4 lists the changed
+       expectations. The bench and cases are not frozen for this release, since its function changes, so they
+       change in the tree, and release 3.3's stay in its commit. ``make lockstep`` allows a column code to differ
+       only where the lockstep itself finds a far one-point cell deciding it
+     - sign-off's bench check; make lockstep
+   * - R8-2
+     - a far segment with no valid plane of its own is judged against a nearer segment's plane, which can run below
+       the far road. In the stride-12 frame of ``strides`` only segment 2's plane is valid (b = -1.058), and a lone
+       road point in segment 4, column 0 (y_max -1.2 m) lies 0.75 m above that plane's threshold, so nine columns
+       report segment 4 and two report segment 5 where release 3.3 reported none
+     - medium
+     - no change to the design: a far cell with one point counts as a cell with points, as in release 3.1, which
+       is the function asked of this release, and a rule that also looked at the plane's own validity would lose far
+       objects in segments without a plane. The interface specification and the integration notes now state this
+       case with the example, and tell the SoC to give the far segments planes of their own by stride and bounds
+     - case strides, stride-12 frame; make lockstep
+   * - R8-3
+     - the integration notes still described release 3.3, said that unknown needs two points or more in a cell and
+       advised a stride that gives every object two points, and the README said that the far-and-edge case reads
+       every column as none
+     - medium
+     - the integration notes describe release 3.4, with a section on moving from release 3.3, the unknown rule by
+       segment half and the stride advice for the near segments only; the README is rewritten for release 3.4
+     - none needed
+   * - R8-4
+     - the cases tested the boundary only between segments 0 and 4, so a flag that took one point from segment 1,
+       2 or 3 on would have passed every case
+     - medium
+     - the new case puts one-point cells on both sides of the boundary between segments 3 and 4, with and without a
+       valid plane
+     - the new case of release 3.4 (runs record, function)
+   * - R8-5
+     - the AND4 and OR4 spares take one net on three inputs (B, C and D), so each of those pins' stuck-at faults
+       toward the repeated net's value (AND4 stuck at 1, OR4 stuck at 0, 24 faults in all) cannot be detected
+     - low
+     - accepted, as for release 3.2 (R7-5): the block has no scan-test coverage target, and the spare mix has no
+       two-input AND or OR. A fault list for the tester must class these faults as redundant
+     - not covered; listed in the run record of release 3.4
