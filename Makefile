@@ -248,7 +248,7 @@ check-lef:
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_RELEASE := a04ae53
 LOCKSTEP_RELEASE_NAME := release 3.2
-LOCKSTEP_TRACE := tests/lockstep/hosta_gpe_port_trace.sv
+LOCKSTEP_TRACE := tests/lockstep/hosta_gpe_port_trace.sv tests/lockstep/gpe_freespace_trace.sv
 LOCKSTEP_JOBS ?= 4
 RELEASE_DIR := $(LOCKSTEP_DIR)/release
 RELEASE_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(RELEASE_DIR)/design.json"))["bench"]["top"])')
