@@ -242,12 +242,13 @@ check-lef:
 	@cmp $(VIEW).lef views/release_3.0/hosta_gpe.lef && echo "PASS: $(VIEW).lef is byte-identical to releases 3.0 to 3.3" \
 	  || { echo "FAIL: $(VIEW).lef differs from the abstract of releases 3.0 to 3.3"; exit 1; }
 
-# Ports cycle for cycle against release 3.2: the release's testbench, cases and runs, on the release's RTL and on
-# the current one, each with a port trace bound into the design. Release 3.3 changes no RTL, so every trace line
-# must be equal.
+# Ports cycle for cycle against release 3.3: the release's testbench, cases and runs, on the release's RTL and on
+# the current one, each with a port trace and a classifier trace bound into the design. Only column codes of frame
+# results may differ, and only where release 3.4's rule lets a far cell with one point settle the column, which the
+# script works out again from the cells that the classifier read.
 LOCKSTEP_DIR := build/lockstep
-LOCKSTEP_RELEASE := a04ae53
-LOCKSTEP_RELEASE_NAME := release 3.2
+LOCKSTEP_RELEASE := 9fa9153
+LOCKSTEP_RELEASE_NAME := release 3.3
 LOCKSTEP_TRACE := tests/lockstep/hosta_gpe_port_trace.sv tests/lockstep/gpe_freespace_trace.sv
 LOCKSTEP_JOBS ?= 4
 RELEASE_DIR := $(LOCKSTEP_DIR)/release
