@@ -136,7 +136,7 @@ def bench_verdict(log, moved_beats):
         if not line.startswith("BENCH ERROR"):
             continue
         match = BENCH_COLUMN_ERROR.match(line)
-        if match is None:
+        if match is None or not FIRST_COLUMN_BEAT <= int(match.group(1)) <= LAST_COLUMN_BEAT:
             return f"the bench reports an error other than a column beat: '{line}'", 0
         wanted = (int(match.group(1)), int(match.group(3), 16), int(match.group(4), 16))
         if not any((beat.beat, beat.reference, beat.current) == wanted for beat in remaining):
