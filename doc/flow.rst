@@ -288,33 +288,64 @@ cannot be read, has no macro or holds a statement that the script does not read 
 ``--positions`` the script compares names, layers, edges and order only, as release 3.0 was held to release 2.0's
 abstract in ``views/release_2.0``.
 
-Release 3.3 lays out release 3.2's function again and changes no RTL, so the ports must behave exactly as release
-3.2's in every cycle. ``make lockstep`` takes release 3.2's RTL, testbench, cases and list of runs from commit
-``a04ae53`` and builds that testbench twice, once on release 3.2's RTL and once on the RTL that ``design.json`` names
-now, as the sign-off builds it. Both builds run release 3.2's bench and cases, so they see the same stimulus cycle for
-cycle, whatever our own bench and cases become. A port trace from ``tests/lockstep`` is bound into ``hosta_gpe`` in
-both builds. It writes one line for each ``clk_core`` cycle with ``m_axis_res_tvalid`` and ``m_axis_res_tready``,
-plus tdata, tuser and tlast while tvalid is high, and one line for each ``clk_disp`` cycle with
-``s_axis_disp_tready``. Each line also carries its domain's reset input and cycle number. Every run of the bench in
-release 3.2's ``design.json`` and the long ``unstored`` run go on both builds, four simulations at a time
-(``LOCKSTEP_JOBS``), and the traces are compared line by line for each clock domain. The two runs that start from a
-random state are compared from the first cycle after each domain's reset was released, since the builds may differ
-before that.
+Release 3.4 changes one rule of the classifier. A grid cell with one point is empty in segments 0 to 3, as in
+releases 3.2 and 3.3, but in segments 4 to 7 it has points, both for the obstacle test and for the unknown column
+(block specification, Free-space classifier). The ports must otherwise behave exactly as release 3.3's in every
+cycle. ``make lockstep`` takes release 3.3's RTL (which is release 3.2's), testbench, cases and list of runs from
+commit ``9fa9153`` and builds that testbench twice, once on release 3.3's RTL and once on the RTL that
+``design.json`` names now, as the sign-off builds it. Both builds run release 3.3's bench and cases, so they see the
+same stimulus cycle for cycle, whatever our own bench and cases become. Two traces from ``tests/lockstep`` are bound
+into both builds. The port trace writes one line for each ``clk_core`` cycle with ``m_axis_res_tvalid`` and
+``m_axis_res_tready``, plus tdata, tuser and tlast while tvalid is high, and one line for each ``clk_disp`` cycle
+with ``s_axis_disp_tready``. Each line also carries its domain's reset input and cycle number. The classifier trace
+is bound into ``gpe_freespace``. For every word that the classifier reads it writes the segment, the column group
+and whether a plane is usable, and for each of the word's four cells the count, the points flag and the outcome of
+the obstacle test. It also writes the codes of every finished sweep, and each reset and sweep start, all with the
+``clk_core`` cycle. Every run of the bench in release 3.3's ``design.json`` and the long ``unstored`` run go on both
+builds, four simulations at a time (``LOCKSTEP_JOBS``), and the port traces are compared line by line for each
+clock domain. The two runs that start from a random state are compared from the first cycle after each domain's
+reset was released, since the builds may differ before that.
 
-Every trace line must be equal, column codes included, and both benches must end in ``BENCH PASS``. A bench that
-stops at its error limit of 20 fails the run, because the rest of the run went unchecked. A crash, a run past ten
-minutes, a missing trace or a trace line that cannot be read fails as well. The check prints a ``PASS`` or ``FAIL``
-line for each run, then the number of runs that pass and ``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. On this checkout
-all 13 runs are equal. The check took about ten minutes on two cores (``LOCKSTEP_JOBS=2``), most of it the
-``unstored`` run (about four minutes) and release 3.2's ``saturation`` run (about three).
+Every port trace line must be equal, except the column codes in the tdata of a frame result's column beats. The
+cycle, tvalid, tready, tuser and tlast of every beat, the other bits of a column beat, the status and plane beats
+and ``s_axis_disp_tready`` must be equal everywhere. The classifier traces must be equal except for the points flags
+and the sweeps' codes, so both builds read the same cells in the same cycles. The script then works every column out
+again from the cells. Each build's points flags and sweep codes must follow its own rule, release 3.3's for the
+reference and release 3.4's for the current RTL. Every column beat of a frame result must carry, on each build, the
+codes that the cells of the last sweep finished before it give under that build's rule. A column whose code differs
+between the builds must be settled, under release 3.4's rule, by a cell in segments 4 to 7 with a count of exactly
+1. For example, a far cell with one point above the plane gives its column that cell's segment in place of none or
+a farther obstacle, and with no valid plane it makes its column unknown where release 3.3 reported none.
 
-Against release 3.1 the check let the column codes of a frame result move as release 3.2's one-point rule allows.
-Release 3.3 needs no such allowance, and the run record of release 3.2 gives what that comparison found.
+The reference build must end in ``BENCH PASS``. The current build's bench holds it to release 3.3's expected codes,
+so it may end in ``BENCH FAIL``, but only if its ``BENCH ERROR`` lines match, in order, column beats that differ in
+the traces, with the reference's data expected and the current build's data seen. A bench that stops at its error
+limit of 20 fails the run, because the rest of the run went unchecked. A crash, a run past ten minutes, a missing
+trace or a trace line that cannot be read fails as well. The check prints a ``PASS`` or ``FAIL`` line for each run,
+with the number of frame results held to both rules and the number of columns that differ, counted by their old and
+new code. The summary gives the total and ``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. On this checkout all 13 runs pass
+and 13 columns differ, all in the ``scenes`` run. In the stride-12 frame of ``strides`` 11 columns turn from none to
+segment 4 (nine) or 5 (two), and columns 32 and 63 of ``dr5_far_and_edge`` turn from none to unknown, which undoes
+release 3.2's changes to those two cases. The current build's bench reports all 13 column beats. The check took
+about five minutes on four cores (``LOCKSTEP_JOBS=4``), most of it the ``unstored`` and ``saturation`` runs.
 
-Note that the trace holds only the ports, so a difference inside the block that never reaches a port goes unseen,
-and so does a difference that no bench run provokes. Data on the result stream is compared only while tvalid is
-high. Our own bench and cases are not run here, because the sign-off's bench check already runs them on the current
-RTL.
+The fault ``near_one_point`` in ``tests/faults`` lets a cell with one point have points in every segment. The
+lockstep then fails in the ``scenes`` run, once on the points flag of a near cell and once on a column at the port:
+
+.. code-block:: text
+
+   FAIL: run test=scenes: column 10 of the frame result at line 440163 (sweep ended at cycle 268375) reads 0 on the
+   current build and 8 on the reference, but its cells give 8 under the current rule (a cell with one point is empty
+   in segments 0 to 3 only)
+
+Against release 3.2 (``a04ae53``) every trace line had to be equal, and against release 3.1 the column codes could
+move as release 3.2's rule allows, judged from the port codes alone. The run record of release 3.2 gives what that
+comparison found.
+
+Note that the port trace holds only the ports and the classifier trace only the cells that the classifier reads, so
+a difference elsewhere inside the block that never reaches a port goes unseen, and so does a difference that no
+bench run provokes. Data on the result stream is compared only while tvalid is high. Our own bench and cases are
+not run here, because the sign-off's bench check already runs them on the current RTL.
 
 Each of these checks is made to fail once in every sign-off run. The run's ``faults`` group plants a bad input in
 a copy of the project and its build, and the check must then fail and say why:
