@@ -271,7 +271,7 @@ Own checks
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
 design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
-against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.2, below) and ``make
+against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.3, below) and ``make
 checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
 margins, the RC correlation, the clock report, the worst-path report, the clock gates and the hold buffers). ``make
 ci`` runs what CI runs on every landing.
@@ -367,9 +367,11 @@ moved_lef_pin                   m_axis_res_tdata[5] moved 0.144 um east   LEF pi
                                 in release 3.0's abstract
 drc_clip_off_grid               one clip of a synthetic draw half a       DRC window reader (below)
                                 window off the grid
-lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.2
+lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.3
                                 early, before the edge that clears
                                 ls_valid
+near_one_point                  a cell with one point has points in       lockstep against release 3.3
+                                every segment, as in release 3.1
 extra_hold_buffers              a buffer named as the repair names hold   hold-buffer check
                                 buffers in front of every scan flop's D
                                 input of the routed database

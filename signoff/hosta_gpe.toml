@@ -129,6 +129,12 @@ command = "make lockstep"
 says = "FAIL: run test=config_errors,case=corners differs at line 10045: reference 'core 6124 rst_n 1 tvalid 0 tready 1', current 'core 6124 rst_n 1 tvalid 1 tdata 0000000600000104 tuser 11 tlast 0 tready 1'"
 
 [[fault]]
+name = "near_one_point"
+patch = "tests/faults/near_one_point.patch"
+command = "make lockstep"
+says = "FAIL: run test=scenes: column 10 of the frame result at line 440163 (sweep ended at cycle 268375) reads 0 on the current build and 8 on the reference, but its cells give 8 under the current rule (a cell with one point is empty in segments 0 to 3 only)"
+
+[[fault]]
 name = "broken_scan_chain"
 build = "make fault-edit FAULT_SCRIPT=tests/faults/break_chain.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
 command = "make check-scan-routed LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
