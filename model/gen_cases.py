@@ -518,12 +518,12 @@ def case_dr5_far_and_edge():
     frame = case.frames[0]
     assert frame.dropped_samples == len(far) + len(edge)
     assert frame.points == [0, 0, 0, 0, 1, 0, 0, 1]
-    assert frame.codes == [CODE_NONE] * COLUMNS
+    assert frame.codes == [CODE_NONE] * 32 + [CODE_UNKNOWN] + [CODE_NONE] * 30 + [CODE_UNKNOWN]
     case.expect = ('2048 x 8 px, f = 1000 px, B = 0.3 m, cx = 1024: three samples of d = 1.0 px (Z = 300 m, whose '
                    'low 16 bits would read 44 m, segment 3) and two of d = 2.375 px at u = 0 and 2047 (Z = 126 m, '
                    '|X| > 128 m) are dropped, dropped_samples 5; d = 5.5 px at u = 2040 (X = 55 m) is kept in '
                    'segment 4, column 63, and d = 2.5 px at u = 1024 in segment 7, column 32; every plane invalid, '
-                   'and each of the two is alone in its cell, which counts as empty, so every column reports 8')
+                   'and a far cell with one point has points, so columns 32 and 63 report 9 and the rest 8')
     return case
 
 

@@ -4,6 +4,7 @@ import sys
 from dataclasses import dataclass
 
 SEGMENTS = 8
+NEAR_SEGMENTS = 4
 COLUMNS = 64
 SLICE_WORDS = 64
 MAX_EXPONENT = 15
@@ -433,6 +434,11 @@ def usable_planes(planes, valid):
     return usable
 
 
+def has_points(word, segment):
+    """Whether a cell has points: two or more in segments 0 to 3, one or more in segments 4 to 7."""
+    return word & 3 >= (2 if segment < NEAR_SEGMENTS else 1)
+
+
 def classify(grid, planes, valid, config):
     """Column codes from grid[segment][column] words and the final planes."""
     usable = usable_planes(planes, valid)
@@ -441,7 +447,7 @@ def classify(grid, planes, valid, config):
         code = CODE_NONE
         for s in range(SEGMENTS):
             word = grid[s][column]
-            if word & 3 < 2:
+            if not has_points(word, s):
                 continue
             if usable[s] is None:
                 code = CODE_UNKNOWN
