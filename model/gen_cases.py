@@ -947,7 +947,98 @@ def case_one_point():
     return case
 
 
-# 16. An obstacle one step above the threshold
+
+# 16. One-point cells on both sides of the boundary between segments 3 and 4
+
+def case_one_point_halves():
+    # Segments 0 to 4 lie in front of the nearest sampled road row (3.34 m), so their cells hold only the stray
+    # points, at 2.5 m in segment 3 and 2.7 m in segment 4, on either side of bound[4] = 2.6 m.
+    camera = Camera(width=128, height=64, focal=128, cx=64, cy=16, baseline=0.3, stride=2, iterations=2,
+                    huber_k=0.1, bounds=[1.0, 1.4, 1.8, 2.2, 2.6, 3.0, 4.5, 8.0, 20.0])
+    config = model.decode_config([b.tdata for b in camera.packet()])[0]
+    depths = {3: 2.5, 4: 2.7}
+    stray = {s: round(16 * camera.focal * camera.baseline / z) for s, z in depths.items()}
+    # column (u) and the rows of its stray points in segments 3 and 4
+    near_one, far_one, near_and_far, near_two, far_two, near_many, far_many, two_and_far = 20, 36, 52, 68, 84, 100, \
+        116, 124
+    strays = {
+        near_one: {3: [26]},
+        far_one: {4: [26]},
+        near_and_far: {3: [24], 4: [30]},
+        near_two: {3: [22, 30]},
+        far_two: {4: [22, 30]},
+        near_many: {3: [20, 26, 32, 38]},
+        far_many: {4: [20, 26, 32, 38]},
+        two_and_far: {3: [22, 34], 4: [28]},
+    }
+    road = render(camera, Scene())
+    empty = np.zeros_like(road)
+    for image in (road, empty):
+        for u, segments in strays.items():
+            for s, rows in segments.items():
+                image[rows, u] = stray[s]
+
+    case = Case('one_point_halves')
+    case.add(camera.packet())
+    case.add(frame_beats(road))
+    case.add(frame_beats(empty))
+    case.run()
+
+    # stray points and their cells
+    column = {u: (u * camera.col_scale) >> 16 for u in strays}
+    for u, segments in strays.items():
+        for s, rows in segments.items():
+            for v in rows:
+                sample = model.backproject(config, u, v, stray[s])
+                assert sample.segment == s and sample.column == column[u] and not sample.saturated, sample
+    counts = {3: [1, 0, 1, 2, 0, 3, 0, 2], 4: [0, 1, 1, 0, 2, 0, 3, 1]}
+    grids = [frame_grid(config, image) for image in (road, empty)]
+    for grid in grids:
+        assert not any(grid[s][col] for s in range(3) for col in range(COLUMNS))
+        for s in (3, 4):
+            assert [grid[s][column[u]] & 3 for u in strays] == counts[s], (s, [grid[s][column[u]] for u in strays])
+            assert sum(1 for word in grid[s] if word) == sum(1 for n in counts[s] if n), s
+
+    # road frame: segments 0 to 4 have no plane and are judged against segment 5's
+    found, unplaned = case.frames
+    assert found.valid == [False] * 5 + [True] * 3, plane_summary(found)
+    for s in (5, 6, 7):
+        check_plane(found, s, camera, Scene())
+    usable = model.usable_planes(found.planes, found.valid)
+    assert usable[3] == usable[4] == found.planes[5]
+    for u, segments in strays.items():
+        for s in segments:
+            assert model.cell_obstacle(grids[0][s][column[u]], usable[s], config.huber_k), (u, s)
+    expected = [CODE_NONE] * COLUMNS
+    for u in (far_one, near_and_far, far_two, far_many):
+        expected[column[u]] = 4
+    for u in (near_two, near_many, two_and_far):
+        expected[column[u]] = 3
+    assert found.codes == expected, code_summary(found.codes)
+
+    # stray points alone
+    assert not any(unplaned.valid), plane_summary(unplaned)
+    expected = [CODE_NONE] * COLUMNS
+    for u in set(strays) - {near_one}:
+        expected[column[u]] = CODE_UNKNOWN
+    assert unplaned.codes == expected, code_summary(unplaned.codes)
+
+    case.expect = (f'{camera.width} x {camera.height} px at stride {camera.stride}, bounds {bounds_text(camera)} m, so '
+                   f'that segments 0 to 4 lie in front of the nearest sampled road row; stray disparities of '
+                   f'{stray[3] / 16:g} px ({depths[3]} m, segment 3) and {stray[4] / 16:g} px ({depths[4]} m, '
+                   f'segment 4), well above the road, give these columns their counts in segments 3 and 4: '
+                   f'{column[near_one]} (1, 0), {column[far_one]} (0, 1), {column[near_and_far]} (1, 1), '
+                   f'{column[near_two]} (2, 0), {column[far_two]} (0, 2), {column[near_many]} (3, 0, from 4 '
+                   f'points), {column[far_many]} (0, 3, from 4 points) and {column[two_and_far]} (2, 1); frame 0 adds '
+                   f'the road, segments 0 to 4 are invalid and judged against segment 5, the one-point cell of '
+                   f'segment 3 counts as empty and that of segment 4 is an obstacle, so column {column[near_and_far]} '
+                   f'reports segment 4 behind its near stray and column {column[near_one]} none: '
+                   f'{code_summary(found.codes)}; frame 1 holds the stray points alone, so no plane is valid, and '
+                   f'every column with a stray point but column {column[near_one]} is unknown: '
+                   f'{code_summary(unplaned.codes)}')
+    return case
+
+# 17. An obstacle one step above the threshold
 
 def case_threshold():
     # The top of a 12 cm box at 9 m lies exactly 23/256 m above the plane's bound over each of its cells, so
@@ -978,7 +1069,7 @@ def case_threshold():
     return case
 
 
-# 17. Disparities of 1,024 px and more
+# 18. Disparities of 1,024 px and more
 
 def case_near_wall():
     # A long-focus camera with a wide baseline sees a wall at 3.8 m and a box at 3 m as disparities of 1,042 and
@@ -1004,7 +1095,7 @@ def case_near_wall():
     return case
 
 
-# 18. Unstored points in buffer set 1
+# 19. Unstored points in buffer set 1
 
 def case_unstored_set1():
     # A one-beat frame holds set 0 while the next frame fills set 1. That frame sends every point to segment 4,
@@ -1068,6 +1159,7 @@ CASES = {
     'saturated_samples': case_saturated_samples,
     'corners': case_corners,
     'one_point': case_one_point,
+    'one_point_halves': case_one_point_halves,
     'threshold': case_threshold,
     'near_wall': case_near_wall,
     'unstored_set1': case_unstored_set1,
