@@ -1084,7 +1084,7 @@ module hosta_gpe_tb;
         // second_set begins with a core reset for its unconfigured frame and must stay last, so that
         // nothing fills while its second frame solves in set 1
         list = '{"dr1_near_segments", "dr2_grade", "dr5_far_and_edge", "dr6_width", "dr16_dr17", "review2", "strides",
-                 "one_point", "threshold", "near_wall", "second_set"};
+                 "one_point", "one_point_halves", "threshold", "near_wall", "second_set"};
         run_cases(list);
       end
       "inflight": begin
