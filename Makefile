@@ -345,7 +345,7 @@ ECO_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def E
 eco-picture: eco-final
 	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_block.png \
 	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_block.log 2>&1
-	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_classifier.png ZOOM="150 30 220 80" \
+	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_classifier.png ZOOM="150 38 210 98" \
 	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_classifier.log 2>&1
 
 # Picture of the routed layout for runs/ and the README
