@@ -97,8 +97,12 @@ and one corner in each session. With ideal clocks the timer drops the model's cl
 with both models loaded at once it took the slow model's clock tree path at the fast corner too. A model's arcs
 agree with the routed block within 0.4 ps, except ``m_axis_res_tready``, whose hold the model states 6.0 ps (slow)
 and 3.4 ps (fast) and whose setup 3.1 ps (slow) and 2.8 ps (fast) more pessimistic (the views' read-back of run
-R37). Release 3.2's models differed there by 5.4, 2.6 and 0.9 ps. The models cover mode func only; shift is given
-by its SDC.
+R37). Release 3.2's models differed there by 5.4, 2.6 and 0.9 ps. The gap lies between two timers, not in the
+model. The layout tool's timer, which writes the models, reads the same arcs on the routed block to 0.01 ps (81.85
+and 141.68 ps at the slow corner). On the early path it times the last gate of the skid buffer's load multiplexers,
+where ``m_axis_res_tready`` arrives on two inputs, about 5 ps faster than OpenSTA does (an OAI22 in release 3.3, an
+AO32 in 3.2), so the gap follows the gate that ends the worst path. The clock plays no part, since the models' clock
+tree paths agree with the block within 0.03 ps. The models cover mode func only; shift is given by its SDC.
 
 Clocks
 ------
@@ -196,6 +200,29 @@ their worst hold is the block's worst, on ``s_axis_disp_tdata[114]`` into a FIFO
 hold slack at the fast corner is +3.5 ps (setup +19.0 ps at the slow corner). The SoC must not eat into it: the
 block's clocks must arrive with the skew and slew that the block was signed off with, so the SoC's tree should end
 at the clock pins with a slew no worse than a BUFx2 driver gives.
+
+Against release 3.2 the result stream lost setup slack, 58.6 ps on ``m_axis_res_tready`` and 32.3 ps on the worst
+output. We traced both worst paths at SS with 5% OCV on our own extraction, which equals the sign-off's. A port
+budget counts from the register whose clock lies nearest the mean arrival, and that register's clock came 25.2 ps
+later, as the mean did. The later clock is not what ``m_axis_res_tready`` lost, because the skid buffer's registers
+that capture it came 28.2 ps later too. The loss lies in the path from the pin. The repair at global route put a
+hold buffer behind the input buffer (34.4 ps), the input buffer is a BUFx4 of the regular threshold where release
+3.2 had a super-low-threshold BUFx3 (24.8 ps more), and the select gates take 13.0 ps more. The paths behind that
+hold buffer keep +35.6 ps of hold at FF. The result outputs lost about 8 ps to the clock, since at the median their
+port registers came 33.3 ps later (the median port lost 7.5 ps). The worst one, ``m_axis_res_tdata[61]``, also
+drives the 67.6 um scan hop by which its chain passes from the port registers' clock gate to a grid bank's read-data
+registers, and that load adds 43.3 ps to its clock-to-output delay.
+
+=========================================== ====================== ======================
+slack change from release 3.2 at SS, ps     ``m_axis_res_tready``  worst result output
+=========================================== ====================== ======================
+clock of the register nearest the mean      -25.2 (launch)         +25.2 (capture)
+clock of the port register                  +28.2 (capture)        -34.3 (launch)
+cells of the path                           -72.2                  -24.3
+wires of the path                           +4.1                   +1.0
+setup time                                  +6.4
+slack, release 3.2 to 3.3                   +99.15 to +40.48       +178.51 to +146.16
+=========================================== ====================== ======================
 
 Resets
 ------
