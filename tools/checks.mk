@@ -45,7 +45,7 @@ define endpoint_slack
 endef
 
 .PHONY: check-scan-place check-scan-routed check-slvt-place check-slvt check-margins rc-extract rc-fit check-rc \
-  check-clocks check-paths check-timing checks-routed check-gates check-hold-buffers
+  check-clocks check-paths check-timing checks-routed check-gates check-hold-buffers check-sram-paths
 
 # Scan shift
 check-scan-place:
@@ -170,3 +170,26 @@ check-hold-buffers: $(ROUTED_SPEF)
 	python3 scripts/hold_buffers.py table $(HOLD_DIR) --stage $(ROUTED_STAGE) --earlier 4_cts 5_1_grt \
 	  --spef $(ROUTED_SPEF) --out $(HOLD_DIR)/hold_buffers.txt
 	python3 scripts/hold_buffers.py check $(HOLD_DIR)/hold_buffers.txt --limit $(HOLD_BUFFER_LIMIT)
+
+# Slack into and out of the SRAMs by macro and pin class, setup and hold at SS and hold at FF, and the routed wire of
+# each chain's scan inputs, in $(SRAM_DIR)/sram_paths.txt. OpenROAD's own timer reads the routed DEF and our own
+# extraction, as for check-timing. Every slack must reach SRAM_SLACK_LIMIT_PS, the specification's bar of zero.
+SRAM_SLACK_LIMIT_PS ?= 0
+SRAM_DIR := $(CHECKS_DIR)/sram
+
+# $(1) corner
+define sram_path_step
+	( $(call run_openroad_script,scripts/sram_paths.tcl,$(SRAM_DIR)/$(1).log,CORNER=$(1) \
+	  ROUTED_DEF=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def SPEF=$(CURDIR)/$(ROUTED_SPEF) \
+	  WIRES=$(CURDIR)/$(CHECKS_DIR)/rc/wires.txt CHAINS=$(CURDIR)/$(LAYOUT_RESULTS)/scan_chains.txt \
+	  OUT_DIR=$(CURDIR)/$(SRAM_DIR)) ) \
+	  || { echo "FAIL: sram_paths.tcl ended in an error at $(1), see $(SRAM_DIR)/$(1).log"; exit 1; }
+endef
+
+check-sram-paths: $(ROUTED_SPEF)
+	rm -rf $(SRAM_DIR) && mkdir -p $(SRAM_DIR)
+	@test -f $(LAYOUT_RESULTS)/scan_chains.txt || { echo "FAIL: no chain list $(LAYOUT_RESULTS)/scan_chains.txt"; exit 1; }
+	$(call sram_path_step,SS)
+	$(call sram_path_step,FF)
+	python3 scripts/sram_paths.py $(SRAM_DIR) --layout $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb \
+	  --limit $(SRAM_SLACK_LIMIT_PS) --out $(SRAM_DIR)/sram_paths.txt
