@@ -139,6 +139,21 @@ the scan hops by clock relation, on our own extraction at FF, and lists each SRA
 arrival at SS and FF (``scripts/hold_buffers.tcl`` and ``scripts/hold_buffers.py``). It fails at 1,660 buffers or
 more, release 3.0's count. The release's figures are in its run record.
 
+``make check-sram-paths`` gives the worst slack of each SRAM pin class (the bus or pin name without its bit), into
+the macro and from its outputs to the read-data registers, with setup and hold at SS and hold at FF, and the routed
+wire of each chain's SI nets beside the distance between neighbouring flops in the chain (``scripts/sram_paths.tcl``
+and ``scripts/sram_paths.py``). OpenROAD's own timer reads the routed DEF and our own extraction, one corner a
+session, as for ``make check-timing``. The grid banks' write mask is tied high and 30 read bits of each point-store
+macro drive nothing, so those pins are listed as idle. The check fails when a slack is below zero
+(``SRAM_SLACK_LIMIT_PS``), the specification's bar for setup and hold, and when a pin of a class is not timed, a
+flop of the chain list is missing or an SI net is not routed. The scan wire has no bar, since the specification sets
+it no target. On R37 it reads +167.9 ps of setup into the SRAMs and +4.3 ps of hold at FF, as the run record of
+release 3.3 gave, and +453.0 ps of setup out of them. Out of them the hold is +149.9 ps at SS and +165.6 ps at FF,
+so the record's +149.9 ps at FF is the figure at SS. An SI net is the whole net of the flop before it, functional
+loads included, so the 106.3 mm of routed SI wire is more than the scan hops take, and neighbouring flops lie
+45.5 mm apart in all (43.7 mm at placement in R26). ``tests/faults/sram_hold_bypass.tcl`` moves every SRAM input that a
+hold buffer feeds onto the net in front of its buffers, and the check then fails with 14 of 204 slacks below zero.
+
 RC table
 --------
 
@@ -252,8 +267,8 @@ check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains 
 design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
 against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.2, below) and ``make
 checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
-margins, the RC correlation, the clock report, the worst-path report, the clock gates and the hold buffers). ``make
-ci`` runs what CI runs on every landing.
+margins, the RC correlation, the clock report, the worst-path report, the clock gates, the hold buffers and the
+SRAM paths). ``make ci`` runs what CI runs on every landing.
 
 Every release since 3.1 must be a drop-in for release 3.0, so ``make check-lef`` holds ``build/views/hosta_gpe.lef`` to
 release 3.0's abstract, kept in ``views/release_3.0``. The macro must keep its SIZE and ORIGIN, and every pin its
