@@ -217,7 +217,7 @@ registers, and that load adds 43.3 ps to its clock-to-output delay.
 slack change from release 3.2 at SS, ps     ``m_axis_res_tready``  worst result output
 =========================================== ====================== ======================
 clock of the register nearest the mean      -25.2 (launch)         +25.2 (capture)
-clock of the port register                  +28.2 (capture)        -34.3 (launch)
+clock of the skid buffer's register         +28.2 (capture)        -34.3 (launch)
 cells of the path                           -72.2                  -24.3
 wires of the path                           +4.1                   +1.0
 setup time                                  +6.4
