@@ -390,6 +390,9 @@ near_one_point                  a cell with one point has points in       lockst
 extra_hold_buffers              a buffer named as the repair names hold   hold-buffer check
                                 buffers in front of every scan flop's D
                                 input of the routed database
+sram_hold_bypassed              every SRAM input that a hold buffer       SRAM path check
+                                feeds moved onto the net in front of its
+                                buffers in the routed database
 =============================== ========================================= =================================
 
 The stage margins, the clock report and the worst-path report print figures and have no bar of their own, so they

@@ -178,3 +178,10 @@ command = "make check-hold-buffers LAYOUT_RESULTS=build/flow/results/asap7/hosta
 says = "hold buffers, not below the limit of 1660"
 needs = ["build/flow/results/asap7/hosta_gpe/eco/4_cts.odb", "build/flow/results/asap7/hosta_gpe/eco/5_1_grt.odb",
   "build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
+
+[[fault]]
+name = "sram_hold_bypassed"
+build = "make fault-edit FAULT_SCRIPT=tests/faults/sram_hold_bypass.tcl LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+command = "make check-sram-paths LAYOUT_RESULTS=build/flow/results/asap7/hosta_gpe/eco"
+says = "SRAM slacks of 12 macros below 0 ps"
+needs = ["build/flow/results/asap7/hosta_gpe/eco/6_final.odb"]
