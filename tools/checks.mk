@@ -138,7 +138,7 @@ check-timing: $(ROUTED_SPEF)
 # Every check above on the routed design; -k runs the rest after a failure, and the status still fails
 checks-routed:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-scan-routed check-slvt check-margins check-rc check-clocks check-paths check-gates \
-	  check-hold-buffers
+	  check-hold-buffers check-sram-paths
 
 # Clock gates of the routed design against their registers, and gated against ungated insertion delay
 check-gates: $(ROUTED_SPEF)
