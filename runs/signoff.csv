@@ -10,11 +10,11 @@ hosta_gpe,excepted_endpoints,576
 hosta_gpe,exceptions,10
 hosta_gpe,hold_slack_ns,0.003502
 hosta_gpe,iteration_lane_cycles,1024
-hosta_gpe,logic_power_mw,11.784
+hosta_gpe,logic_power_mw,11.7844
 hosta_gpe,max_delays_ns,0.8
 hosta_gpe,period_ns,0.8
 hosta_gpe,power_mw,112.487
 hosta_gpe,setup_slack_ns,0.019035
-hosta_gpe,synth_cells,64673
+hosta_gpe,synth_cells,62366
 hosta_gpe,timed_endpoints,65768
-hosta_gpe,wire_length_um,435488
+hosta_gpe,wire_length_um,436012
