@@ -68,9 +68,11 @@ check-slvt:
 	done; exit $$status
 
 # OpenRCX extraction of the routed design, which the laypnr database reaches as DEF
+# The wire list comes with it, and a copy of the build that lacks either makes both again.
 ROUTED_SPEF := $(CHECKS_DIR)/rc/routed.spef
-rc-extract: $(ROUTED_SPEF)
-$(ROUTED_SPEF): $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb scripts/stage_def.tcl scripts/rc_extract.tcl
+ROUTED_WIRES := $(CHECKS_DIR)/rc/wires.txt
+rc-extract: $(ROUTED_SPEF) $(ROUTED_WIRES)
+$(ROUTED_SPEF) $(ROUTED_WIRES) &: $(LAYOUT_RESULTS)/$(ROUTED_STAGE).odb scripts/stage_def.tcl scripts/rc_extract.tcl
 	rm -rf $(CHECKS_DIR)/rc && mkdir -p $(CHECKS_DIR)/rc
 	$(call run_check_script,scripts/stage_def.tcl,$(CHECKS_DIR)/rc/def.log,\
 	  STAGE=$(ROUTED_STAGE) DEF_OUT=$(CURDIR)/$(CHECKS_DIR)/rc/routed.def)
@@ -186,7 +188,7 @@ define sram_path_step
 	  || { echo "FAIL: sram_paths.tcl ended in an error at $(1), see $(SRAM_DIR)/$(1).log"; exit 1; }
 endef
 
-check-sram-paths: $(ROUTED_SPEF)
+check-sram-paths: $(ROUTED_SPEF) $(ROUTED_WIRES)
 	rm -rf $(SRAM_DIR) && mkdir -p $(SRAM_DIR)
 	@test -f $(LAYOUT_RESULTS)/scan_chains.txt || { echo "FAIL: no chain list $(LAYOUT_RESULTS)/scan_chains.txt"; exit 1; }
 	$(call sram_path_step,SS)
