@@ -521,7 +521,7 @@ release 3.3's netlist, and no scan, clock or clock-gate pin was touched. The fin
      - medium
      - the new case puts one-point cells on both sides of the boundary between segments 3 and 4, with and without a
        valid plane
-     - the new case of release 3.4 (runs record, function)
+     - case one_point_halves (function record, M6)
    * - R8-5
      - the AND4 and OR4 spares take one net on three inputs (B, C and D), so each of those pins' stuck-at faults
        toward the repeated net's value (AND4 stuck at 1, OR4 stuck at 0, 24 faults in all) cannot be detected
