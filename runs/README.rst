@@ -90,6 +90,10 @@ R36 route, flow        trial    +10.5 (flow)      0          +0.5 (FF,   22 trac
     report                                                   flow)
 R37 SIGNOFF PASS,      de819e0, +19.0             0          +3.5 (FF)   11 tracks  0        72034 11,987 cells
     release bars       60a1d6c
+E5  SIGNOFF PASS,      a03a5f1  +19.0             0          +3.5 (FF)   11 tracks  0        72034 11,987 cells
+    ECO, recorded
+R38 SIGNOFF PASS,      dfe1131  +19.0             0          +3.5 (FF)   11 tracks  0        72034 11,987 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -139,4 +143,10 @@ timed by the sign-off command's slack, electrical and clock checks, and the othe
 R35 only at global route. R29 stopped at the tree, and R32 gave R30's database again. Their area is the flow's
 report of the standard cells, the sign-off's for R37. R37 is release 3.3 from a clean checkout, which rebuilt R33's
 DEF byte for byte, recorded its figures at ``de819e0`` and passed with the release bars at ``60a1d6c``. The DRC column counts the router's violations, and for R37 the markers of every draw as well.
+
+E5 and R38 are release 3.4, a metal-only change on R37's routed database with 16 spare gates (``release_3.4.rst``).
+E5 ran the change list in the working checkout, on release 3.3 rebuilt from its commit, and its whole sign-off run
+recorded the figures. R38 is release 3.4 from a clean checkout with the release bars, which rebuilt release 3.3's
+DEF and E5's byte for byte. Their global-route overflow is R37's, since an ECO routes only its own nets, and their
+DRC column counts the router's violations and the markers of every draw (six on release 3.4's GDS).
 
