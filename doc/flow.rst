@@ -271,7 +271,7 @@ Release 3.4 is the first change that the spares carry. Its rule needs count bit 
 with bit 2 of ``prep_seg``, the segment index that travels with the read data, and ORed into each of the four points
 flags. There is no spare flop, and the flag's D input is the last place where count bit 0 and the segment index meet,
 so the new logic goes into the four flags' input cones. Release 3.3's routed timing left at least 421 ps of setup
-at those D pins at SS, against about 100 ps for four gate levels and their wires. Each bank takes one gate of four
+at those D pins at SS, and the four gate levels with their wires took 110 to 144 ps of it. Each bank takes one gate of four
 spare kinds (``eco/far_one_point.txt``): an AND4 and an AO21 select count bit 0 of the set that ``sweep_set`` picks,
 from the read-data flops' inverted outputs, a NOR2 gates it with ``prep_seg[2]``, and an OR4 joins it to the old flag
 ahead of the flop. One ``connect`` line per bank moves the flop's D pin onto the OR4. The stage put the 16 gates on

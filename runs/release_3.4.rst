@@ -21,8 +21,8 @@ pairing holds with no ``[[retimed]]`` entry.
 
 The paths into those four D pins had the slack for it. On release 3.3's layout (our own extraction of the rebuilt
 R37 database, ``make check-timing``) the worst setup at SS was +421.2 to +444.7 ps, all from ``sweep_set``, and
-the worst hold at FF +34.2 to +64.3 ps. Four levels of x1 and x2 spares with their wires take about 100 ps, so the
-logic could go in front of the flop and need not wait for a later stage.
+the worst hold at FF +34.2 to +64.3 ps. Four levels of x1 and x2 spares with their wires fit there with hundreds of
+picoseconds to spare (they took 110 to 144 ps, below), so the logic goes in front of the flop.
 
 In release 3.3's netlist each flag's D input is a set multiplexer of count bit 1 (an AO32 for bank 0, an OAI22 for
 banks 1 to 3), steered by two buffered copies of ``sweep_set`` (``net7429``) and its inverse (``net7417``). The
