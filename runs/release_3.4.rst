@@ -342,7 +342,8 @@ The whole run took 83 minutes, and every own check that ``make signoff`` runs af
    corner SS setup_wns_ps 19.03 setup_tns_ps 0.00 hold_wns_ps 17.68 hold_tns_ps 0.00
    corner FF setup_wns_ps 209.05 setup_tns_ps 0.00 hold_wns_ps 3.50 hold_tns_ps 0.00
 
-``signoff lock`` passes. The recorded figures in ``runs/signoff.csv`` are E5's, and R38's record check found all 21
+``signoff lock`` passes, and ``.ci/run`` on a clean clone of ``f24a037``, with an empty home folder and the lock
+beside it, passed 5 of 5 steps in 15.5 minutes (an earlier clone of ``6779d53`` passed in 18.1). The recorded figures in ``runs/signoff.csv`` are E5's, and R38's record check found all 21
 within their bounds.
 
 =============================================== ======================== ========================
