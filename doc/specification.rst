@@ -102,6 +102,7 @@ u_bin        gpe_grid_bin      grid read-modify-write with same-cell forwarding
 u_pstore     gpe_point_store   per-segment decimation, pack registers, write and stream of the point RAMs
 u_lane[l]    gpe_moment_lane   residual, Huber weight, nine weighted moments of the segment being streamed
 u_solver     gpe_solver        LDLT of each segment's normal equations, one shared reciprocal, working planes
+u_solver_odd gpe_solver        with ``LANES`` = 2 only, the solves of the odd segments
 u_classify   gpe_freespace     nearest obstacle per column, clears the grid as it reads
 u_egress     gpe_result_out    packet assembly, status, two-entry skid buffer
 u_seq        gpe_sequencer     buffer sets, iterations, grid clear, core_ready
@@ -184,8 +185,12 @@ that stored points never line up on one image column or row.
 * ``e`` starts each frame at the smallest value, at most 15, for which the previous frame's point count of that
   segment fits into 128 x 2^e. The count covers every point of the segment that reached the store, stored or not.
   The store keeps the counts together with the configuration number of the frame that made them, and ``e`` starts
-  at 0 when there are none (after a core reset) or when that number differs from the new frame's. A frame aborted by
-  a disparity reset leaves the counts and their number as they were.
+  at 0 when there are none (after a core reset) or when that number differs from the new frame's. The number is 8
+  bits and comes round again after 256 accepted packets, so accepting a packet that takes the counts' number forgets
+  the counts. A frame's counts are therefore used only by a later frame of the same configuration, however many
+  packets were accepted in between. A frame whose last points reach the store after the next packet was accepted
+  still commits its counts under its own number, which the next frame does not have. A frame aborted by a disparity
+  reset leaves the counts and their number as they were.
 * A 16-bit LFSR, ``x^16 + x^14 + x^13 + x^11 + 1`` (``next = {s[14:0], s[15]^s[13]^s[12]^s[10]}``), is loaded with
   ``16'hACE1`` at each frame start and steps once for every point that reaches the store, after that point's
   decision.
@@ -378,10 +383,15 @@ the configuration when its frame starts, and its own copy of the planes when it 
 a time and one classifies at a time, in frame order.
 
 An iteration streams segments 0 to 7 without gaps, so one iteration over a full buffer takes 1,024 / ``LANES``
-cycles. The solver runs LDLT on a segment while the lanes stream the next one. A segment's next pass waits if its
-solve has not ended, and the streamer holds a segment back while the solver has two sums records waiting, so lanes
-never stall inside a segment. After the last iteration's last solve the set enters classifying once the classifier
-and the result stream's column buffer are free.
+cycles. A solve takes 106 cycles from its start to the plane write, and it runs while the lanes stream the next
+segment. One lane streams a full segment in 128 cycles, so one solver keeps up. Two lanes stream it in 64, so with
+``LANES`` = 2 the block has two solvers of the same design. The first solves the even segments and the second the
+odd ones, each with its own two-entry queue, and each plane is read from the solver of its segment. The two start
+their records strictly in stream order, one at a time, so solves and queue pops end in that order too, never two in
+one cycle. Each solver then has 128 cycles for a 106-cycle solve. A segment's next pass waits if its solve has not
+ended, and the streamer holds a segment back while two sums records wait to be taken, so lanes never stall inside a
+segment. After the last iteration's last solve the set enters classifying once the classifier and the result
+stream's column buffer are free.
 
 Size and lane count
 -------------------

@@ -670,6 +670,9 @@ class Block:
         if flags == 0:
             self.config_id = (self.config_id + 1) & 0xFF
             self.config = decode_config(beats, self.config_id)[0]
+            # The number has come round to the counts' one, which now names another configuration
+            if self.previous_config_id == self.config_id:
+                self.previous_counts = None
             flags = 1
         else:
             self.count_drop()
