@@ -20,6 +20,8 @@ module gpe_point_store
   input  logic [2:0]            pt_seg,
   input  logic [11:0]           pt_v,
   input  config_t [1:0]         cfg_set,
+  input  logic                  config_accepted,
+  input  logic [7:0]            config_accepted_id,
 
   output logic                  fill_done,
   output logic                  fill_done_set,
@@ -235,13 +237,18 @@ module gpe_point_store
   logic [15:0]        lfsr;
 
   // Frame end and the next frame's start can meet at one edge, so the start sees the counts being committed.
+  // Configuration numbers come round after 256 accepted packets, so a packet that takes the counts' number forgets
+  // them. A frame's last point reaches the store well within the 768 beats that 256 packets take, so a number cannot
+  // come round between a frame's start and its commit.
   logic               commit;
+  logic               counts_renamed;
   logic               start_known;
   logic [7:0]         start_prev_config;
   logic               start_fresh;
   logic [3:0]         start_exponent  [8];
 
   assign commit = dec_live && dec_eof;
+  assign counts_renamed = config_accepted && config_accepted_id == prev_config;
   assign start_known = prev_known || commit;
   assign start_prev_config = commit ? frame_config : prev_config;
   assign start_fresh = !start_known || cfg_set[in_set].config_id != start_prev_config;
@@ -264,7 +271,7 @@ module gpe_point_store
   gpe_clock_gate u_gate_frame (
     .clk       (clk),
     .rst       (rst),
-    .enable    (frame_wake),
+    .enable    (frame_wake | counts_renamed),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
@@ -274,6 +281,8 @@ module gpe_point_store
       prev_known <= 1'b0;
     end else if (commit) begin
       prev_known <= 1'b1;
+    end else if (counts_renamed) begin
+      prev_known <= 1'b0;
     end
     if (commit) begin
       prev_config <= frame_config;

@@ -21,8 +21,10 @@ module gpe_solver
   input  logic [2:0]           ls_seg,
   input  moments_t [LANES-1:0] ls_sums,
   input  logic                 solve_init,
+  input  logic                 start_allowed,
   input  logic [7:0]           seg_multi_row,
   output plane_t [7:0]         planes,
+  output logic                 sol_start,
   output logic                 sol_taken,
   output logic                 sol_done,
   output logic [2:0]           sol_done_seg
@@ -154,7 +156,8 @@ module gpe_solver
   control_t   decoded;
   control_t   control;
 
-  assign start = ~busy & (queue_count != '0);
+  assign start = ~busy & (queue_count != '0) & start_allowed;
+  assign sol_start = start;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -281,6 +281,8 @@ module hosta_gpe
     .pt_v              (pt_v),
     .pt_seg            (pt_seg),
     .cfg_set           (cfg_set),
+    .config_accepted   (cfg_report_valid & cfg_report_flags[0]),
+    .config_accepted_id (cfg_report_id),
     .fill_done         (fill_done),
     .fill_done_set     (fill_done_set),
     .unstored          (unstored),
@@ -314,7 +316,6 @@ module hosta_gpe
   logic [LANES-1:0]      ls_valid;
   logic [LANES-1:0][2:0] ls_seg;
   moments_t [LANES-1:0]  ls_sums;
-  logic [2:0]            sol_done_seg;
 
   gpe_moment_lane u_lane [LANES-1:0] (
     .clk           (clk_core),
@@ -334,22 +335,84 @@ module hosta_gpe
     .ls_sums       (ls_sums)
   );
 
+  // With two lanes a full segment streams in 64 cycles, less than a solve's 106, so a second solver takes the odd
+  // segments. The two start their records in stream order, one at a time, so that pops and solves stay in that order
+  // and never meet in one cycle, which the point store's record counts and the sequencer rely on.
+  localparam int SOLVERS = (LANES == 2) ? 2 : 1;
+
+  logic [SOLVERS-1:0]    solver_push;
+  logic [SOLVERS-1:0]    solver_allowed;
+  logic [SOLVERS-1:0]    solver_start;
+  logic [SOLVERS-1:0]    solver_taken;
+  logic [SOLVERS-1:0]    solver_done;
+  plane_t [SOLVERS-1:0][7:0] solver_planes;
+
+  for (genvar n = 0; n < SOLVERS; n++) begin : g_push
+    assign solver_push[n] = ls_valid[0] && (SOLVERS == 1 || ls_seg[0][0] == 1'(n));
+  end
+
   gpe_solver #(
     .LANES (LANES)
   ) u_solver (
-    .clk          (clk_core),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .ls_valid     (ls_valid),
-    .ls_seg       (ls_seg[0]),
-    .ls_sums      (ls_sums),
-    .solve_init   (solve_init),
+    .clk           (clk_core),
+    .rst           (core_rst),
+    .scan_en       (scan_en),
+    .ls_valid      ({LANES{solver_push[0]}} & ls_valid),
+    .ls_seg        (ls_seg[0]),
+    .ls_sums       (ls_sums),
+    .solve_init    (solve_init),
+    .start_allowed (solver_allowed[0]),
     .seg_multi_row (seg_multi_row),
-    .planes       (planes),
-    .sol_taken    (sol_taken),
-    .sol_done     (sol_done),
-    .sol_done_seg (sol_done_seg)
+    .planes        (solver_planes[0]),
+    .sol_start     (solver_start[0]),
+    .sol_taken     (solver_taken[0]),
+    .sol_done      (solver_done[0]),
+    .sol_done_seg  ()
   );
+
+  if (SOLVERS == 2) begin : g_solver_odd
+    // Next record to start is odd
+    logic odd_turn;
+
+    always_ff @(posedge clk_core) begin
+      if (core_rst || solve_init) begin
+        odd_turn <= 1'b0;
+      end else if (|solver_start) begin
+        odd_turn <= !odd_turn;
+      end
+    end
+
+    assign solver_allowed = {odd_turn, !odd_turn};
+
+    gpe_solver #(
+      .LANES (LANES)
+    ) u_solver_odd (
+      .clk           (clk_core),
+      .rst           (core_rst),
+      .scan_en       (scan_en),
+      .ls_valid      ({LANES{solver_push[1]}} & ls_valid),
+      .ls_seg        (ls_seg[0]),
+      .ls_sums       (ls_sums),
+      .solve_init    (solve_init),
+      .start_allowed (solver_allowed[1]),
+      .seg_multi_row (seg_multi_row),
+      .planes        (solver_planes[1]),
+      .sol_start     (solver_start[1]),
+      .sol_taken     (solver_taken[1]),
+      .sol_done      (solver_done[1]),
+      .sol_done_seg  ()
+    );
+
+    for (genvar s = 0; s < 8; s++) begin : g_plane
+      assign planes[s] = solver_planes[s % 2][s];
+    end
+  end else begin : g_solver_one
+    assign solver_allowed = 1'b1;
+    assign planes = solver_planes[0];
+  end
+
+  assign sol_taken = |solver_taken;
+  assign sol_done = |solver_done;
 
   // Free-space classifier
   logic              cls_start;
