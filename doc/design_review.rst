@@ -188,7 +188,7 @@ Review of the changed plan
    * - R3-5
      - a disparity reset discards a frame start or configuration packet waiting in the FIFO with no report
      - medium
-     - the core drains the FIFO through the parser in flush mode, counting an abort or a dropped packet
+     - the core drains the FIFO through the parser in flush mode, counting each frame start as an abort
      - test=reset_disp, test=reset_min
    * - R3-6
      - segment 0 invalid, segments 1 to 7 valid: every column with points in segment 0 reports unknown

@@ -266,7 +266,8 @@ Configuration rules
 A configuration is applied from the next frame, and each frame result carries the configuration number
 (``config_id``) of the configuration that it used. A configuration report can arrive before the results of frames
 that were already in flight, so fusion must read the segment bounds of a result from the configuration with that
-number, not from the newest one.
+number, not from the newest one. At most 255 configuration packets may be accepted between a frame's start and its
+result, since the number is 8 bits and a 256th would give a second configuration that number.
 
 Sample stride and segment bounds
 --------------------------------

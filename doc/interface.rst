@@ -80,7 +80,8 @@ comes first. It has the wrong length unless it ends with ``tlast`` on its third 
 third are consumed up to the packet's end, and an image beat that ends a packet is then handled as any image beat
 (it may start a frame). A packet of the wrong length, with a value out of range, or arriving inside a frame, is
 dropped and reported. Every packet is
-answered by a configuration report, except one cut off by a disparity reset, which is discarded without a report. An accepted packet increments the configuration number (8 bits, wrapping, 0
+answered by a configuration report, except one that a disparity reset cuts off or finds in the FIFO, which is
+discarded without a report. An accepted packet increments the configuration number (8 bits, wrapping, 0
 after a core reset, so the first accepted configuration is 1).
 
 Result stream
@@ -118,6 +119,7 @@ bits  field             meaning
 3     flag 1            frame: the frame was ended early by a new frame start; configuration: wrong length
 4     flag 2            configuration: a value out of range
 5     flag 3            configuration: arrived inside a frame
+\                       flags without a meaning for the packet's kind are 0
 6     saturated         at least one count of this beat stands at its largest value (release 1.1)
 7     reserved          0
 15:8  config_id         frame: its set's configuration number; report: the number after this packet
@@ -130,7 +132,8 @@ bits  field             meaning
 ===== ================= ===============================================================================
 
 ``aborted_frames`` and ``dropped_packets`` are sticky. They count from zero after a core reset. Every status beat
-carries them, copied when the beat is built, and they restart from zero in that cycle. An event in that same cycle
+carries them, copied when the beat is built (at the latest in the cycle in which it is first offered), and they
+restart from zero in that cycle. An event in that same cycle
 or later, while the beat waits under back-pressure, counts toward the next status beat, so back-pressure loses no
 report. A rejected configuration packet's own report already counts that packet in ``dropped_packets``.
 
@@ -213,7 +216,8 @@ Order where requests meet
 -------------------------
 
 Frame results leave in frame order. Configuration and unconfigured reports leave as soon as the result stream is
-between packets, and may overtake the results of frames still in flight. Fusion matches a frame result to its
+between packets, and may overtake the results of frames still in flight. With the FIFO and the result stream
+otherwise idle, a report is first offered 7 to 8 ``clk_core`` cycles after the packet's last beat is accepted. Fusion matches a frame result to its
 configuration by ``config_id``. A report waits while a frame result is being sent, and when a report and a frame
 result are ready together the report goes first. The disparity stream waits while a report cannot be queued (one
 report is held at a time).
@@ -233,7 +237,8 @@ Configuration packet against the frames in flight
 Resets against a transfer between the clocks
     No beat is accepted on the disparity stream while the logic behind it is in reset, and every accepted beat is
     either processed or belongs to a frame that is reported as aborted (disparity reset) or discarded with the whole
-    core state (core reset).
+    core state (core reset), or is a configuration packet or run of image beats that a disparity reset's flush
+    discards.
 
 Resets
 ------
@@ -241,14 +246,17 @@ Resets
 ========== ============================================================================================
 reset      effect seen at the ports
 ========== ============================================================================================
-rst_core_n ``s_axis_disp_tready`` low within 3 ``clk_core`` and 5 ``clk_disp`` edges; 8 ``clk_core``
-           cycles after the synchronized reset, ``m_axis_res_tvalid`` low and a packet in progress cut off
-           without ``tlast``; configuration, counts and frames lost; after release ``tready`` stays low for
-           the 128-cycle grid clear, then rises
-rst_disp_n ``s_axis_disp_tready`` low within 3 ``clk_disp`` edges; the frame being received and any
-           frame start in the FIFO are aborted and counted once in ``aborted_frames``; frames already
-           filled are sent; the configuration is kept; ``tready`` rises after the release once the core
-           has drained the FIFO and cleared the aborted set
+rst_core_n ``s_axis_disp_tready`` low from the 5th ``clk_disp`` edge after the 3rd ``clk_core`` edge that
+           follows the fall; 8 ``clk_core`` cycles after the synchronized reset, ``m_axis_res_tvalid`` low
+           and a packet in progress cut off without ``tlast``; configuration, counts and frames lost;
+           after release ``tready`` stays low for the 128-cycle grid clear and rises 136 to 138
+           ``clk_core`` cycles after the release
+rst_disp_n ``s_axis_disp_tready`` low within 3 ``clk_disp`` edges; the frame being received and every
+           frame start in the FIFO, configured or not, are aborted and counted once each in
+           ``aborted_frames``, but an unconfigured frame being received, already counted at its start,
+           is not counted again; frames already filled are sent; the configuration is kept; ``tready``
+           rises 10 to 17 ``clk_core`` cycles after the release, or, when a frame was aborted and its set
+           is cleared, once the clear has ended, about 140 cycles after the assertion
 ========== ============================================================================================
 
 Each reset must be held low for at least 16 ``clk_disp`` cycles with both clocks running. Both may be asserted

@@ -62,8 +62,10 @@ rst_disp_n alone
     reset, so a beat accepted at the edge where the reset arrives is still stored, and the FIFO is emptied from the
     read side. The ``clk_core`` side sees the synchronized copy, drops ``core_ready``, ends the frame being received
     as aborted and drains the FIFO through the parser in flush mode. The frame being received and every frame start
-    among the drained beats count in ``aborted_frames``. A configuration packet among the drained beats gets no
-    report and is discarded. The aborted frame's buffer set is cleared (128 cycles for its grid banks). Frames that
+    among the drained beats count in ``aborted_frames``. Every frame start among the drained beats counts, configured
+    or not, but an unconfigured frame being received is not counted again, since its start was already reported and
+    counted in ``dropped_packets``. A configuration packet among the drained beats gets no report, is discarded and
+    is not counted, and so is a run of image beats among them. The aborted frame's buffer set is cleared (128 cycles for its grid banks). Frames that
     had finished filling go on, and the configuration is kept. ``core_ready`` rises again once the copy has been
     released, the FIFO is empty and the clear has ended.
 
@@ -354,8 +356,8 @@ These rules settle cases that the sections above leave open. The reference model
 * A run of image beats outside a frame counts once in ``dropped_packets``, at its first beat, and ends at its
   ``tlast``, at a frame start or at a configuration beat. An unconfigured frame is reported and counted at its
   start beat, its report counts itself and carries ``config_id`` 0, and it is not a previous frame for decimation.
-* A row cut off by an early frame start does not set the row-length flag. Any other row with the wrong number of
-  beats sets it, whether or not it is sampled.
+* A row cut off by an early frame start does not set the row-length flag, unless it already had more beats than
+  ``width_beats``. Any other row with the wrong number of beats sets it, whether or not it is sampled.
 
 Memories
 --------
