@@ -93,7 +93,7 @@ $(LAYOUT_RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final of this checkout's own flow: extraction, reports and GDS
-# Release 3.4 is not laid out anew: its layout is the ECO below on release 3.3's routed database.
+# Release 3.5 is not laid out anew: its layout is the ECO below on release 3.4's routed database.
 FINAL_DIR := $(FLOW_DIR)/final
 .PHONY: flow-final
 flow-final: $(FINAL_DIR)/$(TOP).gds
@@ -108,32 +108,37 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMPS)/final
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-# Release 3.3, the frozen base
+# Release 3.4, the frozen base
 # Its layout is rebuilt from its own commit, in a tree of its own with its own build folder, and must come out byte
-# for byte as signed off (run R37). The sub-make gets none of this make's command-line variables.
-BASE_COMMIT := 9fa9153
-BASE_NAME := release 3.3
-BASE_DEF_SHA256 := 44cac68d6a94c859dc029c79b9cf54c241cd090b4625ac9f4aa951d5ce0d2873
-BASE_DIR := build/release_3.3
-BASE_RESULTS := $(BASE_DIR)/$(LAYOUT_RESULTS)
-BASE_DEF := $(BASE_DIR)/$(FINAL_DIR)/$(TOP).def
+# for byte as signed off (run R38). That commit's make final rebuilds release 3.3 from its own commit in turn and
+# applies release 3.4's change list (eco/far_one_point.txt), so the sub-make is given this repository's git folder.
+# It gets none of this make's command-line variables.
+BASE_COMMIT := 12eb561
+BASE_NAME := release 3.4
+BASE_DEF_SHA256 := 2e008e698e8c96827efe637f1bd74c0830b1ee7c9760e69714d6e4a6543e8dbd
+BASE_DIR := build/release_3.4
+BASE_RESULTS := $(BASE_DIR)/$(FLOW_DIR)/results/asap7/$(TOP)/eco
+BASE_FINAL := $(BASE_DIR)/build/eco/final
+BASE_DEF := $(BASE_FINAL)/$(TOP).def
 .PHONY: base-final
 base-final:
 	mkdir -p $(BASE_DIR)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
-	MAKEFLAGS= MAKEOVERRIDES= $(MAKE) --no-print-directory -C $(BASE_DIR) final THREADS=$(THREADS)
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) MAKEFLAGS= MAKEOVERRIDES= \
+	  $(MAKE) --no-print-directory -C $(BASE_DIR) final THREADS=$(THREADS)
 	@echo "$(BASE_DEF_SHA256)  $(BASE_DEF)" | sha256sum --check --quiet - \
 	  || { echo "the rebuilt $(BASE_NAME) layout differs from $(BASE_NAME): $(BASE_DEF)"; exit 1; }
 	@echo "$(BASE_NAME) rebuilt: $(BASE_DEF) has sha256 $(BASE_DEF_SHA256)"
 
-# Release 3.4: a metal-only change on the routed 3.3 database (doc/flow.rst, ECO on the routed database)
+# Release 3.5: a metal-only change on the routed 3.4 database (doc/flow.rst, ECO on the routed database)
 # The change list goes onto unused spares and existing gates, and only the touched nets are routed again. The earlier
-# stages of 3.3 are hard-linked beside the ECO database, so that the routed checks read it as they read the base one.
+# stages of 3.3, which 3.4 kept, are hard-linked beside the ECO database, so that the routed checks read it as they
+# read the base one.
 # Its final database, DEF and GDS go to build/eco, which the views and sign-off read.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/eco
 ECO_LAYOUT = $(LAYOUT) FLOW_VARIANT=eco
 ECO_DIR := build/eco
-ECO_GATES ?= eco/far_one_point.txt
+ECO_GATES ?= eco/counts_renamed.txt
 ECO_LINKED := 3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc scan_chains.txt
 .PHONY: eco-start eco eco-final final
 eco-start: $(ECO_RESULTS)/6_0_start.odb
@@ -168,7 +173,7 @@ $(ECO_DIR)/final/$(TOP).gds: $(STAMPS)/eco_final
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Hand-off views of the routed block, built from the layout that VIEWS_FROM names, laid out as results/ (6_final.odb),
-# final/ (DEF and GDS) and constraints/. That is release 3.4's ECO layout unless the command line names another.
+# final/ (DEF and GDS) and constraints/. That is release 3.5's ECO layout unless the command line names another.
 # The LEF and both timing models are committed in views/ (make update-views copies them there).
 VIEWS_DIR ?= build/views
 VIEWS_FROM ?= $(ECO_DIR)
@@ -236,19 +241,18 @@ update-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
 # then the whole file byte for byte
 # It reads the LEF as it stands and never builds it, so that a copy of the project without the layout can run it.
 .PHONY: check-lef
-# Releases 3.1 to 3.3 kept release 3.0's abstract byte for byte, and a metal-only release must keep it so.
+# Releases 3.1 to 3.4 kept release 3.0's abstract byte for byte, and a metal-only release must keep it so.
 check-lef:
 	python3 scripts/check_lef_pins.py --positions $(VIEW).lef views/release_3.0/hosta_gpe.lef
-	@cmp $(VIEW).lef views/release_3.0/hosta_gpe.lef && echo "PASS: $(VIEW).lef is byte-identical to releases 3.0 to 3.3" \
-	  || { echo "FAIL: $(VIEW).lef differs from the abstract of releases 3.0 to 3.3"; exit 1; }
+	@cmp $(VIEW).lef views/release_3.0/hosta_gpe.lef && echo "PASS: $(VIEW).lef is byte-identical to releases 3.0 to 3.4" \
+	  || { echo "FAIL: $(VIEW).lef differs from the abstract of releases 3.0 to 3.4"; exit 1; }
 
-# Ports cycle for cycle against release 3.3: the release's testbench, cases and runs, on the release's RTL and on
-# the current one, each with a port trace and a classifier trace bound into the design. Only column codes of frame
-# results may differ, and only where release 3.4's rule lets a far cell with one point settle the column, which the
-# script works out again from the cells that the classifier read.
+# Ports cycle for cycle against release 3.4: the release's testbench, cases and runs, on the release's RTL and on
+# the current one, each with a port trace and a classifier trace bound into the design. Both follow release 3.4's
+# classifier rule, which the script works out again from the cells that the classifier read, so nothing may differ.
 LOCKSTEP_DIR := build/lockstep
-LOCKSTEP_RELEASE := 9fa9153
-LOCKSTEP_RELEASE_NAME := release 3.3
+LOCKSTEP_RELEASE := 12eb561
+LOCKSTEP_RELEASE_NAME := release 3.4
 LOCKSTEP_TRACE := tests/lockstep/hosta_gpe_port_trace.sv tests/lockstep/gpe_freespace_trace.sv
 LOCKSTEP_JOBS ?= 4
 RELEASE_DIR := $(LOCKSTEP_DIR)/release
@@ -279,7 +283,7 @@ lockstep: lockstep-release
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # The project's own checks follow: the floorplan check of the placement that the ECO keeps, the pin check of the
-# LEF, the four-state reset check, the lockstep of the ports against release 3.3, and the routed checks of the ECO
+# LEF, the four-state reset check, the lockstep of the ports against release 3.4, and the routed checks of the ECO
 # layout (scan shift, SLVT share, stage margins, RC correlation, clock report, worst paths, clock gates, hold buffers)
 # with its timing on our own extraction. A failing step does not stop the others.
 signoff: final views synth
@@ -297,20 +301,20 @@ signoff: final views synth
 checks-eco: final
 	$(MAKE) --no-print-directory rc-extract checks-routed check-timing LAYOUT_RESULTS=$(ECO_RESULTS)
 
-# What the ECO changed against release 3.3: nets whose wiring differs in the DEF, and a geometric XOR of the two GDS
+# What the ECO changed against release 3.4: nets whose wiring differs in the DEF, and a geometric XOR of the two GDS
 # files, each with the DRC windows that it touches. The XOR takes about 12 minutes on one thread.
 ECO_DIFF_DIR := $(ECO_DIR)/diff
 .PHONY: eco-diff
 eco-diff: eco-final
 	rm -rf $(ECO_DIFF_DIR) && mkdir -p $(ECO_DIFF_DIR)
 	python3 scripts/route_diff.py $(BASE_DEF) $(ECO_DIR)/final/$(TOP).def | tee $(ECO_DIFF_DIR)/route_diff.txt
-	strmxor -n $(THREADS) $(BASE_DIR)/$(FINAL_DIR)/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds $(ECO_DIFF_DIR)/xor.gds \
+	strmxor -n $(THREADS) $(BASE_FINAL)/$(TOP).gds $(ECO_DIR)/final/$(TOP).gds $(ECO_DIFF_DIR)/xor.gds \
 	  > $(ECO_DIFF_DIR)/xor.log 2>&1; test $$? -le 1 || { tail -5 $(ECO_DIFF_DIR)/xor.log; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/xor_windows.py $(ECO_DIFF_DIR)/xor.gds $(ECO_DIFF_DIR)/xor.log | tee $(ECO_DIFF_DIR)/xor_windows.txt
 
 # Timing of the ECO layout alone, with each endpoint of the paths that the change list touches and the worst paths
 # through each input of its gates that a net of the design drives
-TIMING_ENDPOINTS ?= u_classify.prod_points*/D
+TIMING_ENDPOINTS ?= u_pstore.prev_known*/D u_pstore.u_gate_frame.u_cell/ENA
 TIMING_THROUGH ?= $(shell awk -f scripts/eco_inputs.awk $(ECO_RESULTS)/eco_map.txt $(ECO_GATES) 2>/dev/null)
 .PHONY: eco-timing
 eco-timing: eco-final

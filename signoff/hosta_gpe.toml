@@ -11,9 +11,9 @@ synth = "build/flow/synth/hosta_gpe.v"
 def = "build/eco/final/hosta_gpe.def"
 gds = "build/eco/final/hosta_gpe.gds"
 
-# Release 3.4 is a metal-only change on release 3.3's routed database, rebuilt from 3.3's commit
+# Release 3.5 is a metal-only change on release 3.4's routed database, rebuilt from 3.4's commit
 [frozen]
-start = "build/release_3.3/build/flow/final/hosta_gpe.def"
+start = "build/release_3.4/build/eco/final/hosta_gpe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
 # Macros: the kit's views, our own behavioural models
