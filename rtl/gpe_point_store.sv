@@ -239,7 +239,8 @@ module gpe_point_store
   // Frame end and the next frame's start can meet at one edge, so the start sees the counts being committed.
   // Configuration numbers come round after 256 accepted packets, so a packet that takes the counts' number forgets
   // them. A frame's last point reaches the store well within the 768 beats that 256 packets take, so a number cannot
-  // come round between a frame's start and its commit.
+  // come round between a frame's start and its commit. The frame registers' gate opens on every accepted packet,
+  // which keeps the number compare off the gate's enable.
   logic               commit;
   logic               counts_renamed;
   logic               start_known;
@@ -271,7 +272,7 @@ module gpe_point_store
   gpe_clock_gate u_gate_frame (
     .clk       (clk),
     .rst       (rst),
-    .enable    (frame_wake | counts_renamed),
+    .enable    (frame_wake | config_accepted),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
