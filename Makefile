@@ -342,15 +342,15 @@ equiv: $(LAYOUT_RESULTS)/3_place.odb
 include ci.mk
 include tools/checks.mk
 
-# Pictures of the ECO layout with the nets it routed again: the block, and the classifier rows where they lie
+# Pictures of the ECO layout with the nets it routed again: the block, and the rows where they lie
 ECO_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DIR)/final/$(TOP).def ECO_MAP=$(ECO_RESULTS)/eco_map.txt \
   PLATFORM_DIR=$(PLATFORM_DIR)
 .PHONY: eco-picture
 eco-picture: eco-final
 	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_block.png \
 	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_block.log 2>&1
-	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_classifier.png ZOOM="150 38 210 98" \
-	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_classifier.log 2>&1
+	$(ECO_PICTURE) PICTURE=$(CURDIR)/$(ECO_DIR)/eco_rows.png ZOOM="110 40 175 115" \
+	  $(OPENROAD) -exit -no_init scripts/eco_picture.tcl > $(ECO_DIR)/eco_rows.log 2>&1
 
 # Picture of the routed layout for runs/ and the README
 .PHONY: picture
