@@ -16,8 +16,10 @@ for a cell with one point (Free-space classifier), made in metal only on release
 added, removed, moved or resized. Release 3.3 lays release 3.2's RTL out again with the scan chains stitched by
 clock gate and the SRAM clocks balanced with the registers by the tree builder (Scan, and the implementation flow),
 in the same die and pins. Release 3.4 keeps the one-point rule in segments 0 to 3 only (Free-space classifier), made
-in metal only on release 3.3's routed layout with spare gates. Releases 1.0 and 1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz in a die of
-37,923 um2. The ports, packets and ordering rules are in the interface
+in metal only on release 3.3's routed layout with spare gates. Release 3.5 makes the point store forget its counts
+when a configuration number comes round (Point store and decimation) and gives ``LANES`` = 2 a second solver
+(Buffer sets and sequencing), made in metal only on release 3.4's routed layout with spare gates. Releases 1.0 and
+1.1 ran at 1.1 GHz and release 2.0 at 1.25 GHz in a die of 37,923 um2. The ports, packets and ordering rules are in the interface
 specification (Hosta-GPE interface specification). This document gives the function, the arithmetic, the memories,
 the clocking and the physical plan. The reference model in ``model/`` follows it bit for bit.
 
@@ -701,7 +703,8 @@ stays ungated and reaches the banks through the top's owner multiplexer, so no g
 
 A gate's clock arrives before its flops' clock, since the gate sits higher in the tree, so its enable has less than
 a period. Every enable is a flop output, or one AND or OR of flop outputs (the result stream's data gate ORs four
-flops), and where it needs next-cycle knowledge it is registered one cycle ahead. With the gate's clock 60 to 200 ps
+flops), and where it needs next-cycle knowledge it is registered one cycle ahead. From release 3.5 the point
+store's frame gate also opens on an accepted configuration packet, an AND of six flop outputs ORed into its enable. With the gate's clock 60 to 200 ps
 early, that still leaves over 400 ps for the wire.
 
 What stays ungated: groups of fewer than about 8 flops, where the ICG costs as much as it saves; the synchronizers
@@ -925,6 +928,16 @@ count, the point store, the fit, the status beat and the result format are as in
 or removed, because the layout has no spare flop. The change was made in metal only on release 3.3's routed
 database, with spare gates in the cones of the classifier's four points flags (flow description, ECO on the routed
 database). The reference model follows, and the record of release 3.4 lists the expected results that changed.
+
+Release 3.5 (2026-12-25) mends two faults. The point store kept its counts under an 8-bit configuration number, so
+after 256 accepted packets a frame could take its decimation from a frame of another configuration and lose a
+segment's plane. Accepting a packet that takes the counts' number now forgets them (Point store and decimation).
+The counts' flag ``prev_known`` is cleared by a compare of the accepted number with ``prev_config``, and the frame
+registers' gate opens on every accepted packet so that the flag can load. With ``LANES`` = 2 one solver took 106
+cycles a segment against the lanes' 64, so an iteration took 848 cycles, and a second solver now takes the odd
+segments (Buffer sets and sequencing). That part changes nothing when ``LANES`` = 1, which is the design laid out:
+its start condition and queue input reduce to release 3.4's. No register is added. The change was made in metal only
+on release 3.4's routed database, with spare gates (flow description, ECO on the routed database).
 
 Scan
 ----
