@@ -12,7 +12,8 @@ define run_reset_x
 endef
 
 # The locked testbench as the sign-off builds it in Verilator (--binary --timing), with the cell model of the clock
-# gate read in place. The bench is $(1)/bench. $(1) build folder, $(2) top, $(3) source list, $(4) log
+# gate read in place. The bench is $(1)/bench. $(1) build folder, $(2) top module or configuration, $(3) source
+# list, $(4) log
 define build_bench
 	rm -rf $(1) && mkdir -p $(1)
 	$(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
