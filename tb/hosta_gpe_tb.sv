@@ -1,10 +1,11 @@
 // Self-checking top-level testbench of hosta_gpe
 `timescale 1ns/1ps
 
-module hosta_gpe_tb;
-
-  // The design's default LANES, which this bench leaves unchanged
-  localparam int LANES = 1;
+// LANES is the design's lane count, which the throughput check needs. The bench sets no parameter of the design,
+// so a build with two lanes sets both through a configuration.
+module hosta_gpe_tb #(
+  parameter int LANES = 1
+);
 
   localparam int IN_POOL = 1 << 18;
   localparam int EXPECT_POOL = 1 << 16;
@@ -1001,6 +1002,9 @@ module hosta_gpe_tb;
       say($sformatf("FIGURE iteration_cycles %0d", best));
       if (best * LANES < 1020)
         fail($sformatf("workload: %0d cycles per iteration is faster than %0d lanes can be", best, LANES));
+      if (best > 1024 / LANES)
+        fail($sformatf("workload: %0d cycles per iteration over a full buffer, slower than 1,024 / %0d = %0d",
+                       best, LANES, 1024 / LANES));
     end
     say($sformatf("FIGURE lanes %0d", LANES));
   endtask
