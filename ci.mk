@@ -12,6 +12,22 @@ reset-x ci-reset-x:
 	$(call run_reset_x,$(RESET_X_DIR)/run.log,) || { grep -E "RESET-X|unknown" $(RESET_X_DIR)/run.log | tail -5; exit 1; }
 	tail -1 $(RESET_X_DIR)/run.log
 
+# Every run of the testbench with two IRLS lanes, the most that the requirements accept, built on RTL_FILES
+# The sign-off builds the bench with the design's default of one lane. A configuration sets two lanes in the
+# design and in the bench's throughput check.
+BENCH_LANES_DIR ?= build/bench_lanes
+BENCH_LANES_TOP := hosta_gpe_tb_two_lanes
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MACRO_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeram_256x128.v
+.PHONY: bench-lanes ci-bench-lanes
+bench-lanes ci-bench-lanes:
+	@test -n "$(RTL_FILES)" -a -n "$(BENCH_FILES)" || { echo "design.json names no RTL or no bench"; exit 1; }
+	rm -rf $(BENCH_LANES_DIR) && mkdir -p $(BENCH_LANES_DIR)
+	printf '%s\n' $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/$(BENCH_LANES_TOP).sv > $(BENCH_LANES_DIR)/sources.f
+	$(call build_bench,$(BENCH_LANES_DIR)/obj,$(BENCH_LANES_TOP),$(BENCH_LANES_DIR)/sources.f,$(BENCH_LANES_DIR)/build.log)
+	python3 scripts/bench_runs.py --bench $(BENCH_LANES_DIR)/obj/bench --design design.json --jobs 4 \
+	  --out $(BENCH_LANES_DIR)/runs
+
 # Lock, design, bench, coverage and mutants by the sign-off command
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -30,7 +46,7 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
 
 # Every check above; a failing one does not stop the others
-CI_STEPS := ci-cases ci-reset-x ci-function ci-flow ci-early
+CI_STEPS := ci-cases ci-reset-x ci-bench-lanes ci-function ci-flow ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

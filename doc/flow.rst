@@ -285,11 +285,20 @@ Own checks
 
 The sign-off command judges the layout. Our own scripts cover only what it does not measure: ``make
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
-design), ``make reset-x`` (no control output unknown after reset, four-state), ``make check-lef`` (the built LEF
+design), ``make reset-x`` (no control output unknown after reset, four-state), ``make bench-lanes`` (every run of
+the testbench with ``LANES`` = 2, below), ``make check-lef`` (the built LEF
 against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.3, below) and ``make
 checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
 margins, the RC correlation, the clock report, the worst-path report, the clock gates, the hold buffers and the
 SRAM paths). ``make ci`` runs what CI runs on every landing.
+
+The sign-off builds the testbench with the design's default of one lane and refuses a parameter on the bench's
+instance of the design. ``make bench-lanes`` builds the same bench with a configuration as its top, which sets
+``LANES`` = 2 in the design and in the bench, and runs all twelve runs of ``design.json`` on it, four at a time. The
+workload fails when an iteration over a full buffer takes more than 1,024 / ``LANES`` cycles. The RTL before the
+second solver (commit ``12eb561``) takes 848 cycles with two lanes and fails there, and the current RTL takes 512.
+The target takes about 2.5 minutes, most of it the saturation run, and ``RTL_FILES`` on the command line points it
+at other RTL.
 
 Every release since 3.1 must be a drop-in for release 3.0, so ``make check-lef`` holds ``build/views/hosta_gpe.lef`` to
 release 3.0's abstract, kept in ``views/release_3.0``. The macro must keep its SIZE and ORIGIN, and every pin its

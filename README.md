@@ -144,6 +144,7 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves RTL, synthesized and placed netlists equal |
 | `make reset-x` | four-state simulation: no control output unknown after reset |
+| `make bench-lanes` | the testbench built with two lanes in the design, and all its runs from `design.json` (about 2.5 minutes, in CI) |
 | `make lockstep` | release 3.3's bench runs on its RTL and on this one, with the ports required to be equal in every cycle except column codes that a far cell with one point decides under release 3.4's rule, worked out from a classifier trace |
 | `make checks-routed` | scan shift, SLVT share, stage margins, RC correlation, clocks, worst paths, clock gates, hold buffers and SRAM paths on the routed design |
 | `make check-sram-paths` | the worst slack of every SRAM pin class into and out of the macros (setup and hold at SS, hold at FF) and each scan chain's routed SI wire, failing below 0 ps |
