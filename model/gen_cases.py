@@ -1139,6 +1139,60 @@ def case_unstored_set1():
     return case
 
 
+# 20. The configuration number coming round
+
+def case_config_wrap():
+    # Frame A leaves the counts of its 69,120 segment 0 points under number 1. After 255 more packets the number has
+    # gone round, and C takes number 1 again. Its frame must start fresh rather than decimate by A's counts.
+    road = Scene(ground=(0.0, 0.0, 1.5))
+    first = Camera(width=512, height=140, focal=400, cx=256, cy=0, baseline=0.3, stride=1, iterations=1,
+                   huber_k=0.1, bounds=[0, 32000 / 256] + [(32001 + i) / 256 for i in range(7)])
+    # Rows 5 to 39 see the road within 128 m. Segments 7 to 1 take two rows each from row 5 on, segment 0 the rest,
+    # with each bound midway between two rows.
+    edges = [40.5, 18.5, 16.5, 14.5, 12.5, 10.5, 8.5, 6.5]
+    third = Camera(width=64, height=40, focal=400, cx=32, cy=0, baseline=0.3, stride=1, iterations=2, huber_k=0.1,
+                   bounds=[400 * 1.5 / v for v in edges] + [127.9])
+    others = 255
+    image = render(third, road)
+
+    case = Case('config_wrap')
+    case.add(first.packet())
+    case.add(frame_beats(render(first, road)))
+    for _ in range(others):
+        case.add(first.packet(huber_k=41))
+    case.add(third.packet())
+    case.add(frame_beats(image))
+    case.run()
+
+    held, fresh = case.frames
+    accepted = [p.config_id for p in case.reports if p.flags == 1]
+    assert accepted == [n & 0xFF for n in range(1, others + 3)], accepted
+    assert held.config.config_id == fresh.config.config_id == 1
+    assert held.points[0] == sum(held.points) and model.initial_exponent(held.points[0]) == 10, held.points
+    assert fresh.points[1:] == [128] * 7 and fresh.words[0] == 64, (fresh.points, fresh.words)
+    assert all(fresh.valid), plane_summary(fresh)
+
+    # C's frame as it would go if the store kept A's counts under their number
+    config = model.decode_config([b.tdata for b in third.packet()], 1)[0]
+    stale = model.Frame(config, [model.initial_exponent(n) for n in held.points])
+    for beat in frame_beats(image):
+        stale.take_beat(beat.tdata, beat.tlast)
+    stale = stale.finish(1)
+    assert stale.stored[0] <= 2 and stale.valid == [False] + [True] * 7, (stale.stored, plane_summary(stale))
+
+    case.expect = (f'configuration A (config_id 1, {first.width} x {first.height} px, f = 400 px, a flat road 1.5 m '
+                   f'below the camera, stride 1, bound[0] = 0, bound[1] = 32,000 and bound[2] to bound[8] = 32,001 '
+                   f'to 32,007 in 1/256 m, 1 iteration) and one frame, which puts {held.points[0]} points into '
+                   f'segment 0; {others} packets of A with k = 41/256 m (config_id 2 to 255, then 0); configuration '
+                   f'C ({third.width} x {third.height} px, bounds {bounds_text(third)} m, 2 iterations) takes '
+                   f'config_id 1 again, so its acceptance forgets the counts of A\'s frame; C\'s frame, with '
+                   f'{fresh.points[0]} points in segment 0 and {fresh.points[1]} in each other segment, starts every '
+                   f'segment at N = 1 and reports 8 valid planes, {plane_summary(fresh)}; with A\'s counts kept, '
+                   f'segment 0 would start at N = {1 << model.initial_exponent(held.points[0])}, keep '
+                   f'{stale.stored[0]} of its points and report an invalid plane')
+    return case
+
+
 def bounds_text(camera):
     return ', '.join(f'{b:g}' if abs(b - round(b, 1)) < 1e-9 else f'{b:.2f}' for b in camera.bounds)
 
@@ -1163,6 +1217,7 @@ CASES = {
     'threshold': case_threshold,
     'near_wall': case_near_wall,
     'unstored_set1': case_unstored_set1,
+    'config_wrap': case_config_wrap,
 }
 
 

@@ -1085,10 +1085,11 @@ module hosta_gpe_tb #(
       end
       "scenes": begin
         stall_percent = 10;
+        // config_wrap comes first, so that its configuration numbers run from 1 after the power-up reset.
         // second_set begins with a core reset for its unconfigured frame and must stay last, so that
         // nothing fills while its second frame solves in set 1
-        list = '{"dr1_near_segments", "dr2_grade", "dr5_far_and_edge", "dr6_width", "dr16_dr17", "review2", "strides",
-                 "one_point", "one_point_halves", "threshold", "near_wall", "second_set"};
+        list = '{"config_wrap", "dr1_near_segments", "dr2_grade", "dr5_far_and_edge", "dr6_width", "dr16_dr17",
+                 "review2", "strides", "one_point", "one_point_halves", "threshold", "near_wall", "second_set"};
         run_cases(list);
       end
       "inflight": begin
