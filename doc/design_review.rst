@@ -529,3 +529,55 @@ release 3.3's netlist, and no scan, clock or clock-gate pin was touched. The fin
      - accepted, as for release 3.2 (R7-5): the block has no scan-test coverage target, and the spare mix has no
        two-input AND or OR. A fault list for the tester must class these faults as redundant
      - not covered; listed in the run record of release 3.4
+
+Review of release 3.5
+---------------------
+
+Release 3.5 makes the point store forget its counts when a configuration number comes round, and gives ``LANES`` = 2
+a second solver, in metal only with spare gates on release 3.4's routed layout. One reviewer who had no part in the
+change got the requirements, the specification and interface specification, the RTL and model changes, the change
+list and release 3.4's and the ECO's routed netlists. The reviewer worked the window between a frame's start and its
+commit against 256 packets of three beats, a commit, a frame start and an accept in one cycle, frames in flight in
+both sets, early starts, aborts, unconfigured frames and rejected packets, and found the RTL equal to the model in
+each. For ``LANES`` = 2 the reviewer built the bench with two lanes and a checker of start order, same-cycle pops and
+ends, queue overflow and plane reads before their solve, and ran eight of its runs and a case of 1 to 8 iterations
+with empty and one-word segments: no checker error, every result equal to one lane's, 512 cycles per iteration. The
+first change list was evaluated gate by gate against the RTL in 4,000 random states with no mismatch. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9-1
+     - the first change list put the 8-bit compare of the accepted number (``config_id`` + 1, out of the
+       increment's carry chain) on the frame gate's enable, whose clock arrives 124 ps before the flops': at SS it
+       missed setup by 132 ps at the gate and 35 ps at ``prev_known``, so at the slow corner the 256th packet could
+       fail to forget the counts
+     - high
+     - the gate opens on every accepted packet, an AND of flop outputs (RTL and specification, Clock gating), and
+       the compare goes into ``prev_known``'s AND-OR term, each bit one AND-OR deep in the order of its slack. The
+       touched endpoints then read +29.3 ps setup at SS and +102.9 ps hold at FF on our own extraction
+     - make checks-eco (routed timing of the touched endpoints); sign-off's slack and equiv checks
+   * - R9-2
+     - no case reached 256 accepted packets, so release 3.4's RTL passed every bench run and the lockstep
+     - medium
+     - the case ``config_wrap`` sends 255 packets after a frame of configuration 1 and then configuration 1 again,
+       in the scenes run. Release 3.4's RTL fails it
+     - case config_wrap (function record, M7)
+   * - R9-3
+     - no bench run had ever built ``LANES`` = 2, so its iteration length and results were never measured
+     - medium
+     - ``make bench-lanes`` builds the bench with two lanes and runs all twelve runs, in CI; the workload fails
+       when an iteration takes more than 1,024 / ``LANES`` cycles
+     - make bench-lanes (function record, M7)
+   * - R9-4
+     - ``prev_config`` has no reset, so after a core reset the compare is unknown until the first commit
+     - low
+     - none needed: ``prev_known`` is 0 after reset and the compare only ANDs into its term, and the gate's enable
+       no longer takes the compare
+     - make reset-x
