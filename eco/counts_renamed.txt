@@ -53,16 +53,18 @@ m7_low   nor2 eco_m7_low   A=_018502_ B=_013171_
 m7       ao21 eco_m7       A1=_018502_ A2=_013171_ B=eco_m7_low
 
 # prev_known AND keep: bit 0 with the accept, then bits 1 to 5, 7 and 6 one AND-OR each, the latest nearest the flop
+# prev_known comes from an INVx1 and reaches eight of these gates, so a spare buffer drives them.
+known_q  buf  eco_pk       A=_034284_
 refused  inv  eco_refused  A=_017672_
 first    or4  eco_first    A=eco_refused B=eco_m0 C=eco_m0 D=eco_m0
-known_0  and4 eco_known_0  A=_034284_ B=eco_first C=eco_first D=eco_first
-known_1  ao21 eco_known_1  A1=_034284_ A2=eco_m1 B=eco_known_0
-known_2  ao21 eco_known_2  A1=_034284_ A2=eco_m2 B=eco_known_1
-known_3  ao21 eco_known_3  A1=_034284_ A2=eco_m3 B=eco_known_2
-known_4  ao21 eco_known_4  A1=_034284_ A2=eco_m4 B=eco_known_3
-known_5  ao21 eco_known_5  A1=_034284_ A2=eco_m5 B=eco_known_4
-known_7  ao21 eco_known_7  A1=_034284_ A2=eco_m7 B=eco_known_5
-known    ao21 eco_known    A1=_034284_ A2=eco_m6 B=eco_known_7
+known_0  and4 eco_known_0  A=eco_pk B=eco_first C=eco_first D=eco_first
+known_1  ao21 eco_known_1  A1=eco_pk A2=eco_m1 B=eco_known_0
+known_2  ao21 eco_known_2  A1=eco_pk A2=eco_m2 B=eco_known_1
+known_3  ao21 eco_known_3  A1=eco_pk A2=eco_m3 B=eco_known_2
+known_4  ao21 eco_known_4  A1=eco_pk A2=eco_m4 B=eco_known_3
+known_5  ao21 eco_known_5  A1=eco_pk A2=eco_m5 B=eco_known_4
+known_7  ao21 eco_known_7  A1=eco_pk A2=eco_m7 B=eco_known_5
+known    ao21 eco_known    A1=eco_pk A2=eco_m6 B=eco_known_7
 connect _113465_ A1 eco_known
 
 # Clock gate of the frame registers
