@@ -9,7 +9,7 @@ commands and versions are in ``tools/README.rst``; the design and its floorplan 
 Running it
 ----------
 
-``make final`` builds release 3.4's routed layout and its GDS under ``build/eco/final``: it rebuilds release 3.3's
+``make final`` builds release 3.5's routed layout and its GDS under ``build/eco/final``: it rebuilds release 3.4's
 layout from that release's commit and applies the change list on it (ECO on the routed database, below). ``make
 flow-final`` lays this checkout's RTL out from synthesis under ``build/flow/final``, and CI runs that flow through
 placement. ``make views`` writes the hand-off views into ``build/views``, and ``make signoff`` runs the sign-off
@@ -18,13 +18,13 @@ command and the project's own checks on the result. A stage runs again only when
 layout repeats exactly at a fixed thread count, and every run in ``runs/`` used 8 threads (``THREADS=8``, the
 default).
 
-This is release 3.4, a metal-only change of the classifier on release 3.3's routed layout, made with spare gates.
-Release 3.3 is the new layout of release 3.2's RTL with the scan chains stitched by clock gate and the SRAM clocks
-balanced by the tree builder (Clock tree and scan, below). Releases 1.0 and 1.1, at 909 ps, release 2.0, at 800 ps in
-the larger die, and releases 3.0 to 3.3 are built from their own commits (``d45dc35``, ``7fed808``, ``f27e473``,
-``c54274f``, ``f3fdf4e``, ``a04ae53`` and ``9fa9153``) with the same commands. Releases 1.1, 3.2 and 3.4 are ECOs on
-the routed databases of 1.0, 3.1 and 3.3, and the first two builds are described in the flow descriptions of their
-commits.
+This is release 3.5, a metal-only change of the point store on release 3.4's routed layout, made with spare gates.
+Release 3.4 is a metal-only change of the classifier on release 3.3's layout, and release 3.3 is the new layout of
+release 3.2's RTL with the scan chains stitched by clock gate and the SRAM clocks balanced by the tree builder (Clock
+tree and scan, below). Releases 1.0 and 1.1, at 909 ps, release 2.0, at 800 ps in the larger die, and releases 3.0 to
+3.4 are built from their own commits (``d45dc35``, ``7fed808``, ``f27e473``, ``c54274f``, ``f3fdf4e``, ``a04ae53``,
+``9fa9153`` and ``12eb561``) with the same commands. Releases 1.1, 3.2, 3.4 and 3.5 are ECOs on the routed databases
+of 1.0, 3.1, 3.3 and 3.4, and the first three builds are described in the flow descriptions of their commits.
 
 Technology set-up
 -----------------
@@ -225,12 +225,14 @@ ECO on the routed database
 A change after hand-off is made on the routed database, so that every other cell keeps its master and its place and
 only the nets that the change touches are routed again. The change list is a text file of gates, each with its kind,
 output net and input nets, and ``drive`` and ``connect`` lines that move an existing input pin onto another net.
-``make eco`` runs the change list that ``ECO_GATES`` names (``eco/far_one_point.txt`` by default) on the frozen base,
-release 3.3's routed layout:
+``make eco`` runs the change list that ``ECO_GATES`` names (``eco/counts_renamed.txt`` by default) on the frozen
+base, release 3.4's routed layout:
 
-1. ``make base-final`` extracts release 3.3's commit (``9fa9153``) into ``build/release_3.3`` and runs ``make final``
-   there with its own build folder, so that the frozen sources stay exactly as released. The stage stops unless the
-   rebuilt DEF has the sha256 of run R37's (``44cac68d...``). ``make eco-start`` then copies the routed database into
+1. ``make base-final`` extracts release 3.4's commit (``12eb561``) into ``build/release_3.4`` and runs ``make final``
+   there with its own build folder, so that the frozen sources stay exactly as released. That commit's own
+   ``make final`` extracts release 3.3's commit in turn, checks its DEF against run R37's and applies release 3.4's
+   change list (``eco/far_one_point.txt``, which runs only there), so the sub-make gets this repository's git folder.
+   The stage stops unless the rebuilt DEF has the sha256 of run R38's (``2e008e69...``). ``make eco-start`` then copies the routed database into
    ``build/flow/results/asap7/hosta_gpe/eco`` and hard-links the placement, clock tree, global route and scan chains
    beside it, so that the routed checks read the ECO layout as they read the base's.
 2. ``make eco`` runs ``flow/eco.tcl``. A gate whose kind is a spare kind (``nand2``, ``nor2``, ``inv``, ``and4``,
@@ -261,7 +263,7 @@ for the register bit that drives it, and ``~`` for that register's inverted outp
 the nets whose wiring differs between two routed DEFs, compared element by element whatever their order, and the DRC
 windows that the changed wires cross.
 
-Releases 1.1, 3.2 and 3.4 were made with this stage. Release 1.1 put its saturation flag and two fixes on spares and
+Releases 1.1, 3.2, 3.4 and 3.5 were made with this stage. Release 1.1 put its saturation flag and two fixes on spares and
 new cells of the 1.0 layout, and its run records keep what it found: the flag on x1 two-input spares alone missed the
 result port's budget by 42 ps, which set the spare mix of release 2.0 (block specification, Spare gates). Release 3.2
 moved eight input pins of the classifier from count bit 0 to count bit 1 on release 3.1's layout, with no cell added.
@@ -280,6 +282,16 @@ the old flags, the eight count bit 0 nets, the segment and set nets, and the eig
 was added, removed, moved or resized. The mapping, the wire lengths and the timing of every changed path are in the
 run record of release 3.4.
 
+Release 3.5 clears the point store's ``prev_known`` when an accepted packet's number (``config_id`` + 1) equals
+``prev_config``. The number comes out of the configuration unit's increment, whose carry chain ends at about 750 ps
+at SS, and ``prev_known`` sits behind the frame registers' clock gate, whose clock arrives 124 ps before the flops'.
+The first change list put the 8-bit compare on the gate's enable and missed setup by 132 ps there. The RTL now opens
+that gate on every accepted packet, an AND of flop outputs, and the compare goes into ``prev_known``'s AND-OR term
+(``eco/counts_renamed.txt``): a NOR2 and an AO21 per bit make the eight mismatches, bit 0 joins the inverted accept in
+an OR4 and an AND4 with ``prev_known``, and bits 1 to 7 follow one AO21 each in the order of their slack, the latest
+nearest the flop. A spare buffer drives ``prev_known`` to those gates, since its INVx1 alone left a slew of 349 ps.
+An OR4 adds the accept to the gate's enable. The mapping and the timing are in the run record of release 3.5.
+
 Own checks
 ----------
 
@@ -287,7 +299,7 @@ The sign-off command judges the layout. Our own scripts cover only what it does 
 check-floorplan`` (utilization, keep-outs, pin sides, macro orientation, chains and routing layers on the placed
 design), ``make reset-x`` (no control output unknown after reset, four-state), ``make bench-lanes`` (every run of
 the testbench with ``LANES`` = 2, below), ``make check-lef`` (the built LEF
-against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.3, below) and ``make
+against release 3.0's, below), ``make lockstep`` (the ports cycle for cycle against release 3.4, below) and ``make
 checks-routed`` (scan shift through every chain of the routed netlist, the SLVT share at each stage, the stage
 margins, the RC correlation, the clock report, the worst-path report, the clock gates, the hold buffers and the
 SRAM paths). ``make ci`` runs what CI runs on every landing.
@@ -312,59 +324,45 @@ cannot be read, has no macro or holds a statement that the script does not read 
 ``--positions`` the script compares names, layers, edges and order only, as release 3.0 was held to release 2.0's
 abstract in ``views/release_2.0``.
 
-Release 3.4 changes one rule of the classifier. A grid cell with one point is empty in segments 0 to 3, as in
-releases 3.2 and 3.3, but in segments 4 to 7 it has points, both for the obstacle test and for the unknown column
-(block specification, Free-space classifier). The ports must otherwise behave exactly as release 3.3's in every
-cycle. ``make lockstep`` takes release 3.3's RTL (which is release 3.2's), testbench, cases and list of runs from
-commit ``9fa9153`` and builds that testbench twice, once on release 3.3's RTL and once on the RTL that
-``design.json`` names now, as the sign-off builds it. Both builds run release 3.3's bench and cases, so they see the
-same stimulus cycle for cycle, whatever our own bench and cases become. Two traces from ``tests/lockstep`` are bound
-into both builds. The port trace writes one line for each ``clk_core`` cycle with ``m_axis_res_tvalid`` and
+Release 3.5 must leave the ports of release 3.4 unchanged in every case that release 3.4's bench reaches: its
+configuration number comes round only after 256 accepted packets, which none of those cases sends, and with one lane
+its solver is release 3.4's. ``make lockstep`` takes release 3.4's RTL, testbench, cases and list of runs from commit
+``12eb561`` and builds that testbench twice, once on release 3.4's RTL and once on the RTL that ``design.json``
+names now, as the sign-off builds it. Both builds run release 3.4's bench and cases, so they see the same stimulus
+cycle for cycle, whatever our own bench and cases become. Two traces from ``tests/lockstep`` are bound into both
+builds. The port trace writes one line for each ``clk_core`` cycle with ``m_axis_res_tvalid`` and
 ``m_axis_res_tready``, plus tdata, tuser and tlast while tvalid is high, and one line for each ``clk_disp`` cycle
 with ``s_axis_disp_tready``. Each line also carries its domain's reset input and cycle number. The classifier trace
 is bound into ``gpe_freespace``. For every word that the classifier reads it writes the segment, the column group
 and whether a plane is usable, and for each of the word's four cells the count, the points flag and the outcome of
 the obstacle test. It also writes the codes of every finished sweep, and each reset and sweep start, all with the
-``clk_core`` cycle. Every run of the bench in release 3.3's ``design.json`` and the long ``unstored`` run go on both
+``clk_core`` cycle. Every run of the bench in release 3.4's ``design.json`` and the long ``unstored`` run go on both
 builds, four simulations at a time (``LOCKSTEP_JOBS``), and the port traces are compared line by line for each
 clock domain. The two runs that start from a random state are compared from the first cycle after each domain's
 reset was released, since the builds may differ before that.
 
-Every port trace line must be equal, except the column codes in the tdata of a frame result's column beats. The
-cycle, tvalid, tready, tuser and tlast of every beat, the other bits of a column beat, the status and plane beats
-and ``s_axis_disp_tready`` must be equal everywhere. The classifier traces must be equal except for the points flags
-and the sweeps' codes, so both builds read the same cells in the same cycles. The script then works every column out
-again from the cells. Each build's points flags and sweep codes must follow its own rule, release 3.3's for the
-reference and release 3.4's for the current RTL. Every column beat of a frame result must carry, on each build, the
-codes that the cells of the last sweep finished before it give under that build's rule. A column whose code differs
-between the builds must be settled, under release 3.4's rule, by a cell in segments 4 to 7 with a count of exactly
-1. For example, a far cell with one point above the plane gives its column that cell's segment in place of none or
-a farther obstacle, and with no valid plane it makes its column unknown where release 3.3 reported none.
-
-The reference build must end in ``BENCH PASS``. The current build's bench holds it to release 3.3's expected codes,
-so it may end in ``BENCH FAIL``, but only if its ``BENCH ERROR`` lines match, in order, column beats that differ in
-the traces, with the reference's data expected and the current build's data seen. A bench that stops at its error
-limit of 20 fails the run, because the rest of the run went unchecked. A crash, a run past ten minutes, a missing
-trace or a trace line that cannot be read fails as well. The check prints a ``PASS`` or ``FAIL`` line for each run,
-with the number of frame results held to both rules and the number of columns that differ, counted by their old and
-new code. The summary gives the total and ``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. On this checkout all 13 runs pass
-and 13 columns differ, all in the ``scenes`` run. In the stride-12 frame of ``strides`` 11 columns turn from none to
-segment 4 (nine) or 5 (two), and columns 32 and 63 of ``dr5_far_and_edge`` turn from none to unknown, which undoes
-release 3.2's changes to those two cases. The current build's bench reports all 13 column beats. The check took
-about five minutes on four cores (``LOCKSTEP_JOBS=4``), most of it the ``unstored`` and ``saturation`` runs.
+Every port trace line must be equal, but for the column codes in the tdata of a frame result's column beats, which
+the script judges from the classifier trace. The classifier traces must be equal except for the points flags and
+the sweeps' codes, so both builds read the same cells in the same cycles. The script then works every column out
+again from the cells. Each build's points flags and sweep codes, and every column beat of a frame result, must follow
+release 3.4's rule (a cell with one point is empty in segments 0 to 3 only), so a column that differs between the
+builds fails the run. The reference build must end in ``BENCH PASS``, and so must the current one. A bench that stops
+at its error limit of 20 fails the run, because the rest of the run went unchecked. A crash, a run past ten minutes,
+a missing trace or a trace line that cannot be read fails as well. The check prints a ``PASS`` or ``FAIL`` line for
+each run, with the number of frame results held to the rule, and ``LOCKSTEP PASS`` or ``LOCKSTEP FAIL``. On this
+checkout all 13 runs pass and no column differs, in 372 s on four cores (``LOCKSTEP_JOBS=4``), most of it the
+``unstored`` and ``saturation`` runs.
 
 The fault ``near_one_point`` in ``tests/faults`` lets a cell with one point have points in every segment. The
-lockstep then fails in the ``scenes`` run, once on the points flag of a near cell and once on a column at the port:
+lockstep then fails in the ``scenes`` run on a column at the port:
 
 .. code-block:: text
 
-   FAIL: run test=scenes: column 10 of the frame result at line 440163 (sweep ended at cycle 268375) reads 0 on the
-   current build and 8 on the reference, but its cells give 8 under the current rule (a cell with one point is empty
-   in segments 0 to 3 only)
+   NEAR_ONE_POINT_SAYS
 
-Against release 3.2 (``a04ae53``) every trace line had to be equal, and against release 3.1 the column codes could
-move as release 3.2's rule allows, judged from the port codes alone. The run record of release 3.2 gives what that
-comparison found.
+Against release 3.3 (``9fa9153``) the column codes could move only where a far cell with one point settled them,
+which release 3.4's run record describes. Against release 3.2 (``a04ae53``) every trace line had to be equal, and
+against release 3.1 the column codes could move as release 3.2's rule allows, judged from the port codes alone.
 
 Note that the port trace holds only the ports and the classifier trace only the cells that the classifier reads, so
 a difference elsewhere inside the block that never reaches a port goes unseen, and so does a difference that no
@@ -391,10 +389,10 @@ moved_lef_pin                   m_axis_res_tdata[5] moved 0.144 um east   LEF pi
                                 in release 3.0's abstract
 drc_clip_off_grid               one clip of a synthetic draw half a       DRC window reader (below)
                                 window off the grid
-lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.3
+lane_gate_closes_early          the moment lane's gate closes one edge    lockstep against release 3.4
                                 early, before the edge that clears
                                 ls_valid
-near_one_point                  a cell with one point has points in       lockstep against release 3.3
+near_one_point                  a cell with one point has points in       lockstep against release 3.4
                                 every segment, as in release 3.1
 extra_hold_buffers              a buffer named as the repair names hold   hold-buffer check
                                 buffers in front of every scan flop's D

@@ -1031,4 +1031,6 @@ also fail the floorplan check. A change that needs a register therefore takes ne
 Release 1.1 used 20 of the earlier spares (13 NAND2, 5 NOR2 and 2 inverters) for its two fixes, and put the flag and
 the sampled lanes in as 24 new cells (run records E1 and E2). In release 2.0 the fixes and the flag are in the RTL,
 so every spare is free. Release 3.4's rule took 16 spares of release 3.3's layout, four each of AND4, AO21, NOR2 and
-OR4 from eight groups beside the classifier, which leaves 684 (run record of release 3.4).
+OR4 from eight groups beside the classifier (run record of release 3.4). Release 3.5's counts guard took 28 more, 15
+AO21, 8 NOR2, 2 OR4 and one each of AND4, INV and BUF, from 16 groups between the point store's and the
+configuration's registers, which leaves 656 (run record of release 3.5).
