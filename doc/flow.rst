@@ -358,7 +358,9 @@ lockstep then fails in the ``scenes`` run on a column at the port:
 
 .. code-block:: text
 
-   NEAR_ONE_POINT_SAYS
+   FAIL: run test=scenes: column 10 of the frame result at line 440163 (sweep ended at cycle 268375) reads 0 on the
+   current build and 8 on the reference, but its cells give 8 under the current rule (a cell with one point is empty
+   in segments 0 to 3 only)
 
 Against release 3.3 (``9fa9153``) the column codes could move only where a far cell with one point settled them,
 which release 3.4's run record describes. Against release 3.2 (``a04ae53``) every trace line had to be equal, and
