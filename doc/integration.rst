@@ -2,11 +2,25 @@ Hosta-GPE integration notes
 ===========================
 
 These notes are for the SoC team that places Hosta-GPE between the stereo matcher and object fusion. The ports and
-packets are in the interface specification, and the function in the block specification. They describe release 3.4,
-a metal-only change of the classifier on release 3.3's layout: the same pins, die of 252.72 x 126.36 um (31,934
+packets are in the interface specification, and the function in the block specification. They describe release 3.5,
+a metal-only change of the point store on release 3.4's layout: the same pins, die of 252.72 x 126.36 um (31,934
 um2), clk_core at 1.25 GHz (800 ps), clock-gated datapath, scan chains and clock tree. The clock, port and power
-figures below are release 3.3's (run R37), read again on release 3.4's layout where the run record of release 3.4
-says so. Releases 1.0 and 1.1 (1.1 GHz), 2.0 and 3.0 to 3.3 have their own views in their own commits.
+figures below are release 3.3's (run R37), read again on the layouts of releases 3.4 and 3.5 where their run records
+say so. Releases 1.0 and 1.1 (1.1 GHz), 2.0 and 3.0 to 3.4 have their own views in their own commits.
+
+Moving from release 3.4
+-----------------------
+
+Release 3.5 is a drop-in for release 3.4. Its ports differ only after 256 accepted configuration packets, when a
+configuration number comes round. Release 3.4 then let a frame of the new configuration take its decimation from
+the last frame of the old one with the same number, so a segment could start at N = 1,024 and keep too few points
+for a plane. Release 3.5 starts such a frame fresh, as any first frame after a configuration (block specification,
+Point store and decimation). Every beat and its timing in every case of release 3.4's bench are unchanged (``make
+lockstep``). A build with ``LANES`` = 2 now takes 512 cycles per iteration over a full buffer, where release 3.4's
+took 848, with the same results. The change was made in metal only on release 3.4's layout with 28 spare gates, so
+the LEF abstract is byte-identical to releases 3.0 to 3.4, and the models read back against the routed block with
+release 3.4's figures. The base layers, the clock tree, the power grid, the scan chains and the pins are release
+3.3's.
 
 Moving from release 3.3
 -----------------------
