@@ -542,7 +542,8 @@ both sets, early starts, aborts, unconfigured frames and rejected packets, and f
 each. For ``LANES`` = 2 the reviewer built the bench with two lanes and a checker of start order, same-cycle pops and
 ends, queue overflow and plane reads before their solve, and ran eight of its runs and a case of 1 to 8 iterations
 with empty and one-word segments: no checker error, every result equal to one lane's, 512 cycles per iteration. The
-first change list was evaluated gate by gate against the RTL in 4,000 random states with no mismatch. The findings:
+first change list was evaluated gate by gate against the RTL in 4,000 random states with no mismatch, and the final
+one is proved equal to the RTL by the sign-off's equivalence check. The findings:
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +561,9 @@ first change list was evaluated gate by gate against the RTL in 4,000 random sta
        fail to forget the counts
      - high
      - the gate opens on every accepted packet, an AND of flop outputs (RTL and specification, Clock gating), and
-       the compare goes into ``prev_known``'s AND-OR term, each bit one AND-OR deep in the order of its slack. The
-       touched endpoints then read +29.3 ps setup at SS and +102.9 ps hold at FF on our own extraction
+       the compare goes into ``prev_known``'s AND-OR term, each bit one AND-OR deep in the order of its slack, with
+       a spare buffer on ``prev_known`` for the slew. The touched endpoints then read +49.45 ps setup at SS and
+       +103.24 ps hold at FF on our own extraction
      - make checks-eco (routed timing of the touched endpoints); sign-off's slack and equiv checks
    * - R9-2
      - no case reached 256 accepted packets, so release 3.4's RTL passed every bench run and the lockstep
