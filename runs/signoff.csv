@@ -15,6 +15,6 @@ hosta_gpe,max_delays_ns,0.8
 hosta_gpe,period_ns,0.8
 hosta_gpe,power_mw,112.487
 hosta_gpe,setup_slack_ns,0.019035
-hosta_gpe,synth_cells,62366
+hosta_gpe,synth_cells,65496
 hosta_gpe,timed_endpoints,65768
 hosta_gpe,wire_length_um,436012
