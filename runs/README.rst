@@ -94,6 +94,12 @@ E5  SIGNOFF PASS,      a03a5f1  +19.0             0          +3.5 (FF)   11 trac
     ECO, recorded
 R38 SIGNOFF PASS,      dfe1131  +19.0             0          +3.5 (FF)   11 tracks  0        72034 11,987 cells
     release bars
+E6  ECO, four change   f1a6586  +19.1 (try 4),    0 (try 4)  +3.5 (FF)   11 tracks  0        72034 11,987 cells
+    lists, checks               -132.2 (try 1)
+R39 sign-off, release  fed6dbe  +19.1             0          +3.5 (FF)   11 tracks  0        72034 11,987 cells
+    bars, record fails
+R40 SIGNOFF PASS,      a6c19ba  +19.1             0          +3.5 (FF)   11 tracks  0        72034 11,987 cells
+    release bars
 === ================== ======== ================= ========== =========== ========== ======== ===== ============
 
 WNS and hold are the sign-off command's worst figures over modes and corners from R1 on. DRC counts markers beyond
@@ -149,4 +155,11 @@ E5 ran the change list in the working checkout, on release 3.3 rebuilt from its 
 recorded the figures. R38 is release 3.4 from a clean checkout with the release bars, which rebuilt release 3.3's
 DEF and E5's byte for byte. Their global-route overflow is R37's, since an ECO routes only its own nets, and their
 DRC column counts the router's violations and the markers of every draw (six on release 3.4's GDS).
+
+E6, R39 and R40 are release 3.5, a metal-only change on R38's routed database with 28 spare gates
+(``release_3.5.rst``). E6 ran four change lists in the working checkout, on release 3.4 rebuilt from its commit;
+its WNS column gives the last try's block figure and the first try's worst touched path. R39 is release 3.5 from a
+clean checkout with the release bars, which failed its record check on the synthesized cell count alone, and R40
+the same after that figure was renewed. Their DRC column counts the router's violations and the markers of every
+draw (five on release 3.5's GDS).
 
