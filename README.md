@@ -16,9 +16,9 @@ them. And with `LANES` = 2, which the block accepts but is not built with, an it
 cycles instead of 512, because one solver needs 106 cycles a segment; a second solver now takes the odd segments.
 The layout is release 3.4's routed database with the counts guard on 28 spare gates, in metal and vias only, with 63
 nets routed again and no cell added, removed, moved or resized; the second solver changes nothing with one lane. The
-LEF is byte-identical to releases 3.0 to 3.4. The figures come from run R39, a clean checkout of commit fed6dbe with
+LEF is byte-identical to releases 3.0 to 3.4. The figures come from run R40, a clean checkout of commit a6c19ba with
 an empty build folder, where `make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 11"` ended
-`R39_VERDICT`, frozen included, with every own check passing. Later commits change only the documents and the run
+`SIGNOFF PASS hosta_gpe: 32 passed; not applicable: antenna, levels`, frozen included, with every own check passing. Later commits change only the documents and the run
 records. Release 3.4 is commit 12eb561, and `make final` rebuilds its layout from there (which rebuilds release 3.3
 from commit 9fa9153 and applies release 3.4's change list, `eco/far_one_point.txt`, which runs only at 12eb561);
 release 3.2 is commit a04ae53, release 3.1 is commit f3fdf4e, release 3.0 is commit c54274f, and releases 1.0 (1.1
@@ -45,31 +45,31 @@ What changed since 3.4:
 
 ## Targets
 
-| target | specification | measured (R39) |
+| target | specification | measured (R40) |
 |---|---|---|
 | change in metal only | no cell added, removed, resized or moved | 0, 0, 0, 0; 63 nets routed again (frozen check); base layers, placement and clock tree unchanged |
 | spares | the change on spare gates | 28 used (15 AO21, 8 NOR2, 2 OR4, one each of AND4, INV and BUF), 656 of 700 left |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 at 800 ps | R39_SETUP |
-| hold at SS, TT and FF | WNS >= 0 | R39_HOLD |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 at 800 ps | +19.07 ps (func), +458.59 ps (shift); touched paths +49.45 ps at worst (own extraction) |
+| hold at SS, TT and FF | WNS >= 0 | +17.68 ps SS, +8.45 ps TT, +3.50 ps FF; touched paths +103.24 ps at FF at worst (own extraction) |
 | port budgets (625 ps disparity, 365 ps result) | met, from the mean clock arrival | met (sdc and slack checks) |
 | port skew at the port registers | at most 40 ps (clk_core), 62.5 ps (clk_disp) | 6.0 ps at worst |
 | slew, capacitance, fanout, port buffers | no violation | 13 of 13 electrical items passed |
 | SLVT share of instances | at most 28% | 14.8% placed, 14.7% tree, 14.5% routed |
 | static IR drop per rail | at most 3% | 1.21% VDD, 0.99% VSS, an estimate (SRAM power) |
 | signal layers | M2 to M7 | M2 to M7 (routing check); the change is on M2 to M7 and their vias |
-| standard-cell power on the workload, typical | at most 22 mW | R39_POWER |
+| standard-cell power on the workload, typical | at most 22 mW | 11.785 mW, as release 3.4 (11.784 mW) |
 | hold buffers | fewer than release 3.0's 1,660 | 918, as release 3.3 (`make check-hold-buffers`) |
 | SRAM paths | setup and hold >= 0 | into the SRAMs +167.7 ps setup at SS, +4.3 ps hold at FF; out of them +453.4 ps and +149.9 ps at SS (`make check-sram-paths`) |
-| RC correlation, 1,000 worst setup endpoints | 95% within 15 ps, mean under 5 ps | 100%, mean -2.49 ps |
+| RC correlation, 1,000 worst setup endpoints | 95% within 15 ps, mean under 5 ps | 99.9%, mean -2.13 ps |
 | pins and outline | releases 3.0 to 3.4's LEF | byte-identical (`make check-lef`) |
 | ports, cycle for cycle | release 3.4's, in every case of its bench | 13 of 13 runs pass, no column differs (`make lockstep`) |
 | die area, 2:1, south the long edge | at most 32,000 um2 | 31,934 um2 (252.72 x 126.36 um) |
 | back-projection throughput | 1,024 cycles for 1,024 samples | 1,024 |
 | iteration over a full buffer x lanes | at most 1,024 cycles | 1,024 x 1; 512 x 2 with `LANES` = 2 (`make bench-lanes`) |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; mutant bars | R39_BENCH |
-| routing, DRC, LVS | no violation | R39_DRC |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; mutant bars | 12 of 12 runs, and 12 of 12 with two lanes; 99.8% lines, 99.0% branches; 96.7% and 95.0%, against bars of 26 of 30 and 14 of 20 |
+| routing, DRC, LVS | no violation | 0 router violations; DRC passed in five draws of release 3.5's GDS, which hold every changed window; LVS passed |
 | equivalence with the RTL, gate-level bench, crossings | pass | passed; the routed netlist equals the 3.5 RTL synthesized, register by register |
-| whole sign-off | SIGNOFF PASS, with the release bars | R39_WHOLE |
+| whole sign-off | SIGNOFF PASS, with the release bars | SIGNOFF PASS, 32 passed, frozen included (R40); R39, one commit earlier, failed only the record check on the synthesized cell count |
 | global route (release 3.3's) | no overflow | **11 tracks, open** (3.3's global route, kept); detailed routing clears them |
 | timing models (release 3.3's) | within the integration notes' figures | **open**: `m_axis_res_tready`'s arcs up to 6.0 ps pessimistic, against 5.4 ps in 3.2; all others within 0.4 ps |
 | standard-cell power against release 3.2 (release 3.3's) | not above 11.64 mW | **11.78 mW, open**: release 3.3's tree draws 0.20 mW more |
@@ -91,7 +91,9 @@ and the technology cell lists in `flow/cells/`; sign-off's `rebuilt` check compa
 ## What is closed and what is open
 
 Closed:
-- Release 3.5: R39_CLOSED
+- Release 3.5: SIGNOFF PASS with the release bars (32 passed, frozen included) from a clean checkout (R40), which
+  rebuilt releases 3.3 and 3.4 byte for byte, and every own check passed. `signoff lock` passes, and CI passed on a
+  clean clone of a6c19ba (6 of 6 steps, 24 minutes beside a release run).
 - Both faults are mended in the RTL, specified (block specification, Point store and decimation, and Buffer sets and
   sequencing), modelled and tested: `config_wrap` and `make bench-lanes` fail on release 3.4's RTL (848 cycles per
   iteration with two lanes) and pass on release 3.5's (512), with 12 of 12 runs at two lanes (`runs/function.rst`,
@@ -107,14 +109,16 @@ Closed:
   and its result to 255.
 
 Open (`signoff/pending` lists the first three, release 3.3's, with their figures read again on the ECO layout):
-- Standard-cell power on the workload: R39_POWER_OPEN against release 3.2's 11.64 mW. Release 3.3's tree, which
+- Standard-cell power on the workload: 11.785 mW against release 3.2's 11.64 mW. Release 3.3's tree, which
   meets the skew bound, draws 0.20 mW more than release 3.2's (`runs/release_3.3.rst`).
 - Global route ended with 11 tracks of overflow at the grid's west edge and between its rows in release 3.3, whose
   global route both ECOs keep. Detailed routing clears them.
 - The timing model of `m_axis_res_tready` is up to 6.0 ps more pessimistic than the routed block, beyond the 5.4 ps
   given for release 3.2. The gap lies between the layout tool's timer and OpenSTA on one multiplexer gate.
 - Hold at the fast corner has 3.5 ps to spare, on the 1 ps margin that the measured losses give.
-- DRC draws a fifth of the die at a time. R39_DRC_OPEN
+- DRC draws a fifth of the die at a time. Every window that holds a changed wire or a used spare was drawn on release
+  3.5's GDS, but 57 of the 292 windows that hold standard cells have never been drawn on release 3.3's base layers
+  (`runs/release_3.5.rst`).
 - `LANES` = 2 is simulated only: it is neither synthesized nor laid out, so the second solver's size and timing are
   not measured.
 - A far segment without a valid plane of its own is judged against a nearer segment's plane, so a lone far road
