@@ -404,7 +404,8 @@ The first synthesis of the whole design (run S1 in ``runs/``) counted 65,675 cel
 51,000. Back-projection (11,700 cells for a 16-stage radix-4 quotient), the classifier (8,200, two 16 x 8 products a
 cell for the box bound) and the point store (7,200, the decimation state and eight pack registers) account for the
 difference. One lane is 17,600 cells, so two lanes would give about 83,000. ``LANES`` = 1 comes nearest 50,000, and
-one iteration over a full buffer then takes 1,024 cycles (bench figure ``iteration_cycles``).
+one iteration over a full buffer then takes 1,024 cycles (bench figure ``iteration_cycles``). From release 3.5 two
+lanes also bring a second solver, which that estimate leaves out; a two-lane build has not been synthesized.
 
 Timing plan
 -----------
