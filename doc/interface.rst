@@ -217,7 +217,7 @@ Order where requests meet
 
 Frame results leave in frame order. Configuration and unconfigured reports leave as soon as the result stream is
 between packets, and may overtake the results of frames still in flight. With the FIFO and the result stream
-otherwise idle, a report is first offered 7 to 8 ``clk_core`` cycles after the packet's last beat is accepted. Fusion matches a frame result to its
+otherwise idle, a report is first offered 6 to 8 ``clk_core`` cycles after the packet's last beat is accepted. Fusion matches a frame result to its
 configuration by ``config_id``. A report waits while a frame result is being sent, and when a report and a frame
 result are ready together the report goes first. The disparity stream waits while a report cannot be queued (one
 report is held at a time).
@@ -249,14 +249,14 @@ reset      effect seen at the ports
 rst_core_n ``s_axis_disp_tready`` low from the 5th ``clk_disp`` edge after the 3rd ``clk_core`` edge that
            follows the fall; 8 ``clk_core`` cycles after the synchronized reset, ``m_axis_res_tvalid`` low
            and a packet in progress cut off without ``tlast``; configuration, counts and frames lost;
-           after release ``tready`` stays low for the 128-cycle grid clear and rises 136 to 138
+           after release ``tready`` stays low for the 128-cycle grid clear and rises 133 to 139
            ``clk_core`` cycles after the release
 rst_disp_n ``s_axis_disp_tready`` low within 3 ``clk_disp`` edges; the frame being received and every
            frame start in the FIFO, configured or not, are aborted and counted once each in
            ``aborted_frames``, but an unconfigured frame being received, already counted at its start,
            is not counted again; frames already filled are sent; the configuration is kept; ``tready``
-           rises 10 to 17 ``clk_core`` cycles after the release, or, when a frame was aborted and its set
-           is cleared, once the clear has ended, about 140 cycles after the assertion
+           rises 7 to 13 ``clk_core`` cycles after the release, or, when a frame was aborted and its set
+           is cleared, 136 to 143 cycles after the assertion if that is later
 ========== ============================================================================================
 
 Each reset must be held low for at least 16 ``clk_disp`` cycles with both clocks running. Both may be asserted
